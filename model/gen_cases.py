@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  testbench vectors from the reference model
+# ============================================================================
+
+import argparse
+import filecmp
+import sys
+import tempfile
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import fse_model as fm
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES_DIR = REPOSITORY / "tests" / "cases"
+BUILD_DIR = REPOSITORY / "build" / "model"
+
+CLEAN = dict(rho_x=1.0, rho_y=1.0, noise=0.0)
+NOISY = dict(rho_x=0.9, rho_y=0.9, noise=0.05)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    windows: list                  # frames of each window
+    signals: list                  # one frame builder per window
+    lanes: int = 2
+    gain: int = 0x33
+    floor: int = 1
+    loop: bool = True
+    window_register: int = None    # WINDOW before the first window
+    window_update: int = 0         # WINDOW written during the first window
+    check: object = None           # asserts the case still shows its figure
+    figures: object = None         # text for the README
+    results: list = field(default_factory=list)
+
+
+# ============================================================================
+# Signals
+# ============================================================================
+
+def skewed(xiq, yiq, xy, seed, **signal):
+    options = dict(CLEAN)
+    options.update(signal)
+    return lambda frames: fm.synth_frames(fm.skew_spec(xiq, yiq, xy, **options), frames, seed)
+
+
+def with_peak(builder, pair, x_bin, x_mirror):
+    return lambda frames: fm.set_pair(builder(frames), pair, x_bin, x_mirror)
+
+
+def y_band_only(builder, first, last):
+    """Y carries only pairs first..last, so its statistics have few weights."""
+    def build(frames):
+        output = builder(frames)
+        for _, y_bins in output:
+            for pair in range(fm.PAIRS):
+                if not first <= pair <= last:
+                    y_bins[pair] = (0, 0)
+                    y_bins[fm.mirror_bin(pair)] = (0, 0)
+        return output
+    return build
+
+
+# ============================================================================
+# Figures and checks
+# ============================================================================
+
+def skews(result):
+    return [item.skew for item in result.fits]
+
+
+def exps(result):
+    return [item.exponent for item in result.fits]
+
+
+def noslope(result):
+    return result.registers["NOSLOPE"] >> 8
+
+
+def delays(result):
+    names = ("DLY_XI", "DLY_XQ", "DLY_YI", "DLY_YQ")
+    return [fm.to_signed(result.registers[name], 32) for name in names]
+
+
+def listed(values):
+    return ", ".join(str(value) for value in values)
+
+
+def check_skew_small(results):
+    values = skews(results[0])
+    assert values[0] > 0 and values[1] < 0 and values[2] > 0
+
+
+def check_skew_large(results):
+    assert abs(skews(results[0])[0] - 1536) <= 6
+    assert delays(results[0]) == [0, 0, 0, 0]
+
+
+def check_anti_phase(results):
+    assert all(abs(value) <= 12 for value in skews(results[0]))
+
+
+def check_no_slope(results):
+    assert noslope(results[0]) == 0 and delays(results[0]) != [0, 0, 0, 0]
+    assert noslope(results[1]) == 7 and skews(results[1]) == [0, 0, 0]
+    assert delays(results[1]) == delays(results[0])
+
+
+def check_odd_peak(results):
+    accumulation = results[0].accumulation
+    assert fm.pair_additions(accumulation, 102) == 8 and fm.pair_additions(accumulation, 100) == 9
+    peak = results[0].fits[0].pairs[102]
+    assert peak.weight == max(record.weight for record in results[0].fits[0].pairs)
+
+
+def check_peak45(results):
+    peak = results[0].fits[0].pairs[45]
+    assert peak.xr == peak.xi == 1023 and exps(results[0])[0] == 10
+
+
+def check_converge(results):
+    assert delays(results[0]) != [0, 0, 0, 0]
+    for result in results[1:]:
+        assert skews(result) == [0, 0, 0] and noslope(result) == 0
+        assert delays(result) == delays(results[0])
+
+
+def check_window_change(results):
+    assert [result.frames for result in results] == [20, 16]
+
+
+def check_workload(results):
+    final = delays(results[-1])
+    assert max(final) == 2047 and min(final) == -2048
+    assert all(noslope(result) == 0 for result in results)
+
+
+def check_lanes1(results):
+    for result in results:
+        for item in result.fits:
+            assert all(record.weight == 0 for record in item.pairs if record.pair & 1)
+
+
+def check_lanes3(results):
+    accumulation = results[0].accumulation
+    assert fm.pair_additions(accumulation, 40) == 16 and fm.pair_additions(accumulation, 41) == 8
+    bits = accumulation.mag_or[0].bit_length()
+    re, _ = fm.read_pair(accumulation, 0, 40)
+    assert abs(re >> (bits - 10)) > fm.CORDIC_MAX
+
+
+def check_floor(results):
+    assert noslope(results[0]) == 0b110
+    assert all(item.denominator > 0 for item in results[0].fits)
+
+
+def first_window_figures(results):
+    result = results[0]
+    return (f"skews {listed(skews(result))}, EXP {listed(exps(result))}, "
+            f"NOSLOPE {noslope(result)}, delay words {listed(delays(result))}")
+
+
+# ============================================================================
+# Case table
+# ============================================================================
+
+def cases():
+    return [
+        Case("skew_small", "R1: skews of 10/1024 to 14/1024 sample of each kind",
+             [16], [skewed(10, -12, 14, 101)], gain=0x00,
+             check=check_skew_small, figures=first_window_figures),
+        Case("skew_large", "Second review, case 1: XIQ skew of +1.5 sample needs unwrapping, loop off",
+             [16], [skewed(1536, 0, 0, 102, shape=fm.flat_shape)], loop=False,
+             check=check_skew_large,
+             figures=lambda r: (first_window_figures(r) + "; XIQ skew without unwrapping "
+                                f"{fm.fit_statistic(r[0].accumulation, 0, 1, unwrap=False).skew}")),
+        Case("anti_phase", "I and Q anti-correlated at zero skew, phase near half a turn",
+             [16], [skewed(0, 0, 0, 103, **dict(NOISY, rho_x=-0.9, rho_y=-0.9))],
+             check=check_anti_phase, figures=first_window_figures),
+        Case("zero", "R2: all-zero tap after a skewed window",
+             [16, 16], [skewed(600, -400, 300, 104), lambda frames: fm.zero_frames(frames)],
+             gain=0x00, check=check_no_slope,
+             figures=lambda r: f"window 2: NOSLOPE 7, EXP 0, delay words held at {listed(delays(r[1]))}"),
+        Case("tone", "R2: one bin pair only (pair 37) after a skewed window",
+             [16, 16], [skewed(-600, 400, -300, 105),
+                        lambda frames: fm.tone_frames(frames, 37, (300, -200), (-150, 90))],
+             gain=0x00, check=check_no_slope,
+             figures=lambda r: (f"window 2: NOSLOPE 7, EXP {listed(exps(r[1]))}, "
+                                f"delay words held at {listed(delays(r[1]))}")),
+        Case("odd_peak", "R3: odd window, strongest pair 102 in group 2",
+             [17], [with_peak(lambda frames: fm.synth_frames(
+                 fm.skew_spec(200, 100, -300, **CLEAN), frames, 106, peak=120),
+                 102, (400, 300), (350, 250))],
+             check=check_odd_peak, figures=first_window_figures),
+        Case("peak45", "R4: pair 45 at 45 degrees with both parts at 2^20 - 256",
+             [16], [with_peak(lambda frames: fm.synth_frames(
+                 fm.skew_spec(200, 100, -300, **CLEAN), frames, 107, peak=60),
+                 45, *fm.PEAK45_BINS)],
+             check=check_peak45,
+             figures=lambda r: (first_window_figures(r) +
+                                f"; pair 45 weight {r[0].fits[0].pairs[45].weight}")),
+        Case("converge", "R11: skewed window, then two windows of exactly zero skew",
+             [16, 16, 16], [skewed(400, -300, 200, 108), lambda frames: fm.flat_phase_frames(frames, 109),
+                            lambda frames: fm.flat_phase_frames(frames, 110)],
+             gain=0x11, check=check_converge,
+             figures=lambda r: (f"windows 2 and 3: skews 0, delay words held at "
+                                f"{listed(delays(r[-1]))}")),
+        Case("window_change", "R12: WINDOW written from 20 to 16 during the first window",
+             [20, 16], [skewed(-250, 350, -600, 111), skewed(-250, 350, -600, 112)],
+             gain=0x22, window_register=20, window_update=16,
+             check=check_window_change,
+             figures=lambda r: f"windows of 20 and 16 frames, final delay words {listed(delays(r[-1]))}"),
+        Case("workload", "Throughput (fit_cycles): eight windows back to back, delay words saturate",
+             [16] * 8, [skewed(400, -300, 700, 113 + index) for index in range(8)],
+             gain=0x00, check=check_workload,
+             figures=lambda r: (f"skews of window 1 {listed(skews(r[0]))}, "
+                                f"final delay words {listed(delays(r[-1]))}")),
+        Case("floor", "R2: FLOOR above the weight sum of the Y statistics only",
+             [16], [y_band_only(skewed(300, -200, 100, 121), 20, 27)], floor=60000,
+             check=check_floor, figures=first_window_figures),
+        Case("lanes1_basic", "LANES = 1: groups 0 and 2 only, windows of 16 and 17",
+             [16, 17], [skewed(300, -200, 500, 131), skewed(300, -200, 500, 132)],
+             lanes=1, gain=0x11, window_register=16, window_update=17,
+             check=check_lanes1,
+             figures=lambda r: f"{first_window_figures(r)}; window 2: skews {listed(skews(r[1]))}"),
+        Case("lanes3_basic", "R5: three lanes, pair sum with guard bit, windows of 16 and 17",
+             [16, 17], [with_peak(skewed(300, -200, 500, 141), 40, (400, 300), (350, 250)),
+                        with_peak(skewed(300, -200, 500, 142), 40, (400, 300), (350, 250))],
+             lanes=3, gain=0x11, window_register=16, window_update=17,
+             check=check_lanes3,
+             figures=lambda r: f"{first_window_figures(r)}; window 2: skews {listed(skews(r[1]))}"),
+    ]
+
+
+# ============================================================================
+# Writers
+# ============================================================================
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def build_case(case, folder):
+    window_register = case.window_register if case.window_register is not None else case.windows[0]
+    assert fm.window_frames(window_register) == case.windows[0]
+    if case.window_update:
+        assert all(fm.window_frames(case.window_update) == frames for frames in case.windows[1:])
+    else:
+        assert all(frames == case.windows[0] for frames in case.windows)
+
+    words = []
+    for frames, signal in zip(case.windows, case.signals):
+        words.extend(fm.pack_beat(beat) for beat in fm.window_beats(signal(frames)))
+    beat_text = hex_lines(words, 81)
+
+    # Expected values come from the beats as written
+    model = fm.FseModel(case.lanes)
+    lines = [int(line, 16) for line in beat_text.split()]
+    expect = []
+    start = 0
+    for frames in case.windows:
+        beats = [fm.unpack_beat(word) for word in lines[start:start + frames * fm.BEATS]]
+        start += frames * fm.BEATS
+        result = model.run_window(beats, frames, gain=case.gain, floor=case.floor, loop=case.loop)
+        case.results.append(result)
+        expect.extend(result.registers[name] for name in fm.EXPECT_ORDER)
+    assert start == len(lines)
+    if case.check:
+        case.check(case.results)
+
+    config = [case.lanes, window_register, case.gain, case.floor, 1 | int(case.loop) << 1,
+              len(case.windows), len(lines), case.window_update]
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "config.hex").write_text(hex_lines(config, 8))
+    (folder / "beats.hex").write_text(beat_text)
+    (folder / "expect.hex").write_text(hex_lines(expect, 8))
+
+
+def simple_table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule]
+    for index, row in enumerate(rows):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    return lines
+
+
+def readme(case_list):
+    purposes = [("Case", "LANES", "W", "K", "Purpose")]
+    figures = [("Case", "Figures of expect.hex")]
+    for case in case_list:
+        purposes.append((case.name, str(case.lanes), listed(case.windows), str(len(case.windows)),
+                         case.purpose))
+        figures.append((case.name, case.figures(case.results)))
+
+    text = [
+        ".. generated by model/gen_cases.py",
+        "",
+        "Test vectors",
+        "============",
+        "",
+        "Each folder holds the stimulus and the expected register values of one",
+        "testbench case, written by the reference model (model/gen_cases.py). The",
+        "files follow the format of the specification: config.hex (eight words),",
+        "beats.hex (one valid tap beat a line) and expect.hex (nine register values",
+        "after each window's dly_valid). The beats of a window are presented after",
+        "the previous window's dly_valid, so no beat of the file falls in a drain or",
+        "a fit. Run `python3 model/gen_cases.py` to write the files again and",
+        "`python3 model/gen_cases.py --check` to compare them with a fresh run.",
+        "",
+        "The cases are listed below. W gives the frames of each window and K the",
+        "number of windows.",
+        "",
+    ]
+    text += simple_table(purposes)
+    text += [
+        "",
+        "The figures below are read from expect.hex. Skews are in 1/1024 sample in",
+        "the order XIQ, YIQ, XY, EXP in the same order, and delay words in the order",
+        "XI, XQ, YI, YQ.",
+        "",
+    ]
+    text += simple_table(figures)
+    return "\n".join(text) + "\n"
+
+
+def generate(destination):
+    case_list = cases()
+    for case in case_list:
+        build_case(case, destination / case.name)
+    (destination / "README.rst").write_text(readme(case_list))
+    return case_list
+
+
+# ============================================================================
+# Check against the committed vectors
+# ============================================================================
+
+def relative_files(folder):
+    return sorted(str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file())
+
+
+def compare(reference, fresh):
+    problems = []
+    if not reference.is_dir():
+        return [f"{reference} is missing"]
+    committed = relative_files(reference)
+    generated = relative_files(fresh)
+    for name in sorted(set(generated) - set(committed)):
+        problems.append(f"missing: {name}")
+    for name in sorted(set(committed) - set(generated)):
+        problems.append(f"not generated: {name}")
+    for name in sorted(set(committed) & set(generated)):
+        if not filecmp.cmp(reference / name, fresh / name, shallow=False):
+            old = (reference / name).read_text().splitlines()
+            new = (fresh / name).read_text().splitlines()
+            line = next((index for index, pair in enumerate(zip(old, new)) if pair[0] != pair[1]),
+                        min(len(old), len(new)))
+            problems.append(f"differs: {name} from line {line + 1}")
+    return problems
+
+
+def check(folder):
+    # Scratch space in the build folder where there is one
+    scratch_root = None
+    if BUILD_DIR.parent.is_dir():
+        BUILD_DIR.mkdir(exist_ok=True)
+        scratch_root = BUILD_DIR
+    with tempfile.TemporaryDirectory(dir=scratch_root) as scratch:
+        generate(Path(scratch))
+        return compare(folder, Path(scratch))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the testbench vectors.")
+    parser.add_argument("--dir", type=Path, default=CASES_DIR, help="vector folder")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with --dir")
+    arguments = parser.parse_args()
+
+    if not arguments.check:
+        for case in generate(arguments.dir):
+            print(f"{case.name:14s} lanes {case.lanes}  W {listed(case.windows):20s} "
+                  f"{sum(case.windows) * fm.BEATS:6d} beats")
+        return 0
+
+    problems = check(arguments.dir)
+    for problem in problems:
+        print(problem)
+    print(f"{arguments.dir}: {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

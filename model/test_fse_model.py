@@ -1,0 +1,525 @@
+# ============================================================================
+# test_fse_model.py  tests of the reference model
+# ============================================================================
+
+import math
+import random
+
+import pytest
+
+import fse_model as fm
+import gen_cases
+
+# ============================================================================
+# Stimulus and reference sums
+# ============================================================================
+
+CLEAN = dict(rho_x=1.0, rho_y=1.0, noise=0.0)
+NOISY = dict(rho_x=0.9, rho_y=0.9, noise=0.05)
+
+CLEAN_TOLERANCE = 8          # 1/1024 sample, one kind alone, within 4 samples
+COMBINED_TOLERANCE = 12      # all three kinds, I/Q skews within 1/4 sample
+NOISY_TOLERANCE = 24         # correlation 0.9 and noise, 16 frames
+
+
+def run(frames, lanes=2, **options):
+    model = fm.FseModel(lanes)
+    return model.run_window(fm.window_beats(frames), len(frames), **options)
+
+
+def estimate(xiq=0, yiq=0, xy=0, seed=1, frames=16, lanes=2, unwrap=True, **signal):
+    spec = fm.skew_spec(xiq, yiq, xy, **signal)
+    result = run(fm.synth_frames(spec, frames, seed), lanes, unwrap=unwrap)
+    return [item.skew for item in result.fits]
+
+
+def pair_reference(frames, lanes, pair):
+    """Sum of a pair's statistics over the frames in which a lane takes it."""
+    total = [[0, 0] for _ in range(fm.STATISTICS)]
+    slot = pair % fm.SLOTS
+    for index, (x_bins, y_bins) in enumerate(frames):
+        phase = index & 1
+        takers = [lane for lane in range(lanes) if fm.lane_slot(lane, phase) == slot]
+        if not takers:
+            continue
+        beat = fm.frame_beats(x_bins, y_bins)[pair // fm.SLOTS]
+        for stat, value in enumerate(fm.slot_statistics(beat, slot)):
+            total[stat][0] += value[0] * len(takers)
+            total[stat][1] += value[1] * len(takers)
+    return [tuple(item) for item in total]
+
+
+def random_frames(frames, seed, peak=480):
+    return fm.synth_frames(fm.skew_spec(300, -200, 500), frames, seed, peak)
+
+
+# ============================================================================
+# CORDIC
+# ============================================================================
+
+def test_atan_table_matches_definition():
+    assert fm.atan_table() == fm.ATAN_TABLE
+
+
+def test_cordic_square_boundary_weight_and_phase():
+    edge = range(fm.CORDIC_MIN, fm.CORDIC_MAX + 1)
+    points = set()
+    for value in edge:
+        points.update({(value, fm.CORDIC_MIN), (value, fm.CORDIC_MAX),
+                       (fm.CORDIC_MIN, value), (fm.CORDIC_MAX, value)})
+    assert len(points) == 4 * 2047
+
+    largest = 0
+    worst_phase = 0
+    for xr, xi in points:
+        phase, weight = fm.cordic(xr, xi)
+        largest = max(largest, weight)
+        ideal = math.atan2(xi, xr) / (2 * math.pi) * 16384
+        error = (phase - ideal + 8192) % 16384 - 8192
+        worst_phase = max(worst_phase, abs(error))
+    assert largest <= fm.WEIGHT_MAX
+    assert 2380 <= largest <= 2400
+    assert worst_phase < 12
+
+
+def test_cordic_dense_grid():
+    for xr in range(fm.CORDIC_MIN, fm.CORDIC_MAX + 1, 7):
+        for xi in range(fm.CORDIC_MIN, fm.CORDIC_MAX + 1, 7):
+            phase, weight = fm.cordic(xr, xi)
+            assert 0 <= weight <= fm.WEIGHT_MAX
+            assert -8192 <= phase <= 8191
+            assert (weight == 0) == (xr == 0 and xi == 0)
+
+
+def test_cordic_quadrants():
+    # Quarter turn is 4096 units
+    assert fm.cordic(1000, 0)[0] in range(-8, 9)
+    assert fm.cordic(0, 1000)[0] in range(4096 - 8, 4096 + 9)
+    assert fm.cordic(0, -1000)[0] in range(-4096 - 8, -4096 + 9)
+    assert abs(abs(fm.cordic(-1000, 0)[0]) - 8192) <= 8
+    assert fm.cordic(700, 700)[0] in range(2048 - 8, 2048 + 9)
+    assert fm.cordic(0, 0)[1] == 0
+    assert fm.cordic(0, 1)[1] > 0 and fm.cordic(-1, 0)[1] > 0
+
+
+# ============================================================================
+# Tap format and lane mapping
+# ============================================================================
+
+def test_beat_bit_positions():
+    frames = fm.zero_frames(1)
+    x_bins, y_bins = frames[0]
+    x_bins[5] = (1, 0)           # beat 1, slot 1, tap_xk_i
+    y_bins[fm.mirror_bin(6)] = (0, -1)   # beat 1, slot 2, tap_ym_q
+    beats = fm.frame_beats(x_bins, y_bins)
+    words = [fm.pack_beat(beat) for beat in beats]
+    assert words[0] == 1 << 320
+    assert words[1] == (1 << (280 + 10)) | (0x3FF << 20)
+    for word, beat in zip(words, beats):
+        assert fm.unpack_beat(word) == beat
+    assert all(word == 0 for word in words[2:])
+
+
+def test_mirror_of_pair_zero_is_bin_zero():
+    frames = fm.zero_frames(1)
+    x_bins, y_bins = frames[0]
+    x_bins[0] = (5, -3)
+    x_bins[1] = (7, 0)
+    x_bins[511] = (0, 9)
+    beats = fm.frame_beats(x_bins, y_bins)
+    assert beats[0].buses["xm_i"][0] == 5 and beats[0].buses["xm_q"][0] == -3
+    assert beats[0].buses["xm_i"][1] == 0 and beats[0].buses["xm_q"][1] == 9
+    xi, xq = fm.separate((5, -3), (5, -3))
+    assert xi == (10, 0) and xq == (-6, 0)
+
+
+def test_statistics_match_complex_definition():
+    rng = random.Random(17)
+    for _ in range(2000):
+        xk, xm, yk, ym = (complex(rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(4))
+        xi = xk + xm.conjugate()
+        xq = -1j * (xk - xm.conjugate())
+        yi = yk + ym.conjugate()
+        yq = -1j * (yk - ym.conjugate())
+        expected = [xi * xq.conjugate(), yi * yq.conjugate(), xk * yk.conjugate()]
+        buses = {name: [0] * fm.SLOTS for name in fm.BUS_NAMES}
+        for name, value in zip(("xk", "xm", "yk", "ym"), (xk, xm, yk, ym)):
+            buses[name + "_i"][3] = int(value.real)
+            buses[name + "_q"][3] = int(value.imag)
+        stats = fm.slot_statistics(fm.Beat(False, buses), 3)
+        assert [complex(*value) for value in stats] == expected
+
+
+@pytest.mark.parametrize("lanes", [1, 2, 3])
+@pytest.mark.parametrize("window", [16, 17])
+def test_lane_mapping_against_direct_sums(lanes, window):
+    frames = random_frames(window, seed=11)
+    accumulation = fm.accumulate(fm.window_beats(frames), window, lanes)
+    for pair in range(fm.PAIRS):
+        reference = pair_reference(frames, lanes, pair)
+        for stat in range(fm.STATISTICS):
+            assert fm.read_pair(accumulation, stat, pair) == reference[stat], (pair, stat)
+
+
+@pytest.mark.parametrize("lanes", [1, 2, 3])
+def test_exponent_covers_every_final_word(lanes):
+    window = 17
+    for pair in (0, 5, 6, 7, 200):
+        frames = fm.tone_frames(window, pair, (300, -200), (-150, 90))
+        accumulation = fm.accumulate(fm.window_beats(frames), window, lanes)
+        for stat in range(fm.STATISTICS):
+            expected = 0
+            for lane in range(lanes):
+                for word in accumulation.words[lane][stat]:
+                    expected |= fm.ones_magnitude(word[0]) | fm.ones_magnitude(word[1])
+            assert accumulation.mag_or[stat] == expected, (pair, stat)
+            taken = lanes >= 2 or pair % 2 == 0
+            assert (expected != 0) == taken
+
+
+# ============================================================================
+# Skew recovery
+# ============================================================================
+
+@pytest.mark.parametrize("kind", [0, 1, 2])
+def test_each_kind_recovered_clean(kind):
+    for skew in range(-4096, 4097, 512):
+        injected = [0, 0, 0]
+        injected[kind] = skew
+        measured = estimate(*injected, seed=1, **CLEAN)
+        assert abs(measured[kind] - skew) <= CLEAN_TOLERANCE, (skew, measured)
+        for other in range(3):
+            if other != kind and abs(skew) <= 256:
+                assert abs(measured[other]) <= CLEAN_TOLERANCE, (skew, measured)
+
+
+@pytest.mark.parametrize("kind", [0, 1, 2])
+def test_each_kind_recovered_noisy(kind):
+    for skew in range(-4096, 4097, 1024):
+        injected = [0, 0, 0]
+        injected[kind] = skew
+        measured = estimate(*injected, seed=2, **NOISY)
+        assert abs(measured[kind] - skew) <= NOISY_TOLERANCE, (skew, measured)
+
+
+def test_combined_skews_recovered():
+    rng = random.Random(5)
+    for seed in range(6):
+        injected = [rng.randint(-256, 256), rng.randint(-256, 256), rng.randint(-4096, 4096)]
+        measured = estimate(*injected, seed=seed, **CLEAN)
+        for value, target in zip(measured, injected):
+            assert abs(value - target) <= COMBINED_TOLERANCE, (injected, measured)
+
+
+def test_skew_saturates():
+    assert estimate(40000, seed=1, **CLEAN)[0] == 32767
+    assert estimate(-40000, seed=1, **CLEAN)[0] == -32768
+
+
+def test_small_skews_are_not_lost():
+    for seed in range(300, 305):
+        for kind in range(3):
+            for skew in (10, -10):
+                injected = [0, 0, 0]
+                injected[kind] = skew
+                measured = estimate(*injected, seed=seed, **CLEAN)[kind]
+                assert measured != 0 and (measured > 0) == (skew > 0), (kind, skew, measured)
+                assert abs(measured - skew) <= CLEAN_TOLERANCE, (kind, skew, measured)
+
+
+def test_large_skew_needs_unwrapping():
+    unwrapped = estimate(1536, seed=4, shape=fm.flat_shape, **CLEAN)[0]
+    wrapped = estimate(1536, seed=4, unwrap=False, shape=fm.flat_shape, **CLEAN)[0]
+    assert abs(unwrapped - 1536) <= CLEAN_TOLERANCE
+    assert -1400 <= wrapped <= -1000
+
+    # Flat weights give the figure of the hand analysis
+    pairs = range(fm.PAIRS)
+    records = [fm.PairRecord(p, 0, 0, 0, 0, fm.wrap14(48 * p), 1, None) for p in pairs]
+    sums = fm.regression_sums(records, unwrap=False)
+    assert fm.solve(sums, 1)[3] == -1189
+    sums = fm.regression_sums(records, unwrap=True)
+    assert fm.solve(sums, 1)[3] == 1536
+
+
+def test_anti_phase_reads_zero():
+    result = run(fm.synth_frames(fm.skew_spec(0, 0, 0, rho_x=-0.9, rho_y=-0.9, noise=0.05), 16, 6))
+    for stat in (0, 1):
+        assert abs(result.fits[stat].skew) <= NOISY_TOLERANCE
+        weighted = [r for r in result.fits[stat].pairs if r.weight > 200]
+        assert len(weighted) > 100
+        assert all(abs(r.phase) > 8192 - 1500 for r in weighted)
+    assert abs(result.fits[2].skew) <= NOISY_TOLERANCE
+
+
+# ============================================================================
+# Polarization rotation
+# ============================================================================
+
+def test_xy_skew_unchanged_by_polarization_rotation():
+    base = fm.skew_spec(0, 0, 700, rho_x=0.6, rho_y=0.6, noise=0.0)
+    frames = fm.synth_float_frames(base, 16, 21)
+    reference = fm.float_statistics(frames)[2]
+    skew = fm.float_skew(reference)
+    assert abs(skew - 700) < 1e-6
+
+    rng = random.Random(8)
+    for _ in range(4):
+        rotation = fm.random_unitary(rng)
+        spec = fm.skew_spec(0, 0, 700, rho_x=0.6, rho_y=0.6, noise=0.0, rotation=rotation)
+        rotated = fm.float_statistics(fm.synth_float_frames(spec, 16, 21))[2]
+        ratio = rotated[40] / reference[40]
+        assert abs(ratio - 1) > 0.05
+        assert all(abs(r - ratio * v) <= 1e-9 * abs(ratio * v) for r, v in zip(rotated, reference))
+        assert abs(fm.float_skew(rotated) - skew) <= 1e-9 * abs(skew)
+
+        # Bit-exact path on the quantized signal stays within the clean accuracy
+        result = run(fm.quantize_frames(fm.synth_float_frames(spec, 16, 21))[0])
+        assert abs(result.fits[2].skew - 700) <= CLEAN_TOLERANCE
+
+
+# ============================================================================
+# No slope (R2)
+# ============================================================================
+
+def skewed_model(lanes=2):
+    model = fm.FseModel(lanes)
+    frames = fm.synth_frames(fm.skew_spec(900, -700, 500, **CLEAN), 16, 9)
+    model.run_window(fm.window_beats(frames), 16, gain=0x00, loop=True)
+    assert all(word != 0 for word in model.delays)
+    return model
+
+
+def test_zero_input_gives_no_slope():
+    model = skewed_model()
+    before = model.delays
+    result = model.run_window(fm.window_beats(fm.zero_frames(16)), 16, gain=0x00, loop=True)
+    assert [item.noslope for item in result.fits] == [True] * 3
+    assert [item.exponent for item in result.fits] == [0] * 3
+    assert all(item.sums[0] == 0 for item in result.fits)
+    assert result.registers["NOSLOPE"] == 0x700
+    assert [result.registers[name] for name in ("SKEW_XIQ", "SKEW_YIQ", "SKEW_XY")] == [0] * 3
+    assert model.delays == before
+
+
+def test_single_tone_gives_no_slope():
+    model = skewed_model()
+    before = model.delays
+    frames = fm.tone_frames(16, 37, (300, -200), (-150, 90))
+    result = model.run_window(fm.window_beats(frames), 16, gain=0x00, loop=True)
+    for item in result.fits:
+        assert item.sums[0] > 0 and item.denominator == 0 and item.noslope
+        assert sum(1 for record in item.pairs if record.weight) == 1
+    assert result.registers["NOSLOPE"] == 0x700
+    assert model.delays == before
+
+
+def test_floor_blocks_weak_statistic():
+    frames = fm.synth_frames(fm.skew_spec(300, 0, 0, **CLEAN), 16, 10)
+    plain = run(frames)
+    s0 = plain.fits[0].sums[0]
+    assert not plain.fits[0].noslope and plain.fits[0].denominator > 0
+    assert run(frames, floor=s0).fits[0].noslope is False
+    blocked = run(frames, floor=s0 + 1)
+    assert blocked.fits[0].noslope and blocked.fits[0].skew == 0
+
+
+# ============================================================================
+# Odd window, peak in group 2 (R3)
+# ============================================================================
+
+def test_odd_window_peak_in_group_2():
+    window = 17
+    peak = 102
+    frames = fm.synth_frames(fm.skew_spec(200, 100, -300, **CLEAN), window, 13, peak=120)
+    fm.set_pair(frames, peak, (400, 300), (350, 250))
+    result = run(frames)
+    accumulation = result.accumulation
+
+    for pair in range(fm.PAIRS):
+        assert fm.pair_additions(accumulation, pair) == (9 if pair % 4 < 2 else 8)
+
+    for item in result.fits:
+        for record in item.pairs:
+            assert fm.CORDIC_MIN <= record.xr <= fm.CORDIC_MAX
+            assert fm.CORDIC_MIN <= record.xi <= fm.CORDIC_MAX
+            assert record.weight <= fm.WEIGHT_MAX
+
+    # An exponent from frame W-1 alone (groups 0 and 1) misses the peak
+    last_frame = 0
+    for lane in range(2):
+        for address in range(64):
+            word = accumulation.words[lane][0][address]
+            last_frame |= fm.ones_magnitude(word[0]) | fm.ones_magnitude(word[1])
+    short_exponent = fm.block_exponent(last_frame, 2)
+    assert short_exponent < result.fits[0].exponent
+    re, im = fm.read_pair(accumulation, 0, peak)
+    assert max(abs(re >> short_exponent), abs(im >> short_exponent)) > fm.CORDIC_MAX
+
+
+# ============================================================================
+# Peak at 45 degrees (R4)
+# ============================================================================
+
+def test_peak_at_45_degrees():
+    frames = fm.synth_frames(fm.skew_spec(200, 100, -300, **CLEAN), 16, 14, peak=60)
+    fm.set_pair(frames, 45, *fm.PEAK45_BINS)
+    result = run(frames)
+    record = result.fits[0].pairs[45]
+    assert record.re == record.im == 8 * 131040
+    assert (1 << 20) - 1024 <= record.re < 1 << 20
+    assert result.fits[0].exponent == 10
+    assert record.xr == record.xi == 1023
+    assert record.weight == max(r.weight for r in result.fits[0].pairs)
+    assert 2300 <= record.weight <= fm.WEIGHT_MAX
+    assert abs(record.phase - 2048) <= 8
+
+    # Bounding the parts instead would give 4095 + 4095j, far past 12 bits
+    part_bound = 4095 * math.sqrt(2) * 1.6468
+    assert part_bound > 9000
+
+
+# ============================================================================
+# Three lanes (R5)
+# ============================================================================
+
+def test_three_lanes_pair_sum_and_guard_bit():
+    window = 16
+    peak = 40
+    frames = fm.synth_frames(fm.skew_spec(200, 100, -300, **CLEAN), window, 15, peak=120)
+    fm.set_pair(frames, peak, (400, 300), (350, 250))
+    result = run(frames, lanes=3)
+    accumulation = result.accumulation
+
+    for pair in range(fm.PAIRS):
+        expected = 16 if pair % 2 == 0 else 8
+        assert fm.pair_additions(accumulation, pair) == expected
+
+    first = accumulation.words[0][0][(0 << 6) | (peak >> 2)]
+    second = accumulation.words[2][0][(1 << 6) | (peak >> 2)]
+    assert first == second
+    bits = accumulation.mag_or[0].bit_length()
+    assert bits == max(fm.ones_magnitude(part) for part in first).bit_length()
+    assert result.fits[0].exponent == bits - 9
+
+    re, im = fm.read_pair(accumulation, 0, peak)
+    assert (re, im) == (2 * first[0], 2 * first[1])
+    assert max(abs(re >> (bits - 10)), abs(im >> (bits - 10))) > fm.CORDIC_MAX
+    assert fm.CORDIC_MIN <= re >> (bits - 9) <= fm.CORDIC_MAX
+    for item in result.fits:
+        assert all(record.weight <= fm.WEIGHT_MAX for record in item.pairs)
+
+    two_lanes = run(frames, lanes=2)
+    for pair in range(1, fm.PAIRS, 2):
+        assert fm.read_pair(accumulation, 1, pair) == fm.read_pair(two_lanes.accumulation, 1, pair)
+
+
+def test_longest_window_stays_in_range():
+    strongest = [(-512, -512)] * fm.BINS
+    beats = fm.frame_beats(strongest, list(strongest)) * fm.WINDOW_MAX
+    accumulation = fm.accumulate(beats, fm.WINDOW_MAX, 3)
+    re, im = fm.read_pair(accumulation, 0, 8)
+    assert (re, im) == (1024 * (1 << 20), 0)
+    assert fm.block_exponent(accumulation.mag_or[0], 3) == 21
+    item = fm.fit_statistic(accumulation, 0, 1)
+    assert all(record.weight <= fm.WEIGHT_MAX for record in item.pairs)
+
+
+# ============================================================================
+# Fit arithmetic
+# ============================================================================
+
+def test_unwrap_clamp_and_zero_weight():
+    records = [fm.PairRecord(0, 0, 0, 0, 0, 8000, 5, None),
+               fm.PairRecord(1, 0, 0, 0, 0, -8000, 0, None),
+               fm.PairRecord(2, 0, 0, 0, 0, -8100, 5, None)]
+    fm.regression_sums(records)
+    assert records[0].unwrapped == 8000
+    assert records[1].unwrapped is None
+    assert records[2].unwrapped == 8000 + 16384 - 16100
+
+    steep = [fm.PairRecord(p, 0, 0, 0, 0, fm.wrap14(6000 * p), 1, None) for p in range(fm.PAIRS)]
+    fm.regression_sums(steep)
+    values = [record.unwrapped for record in steep]
+    assert values[43] == 258000
+    assert values[44:] == [fm.UNWRAP_MAX] * (fm.PAIRS - 44)
+
+
+def test_regression_sums_worst_case_fit_48_bits():
+    for sign in (1, -1):
+        records = [fm.PairRecord(p, 0, 0, 0, 0, fm.wrap14(sign * 8191 * p), fm.WEIGHT_MAX, None)
+                   for p in range(fm.PAIRS)]
+        sums = fm.regression_sums(records)
+        assert all(fm.fits_signed(value, 48) for value in sums)
+        assert abs(sums[4]) > 1 << 44
+
+
+def test_round_half_even():
+    cases = {(5, 2): 2, (7, 2): 4, (-5, 2): -2, (-7, 2): -4, (9, 4): 2, (11, 4): 3,
+             (-9, 4): -2, (-11, 4): -3, (1, 3): 0, (2, 3): 1, (-2, 3): -1}
+    for (numerator, denominator), expected in cases.items():
+        assert fm.round_half_even(numerator, denominator) == expected
+
+
+def test_solver_ties_floor_and_zero_denominator():
+    # Two pairs 64 bins apart: 32 N / D is the phase step over two
+    for step, expected in ((1, 0), (3, 2), (-1, 0), (-3, -2), (5, 2), (7, 4), (2, 1)):
+        records = [fm.PairRecord(0, 0, 0, 0, 0, 0, 1, None),
+                   fm.PairRecord(64, 0, 0, 0, 0, step, 1, None)]
+        numerator, denominator, noslope, skew = fm.solve(fm.regression_sums(records), 1)
+        assert 2 * 32 * numerator == step * denominator
+        assert not noslope and skew == expected
+    assert fm.solve((0, 0, 0, 0, 0), 0)[2:] == (True, 0)
+    assert fm.solve((256, 0, 0, 0, 0), 257)[2:] == (True, 0)
+    assert fm.solve((1, 5, 25, 3, 15), 1)[2:] == (True, 0)
+
+
+def test_loop_filter():
+    assert fm.loop_update((0, 0, 0, 0), (100, -100, 40), 0x33, True) == (6 + 2, -6 + 2, -7 - 2, 7 - 2)
+    assert fm.loop_update((0, 0, 0, 0), (-1, -1, -1), 0x77, True) == (-2, 0, 0, 2)
+    assert fm.loop_update((2000, -2000, 5, 5), (200, 0, 0), 0x00, True) == (2047, -2048, 5, 5)
+    assert fm.loop_update((7, 8, 9, 10), (1000, 1000, 1000), 0x00, False) == (7, 8, 9, 10)
+    assert fm.loop_update((7, 8, 9, 10), (0, 0, 0), 0x00, True) == (7, 8, 9, 10)
+
+
+def test_register_values():
+    model = fm.FseModel(2)
+    frames = fm.synth_frames(fm.skew_spec(-900, 700, -500, **CLEAN), 16, 16)
+    result = model.run_window(fm.window_beats(frames), 16, gain=0x00, loop=True)
+    registers = result.registers
+    skews = [item.skew for item in result.fits]
+    assert skews[0] < 0 and skews[1] > 0 and skews[2] < 0
+    assert registers["SKEW_XIQ"] == skews[0] + (1 << 32)
+    assert registers["SKEW_YIQ"] == skews[1]
+    exps = [item.exponent for item in result.fits]
+    assert registers["EXP"] == exps[0] | exps[1] << 8 | exps[2] << 16
+    assert registers["DLY_XI"] == model.delays[0] & 0xFFFFFFFF
+    assert registers["DLY_XI"] >> 12 == 0xFFFFF
+    assert registers["FITS"] == 1
+
+
+def test_window_register_clamp():
+    assert [fm.window_frames(value) for value in (0, 15, 16, 17, 1024, 1025, 2047, 0x800)] == \
+        [16, 16, 16, 17, 1024, 1024, 1024, 16]
+
+
+# ============================================================================
+# Committed vectors
+# ============================================================================
+
+def test_committed_vectors_are_current():
+    folders = sorted(path for path in gen_cases.CASES_DIR.iterdir() if path.is_dir())
+    assert [path.name for path in folders] == sorted(case.name for case in gen_cases.cases())
+    for folder in folders:
+        config = [int(line, 16) for line in (folder / "config.hex").read_text().split()]
+        beats = [int(line, 16) for line in (folder / "beats.hex").read_text().split()]
+        expect = (folder / "expect.hex").read_text().split()
+        assert len(config) == 8 and 1 <= config[0] <= 3
+        assert config[6] == len(beats) and len(expect) == 9 * config[5]
+        assert all(len(line) == 8 for line in expect)
+        assert all(word >> 321 == 0 for word in beats)
+        starts = [index for index, word in enumerate(beats) if word >> 320]
+        assert len(starts) * fm.BEATS == len(beats)
+        assert starts == list(range(0, len(beats), fm.BEATS))
+
+    assert gen_cases.check(gen_cases.CASES_DIR) == []
