@@ -1,0 +1,39 @@
+// ============================================================================
+// fakeregfile_128x64.sv  Behavioural model of the two-port SRAM macro
+// ============================================================================
+
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wmask_in,
+  input  logic [63:0] wdata_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic        wclk,
+  input  logic        rclk
+);
+
+  logic [63:0] mem [128];
+
+  // write port, bit mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read port
+  // A read of the address being written in the same cycle returns unknown
+  // data, so that a collision shows up in simulation instead of passing.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (raddr_in == waddr_in)) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+  end
+
+endmodule
