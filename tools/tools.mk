@@ -1,0 +1,31 @@
+# ============================================================================
+# tools.mk  tool commands and their fixed options
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH  := gatesyn
+PNR    := laypnr -no_init -no_splash -exit
+SIM    := poppy sim
+EQUIV  := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call SYNTHESIZE,OUT_DIR,LANES) writes OUT_DIR/fse.v, the reference, the
+# stages and the equivalence job
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_INPUTS  := $(SYNTH_SCRIPT) tools/eqcheck/fse.yaml
+SYNTHESIZE     = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(call PROVE,OUT_DIR) proves OUT_DIR/fse.v against the RTL. The checker
+# refuses paths through a link and inputs in its own folder, so it runs from
+# the real parent of OUT_DIR.
+PROVE          = cd $$(realpath $(dir $(1))) && $(EQUIV) --config $(notdir $(1))/eqcheck.yaml
