@@ -16,6 +16,8 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 CASES_DIR = REPOSITORY / "tests" / "cases"
 BUILD_DIR = REPOSITORY / "build" / "model"
 
+DEFAULT_LANES = 3
+
 CLEAN = dict(rho_x=1.0, rho_y=1.0, noise=0.0)
 NOISY = dict(rho_x=0.9, rho_y=0.9, noise=0.05)
 
@@ -30,7 +32,7 @@ class Case:
     purpose: str
     windows: list                  # frames of each window
     signals: list                  # one frame builder per window
-    lanes: int = 2
+    lanes: int = DEFAULT_LANES
     gain: int = 0x33
     floor: int = 1
     loop: bool = True
@@ -51,8 +53,13 @@ def skewed(xiq, yiq, xy, seed, **signal):
     return lambda frames: fm.synth_frames(fm.skew_spec(xiq, yiq, xy, **options), frames, seed)
 
 
-def with_peak(builder, pair, x_bin, x_mirror):
-    return lambda frames: fm.set_pair(builder(frames), pair, x_bin, x_mirror)
+def with_peak(builder, pair, x_bin, x_mirror, phase=None):
+    """Overwrite one pair in every frame, or in the frames of one sweep phase."""
+    def build(frames):
+        output = builder(frames)
+        fm.set_pair(output if phase is None else output[phase::2], pair, x_bin, x_mirror)
+        return output
+    return build
 
 
 def y_band_only(builder, first, last):
@@ -93,18 +100,58 @@ def listed(values):
     return ", ".join(str(value) for value in values)
 
 
+def final_writes(accumulation, stat, phase):
+    """One's complement OR of the words last written in frames of one phase."""
+    gathered = 0
+    for lane in range(accumulation.lanes):
+        for address in range(phase << 6, (phase << 6) + fm.BEATS):
+            word = accumulation.words[lane][stat][address]
+            gathered |= fm.ones_magnitude(word[0]) | fm.ones_magnitude(word[1])
+    return gathered
+
+
+def group_additions(accumulation, first_pair):
+    return [fm.pair_additions(accumulation, first_pair + group) for group in range(fm.SLOTS)]
+
+
+def check_exponent_misses_peak(result, peak):
+    # An exponent gathered in frame W-1 alone must overflow the peak
+    accumulation = result.accumulation
+    item = result.fits[0]
+    last_frame = final_writes(accumulation, 0, (accumulation.frames - 1) & 1)
+    short_exponent = fm.block_exponent(last_frame, accumulation.lanes)
+    re, im = fm.read_pair(accumulation, 0, peak)
+    assert max(abs(re >> short_exponent), abs(im >> short_exponent)) > fm.CORDIC_MAX
+    assert item.exponent > short_exponent
+    assert item.pairs[peak].weight == max(record.weight for record in item.pairs)
+
+
+def check_exponent_rule(result):
+    headroom = 9 if result.accumulation.lanes == 3 else 10
+    for stat, item in enumerate(result.fits):
+        bits = result.accumulation.mag_or[stat].bit_length()
+        assert item.exponent == max(0, bits - headroom)
+
+
 def check_skew_small(results):
     values = skews(results[0])
     assert values[0] > 0 and values[1] < 0 and values[2] > 0
+    assert all(abs(value - target) <= 8 for value, target in zip(values, (10, -12, 14)))
 
 
 def check_skew_large(results):
     assert abs(skews(results[0])[0] - 1536) <= 6
     assert delays(results[0]) == [0, 0, 0, 0]
+    wrapped = fm.fit_statistic(results[0].accumulation, 0, 1, unwrap=False).skew
+    assert abs(wrapped - 1536) > 1024
 
 
 def check_anti_phase(results):
     assert all(abs(value) <= 12 for value in skews(results[0]))
+    for item in results[0].fits[:2]:
+        weighted = [record for record in item.pairs if record.weight > 200]
+        assert len(weighted) > 100
+        assert all(abs(record.phase) > 8192 - 1500 for record in weighted)
 
 
 def check_no_slope(results):
@@ -113,16 +160,32 @@ def check_no_slope(results):
     assert delays(results[1]) == delays(results[0])
 
 
+def check_zero(results):
+    check_no_slope(results)
+    assert exps(results[1]) == [0, 0, 0]
+
+
+def check_tone(results):
+    check_no_slope(results)
+    assert group_additions(results[1].accumulation, 36) == [16, 8, 16, 8]
+    for item in results[1].fits:
+        assert [record.pair for record in item.pairs if record.weight] == [38]
+
+
 def check_odd_peak(results):
-    accumulation = results[0].accumulation
-    assert fm.pair_additions(accumulation, 102) == 8 and fm.pair_additions(accumulation, 100) == 9
-    peak = results[0].fits[0].pairs[102]
-    assert peak.weight == max(record.weight for record in results[0].fits[0].pairs)
+    assert group_additions(results[0].accumulation, 100) == [17, 9, 17, 8]
+    check_exponent_misses_peak(results[0], 102)
 
 
 def check_peak45(results):
-    peak = results[0].fits[0].pairs[45]
-    assert peak.xr == peak.xi == 1023 and exps(results[0])[0] == 10
+    result = results[0]
+    accumulation = result.accumulation
+    peak = result.fits[0].pairs[46]
+    assert peak.re == peak.im == 16 * 131040
+    assert accumulation.mag_or[0].bit_length() == 20 and exps(result)[0] == 11
+    assert peak.xr == peak.xi == fm.CORDIC_MAX
+    assert peak.re >> 10 > fm.CORDIC_MAX
+    assert peak.weight == max(record.weight for record in result.fits[0].pairs)
 
 
 def check_converge(results):
@@ -132,33 +195,46 @@ def check_converge(results):
         assert delays(result) == delays(results[0])
 
 
-def check_window_change(results):
-    assert [result.frames for result in results] == [20, 16]
+def check_window_change(results, first_signal):
+    first, second = results
+    assert group_additions(first.accumulation, 0) == [20, 10, 20, 10]
+    assert group_additions(second.accumulation, 0) == [16, 8, 16, 8]
+
+    # A window cut to 16 frames by the mid-window write must not match
+    beats = fm.window_beats(first_signal(20)[:16])
+    cut = fm.FseModel(first.accumulation.lanes).run_window(beats, 16, gain=0x22, loop=True)
+    assert [cut.registers[name] for name in fm.EXPECT_ORDER] != \
+        [first.registers[name] for name in fm.EXPECT_ORDER]
 
 
 def check_workload(results):
     final = delays(results[-1])
     assert max(final) == 2047 and min(final) == -2048
     assert all(noslope(result) == 0 for result in results)
+    assert all(0 not in skews(result) for result in results)
+
+
+def check_floor(results):
+    result = results[0]
+    assert noslope(result) == 0b110
+    assert all(item.denominator > 0 for item in result.fits)
+    weight_sums = [item.sums[0] for item in result.fits]
+    assert weight_sums[0] >= 60000 > max(weight_sums[1:])
 
 
 def check_lanes1(results):
     for result in results:
+        check_exponent_rule(result)
         for item in result.fits:
             assert all(record.weight == 0 for record in item.pairs if record.pair & 1)
 
 
-def check_lanes3(results):
-    accumulation = results[0].accumulation
-    assert fm.pair_additions(accumulation, 40) == 16 and fm.pair_additions(accumulation, 41) == 8
-    bits = accumulation.mag_or[0].bit_length()
-    re, _ = fm.read_pair(accumulation, 0, 40)
-    assert abs(re >> (bits - 10)) > fm.CORDIC_MAX
-
-
-def check_floor(results):
-    assert noslope(results[0]) == 0b110
-    assert all(item.denominator > 0 for item in results[0].fits)
+def check_lanes2(results):
+    assert group_additions(results[0].accumulation, 0) == [8, 8, 8, 8]
+    assert group_additions(results[1].accumulation, 100) == [9, 9, 8, 8]
+    for result in results:
+        check_exponent_rule(result)
+    check_exponent_misses_peak(results[1], 102)
 
 
 def first_window_figures(results):
@@ -172,6 +248,7 @@ def first_window_figures(results):
 # ============================================================================
 
 def cases():
+    change_first = skewed(-250, 350, -600, 111)
     return [
         Case("skew_small", "R1: skews of 10/1024 to 14/1024 sample of each kind",
              [16], [skewed(10, -12, 14, 101)], gain=0x00,
@@ -186,36 +263,39 @@ def cases():
              check=check_anti_phase, figures=first_window_figures),
         Case("zero", "R2: all-zero tap after a skewed window",
              [16, 16], [skewed(600, -400, 300, 104), lambda frames: fm.zero_frames(frames)],
-             gain=0x00, check=check_no_slope,
-             figures=lambda r: f"window 2: NOSLOPE 7, EXP 0, delay words held at {listed(delays(r[1]))}"),
-        Case("tone", "R2: one bin pair only (pair 37) after a skewed window",
-             [16, 16], [skewed(-600, 400, -300, 105),
-                        lambda frames: fm.tone_frames(frames, 37, (300, -200), (-150, 90))],
-             gain=0x00, check=check_no_slope,
-             figures=lambda r: (f"window 2: NOSLOPE 7, EXP {listed(exps(r[1]))}, "
+             gain=0x00, check=check_zero,
+             figures=lambda r: (f"window 2: NOSLOPE {noslope(r[1])}, EXP {listed(exps(r[1]))}, "
                                 f"delay words held at {listed(delays(r[1]))}")),
-        Case("odd_peak", "R3: odd window, strongest pair 102 in group 2",
+        Case("tone", "R2: one bin pair only (pair 38, group 2) after a skewed window",
+             [16, 16], [skewed(-600, 400, -300, 105),
+                        lambda frames: fm.tone_frames(frames, 38, (300, -200), (-150, 90))],
+             gain=0x00, check=check_tone,
+             figures=lambda r: (f"window 2: NOSLOPE {noslope(r[1])}, EXP {listed(exps(r[1]))}, "
+                                f"delay words held at {listed(delays(r[1]))}")),
+        Case("odd_peak", "R3: odd window, strong pair 102 (group 2) in odd frames only",
              [17], [with_peak(lambda frames: fm.synth_frames(
                  fm.skew_spec(200, 100, -300, **CLEAN), frames, 106, peak=120),
-                 102, (400, 300), (350, 250))],
-             check=check_odd_peak, figures=first_window_figures),
-        Case("peak45", "R4: pair 45 at 45 degrees with both parts at 2^20 - 256",
+                 102, (400, 300), (350, 250), phase=1)],
+             check=check_odd_peak,
+             figures=lambda r: (first_window_figures(r) +
+                                f"; pair 102 weight {r[0].fits[0].pairs[102].weight}")),
+        Case("peak45", "R4 and R5: pair 46 at 45 degrees, pair sum of two words at 2^20 - 256",
              [16], [with_peak(lambda frames: fm.synth_frames(
                  fm.skew_spec(200, 100, -300, **CLEAN), frames, 107, peak=60),
-                 45, *fm.PEAK45_BINS)],
+                 46, *fm.PEAK45_BINS)],
              check=check_peak45,
              figures=lambda r: (first_window_figures(r) +
-                                f"; pair 45 weight {r[0].fits[0].pairs[45].weight}")),
+                                f"; pair 46 weight {r[0].fits[0].pairs[46].weight}")),
         Case("converge", "R11: skewed window, then two windows of exactly zero skew",
              [16, 16, 16], [skewed(400, -300, 200, 108), lambda frames: fm.flat_phase_frames(frames, 109),
                             lambda frames: fm.flat_phase_frames(frames, 110)],
              gain=0x11, check=check_converge,
-             figures=lambda r: (f"windows 2 and 3: skews 0, delay words held at "
-                                f"{listed(delays(r[-1]))}")),
+             figures=lambda r: (f"windows 2 and 3: skews {listed(skews(r[1]))} and "
+                                f"{listed(skews(r[2]))}, delay words held at {listed(delays(r[-1]))}")),
         Case("window_change", "R12: WINDOW written from 20 to 16 during the first window",
-             [20, 16], [skewed(-250, 350, -600, 111), skewed(-250, 350, -600, 112)],
+             [20, 16], [change_first, skewed(-250, 350, -600, 112)],
              gain=0x22, window_register=20, window_update=16,
-             check=check_window_change,
+             check=lambda results: check_window_change(results, change_first),
              figures=lambda r: f"windows of 20 and 16 frames, final delay words {listed(delays(r[-1]))}"),
         Case("workload", "Throughput (fit_cycles): eight windows back to back, delay words saturate",
              [16] * 8, [skewed(400, -300, 700, 113 + index) for index in range(8)],
@@ -224,18 +304,23 @@ def cases():
                                 f"final delay words {listed(delays(r[-1]))}")),
         Case("floor", "R2: FLOOR above the weight sum of the Y statistics only",
              [16], [y_band_only(skewed(300, -200, 100, 121), 20, 27)], floor=60000,
-             check=check_floor, figures=first_window_figures),
+             check=check_floor,
+             figures=lambda r: (first_window_figures(r) + "; weight sums "
+                                f"{listed(item.sums[0] for item in r[0].fits)}")),
         Case("lanes1_basic", "LANES = 1: groups 0 and 2 only, windows of 16 and 17",
              [16, 17], [skewed(300, -200, 500, 131), skewed(300, -200, 500, 132)],
              lanes=1, gain=0x11, window_register=16, window_update=17,
              check=check_lanes1,
              figures=lambda r: f"{first_window_figures(r)}; window 2: skews {listed(skews(r[1]))}"),
-        Case("lanes3_basic", "R5: three lanes, pair sum with guard bit, windows of 16 and 17",
-             [16, 17], [with_peak(skewed(300, -200, 500, 141), 40, (400, 300), (350, 250)),
-                        with_peak(skewed(300, -200, 500, 142), 40, (400, 300), (350, 250))],
-             lanes=3, gain=0x11, window_register=16, window_update=17,
-             check=check_lanes3,
-             figures=lambda r: f"{first_window_figures(r)}; window 2: skews {listed(skews(r[1]))}"),
+        Case("lanes2_basic", "LANES = 2: windows of 16 and 17, pair 102 strong in the second",
+             [16, 17], [skewed(300, -200, 500, 141),
+                        with_peak(lambda frames: fm.synth_frames(
+                            fm.skew_spec(300, -200, 500, **CLEAN), frames, 142, peak=120),
+                            102, (400, 300), (350, 250))],
+             lanes=2, gain=0x11, window_register=16, window_update=17,
+             check=check_lanes2,
+             figures=lambda r: (f"{first_window_figures(r)}; window 2: skews {listed(skews(r[1]))}, "
+                                f"EXP {listed(exps(r[1]))}")),
     ]
 
 
@@ -317,6 +402,12 @@ def readme(case_list):
         "the previous window's dly_valid, so no beat of the file falls in a drain or",
         "a fit. Run `python3 model/gen_cases.py` to write the files again and",
         "`python3 model/gen_cases.py --check` to compare them with a fresh run.",
+        "",
+        "Every case except lanes1_basic and lanes2_basic is written for the",
+        f"design's default LANES = {DEFAULT_LANES}, with which the testbench instantiates it.",
+        "Those two cases need the design built with LANES = 1 and 2. With three",
+        "lanes, pairs of groups 0 and 2 are accumulated by two lanes and the",
+        "exponent keeps a guard bit, which the figures below reflect.",
         "",
         "The cases are listed below. W gives the frames of each window and K the",
         "number of windows.",

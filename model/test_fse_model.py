@@ -181,32 +181,35 @@ def test_exponent_covers_every_final_word(lanes):
 # Skew recovery
 # ============================================================================
 
+@pytest.mark.parametrize("lanes", [2, 3])
 @pytest.mark.parametrize("kind", [0, 1, 2])
-def test_each_kind_recovered_clean(kind):
+def test_each_kind_recovered_clean(kind, lanes):
     for skew in range(-4096, 4097, 512):
         injected = [0, 0, 0]
         injected[kind] = skew
-        measured = estimate(*injected, seed=1, **CLEAN)
+        measured = estimate(*injected, seed=1, lanes=lanes, **CLEAN)
         assert abs(measured[kind] - skew) <= CLEAN_TOLERANCE, (skew, measured)
         for other in range(3):
             if other != kind and abs(skew) <= 256:
                 assert abs(measured[other]) <= CLEAN_TOLERANCE, (skew, measured)
 
 
+@pytest.mark.parametrize("lanes", [2, 3])
 @pytest.mark.parametrize("kind", [0, 1, 2])
-def test_each_kind_recovered_noisy(kind):
+def test_each_kind_recovered_noisy(kind, lanes):
     for skew in range(-4096, 4097, 1024):
         injected = [0, 0, 0]
         injected[kind] = skew
-        measured = estimate(*injected, seed=2, **NOISY)
+        measured = estimate(*injected, seed=2, lanes=lanes, **NOISY)
         assert abs(measured[kind] - skew) <= NOISY_TOLERANCE, (skew, measured)
 
 
-def test_combined_skews_recovered():
+@pytest.mark.parametrize("lanes", [2, 3])
+def test_combined_skews_recovered(lanes):
     rng = random.Random(5)
     for seed in range(6):
         injected = [rng.randint(-256, 256), rng.randint(-256, 256), rng.randint(-4096, 4096)]
-        measured = estimate(*injected, seed=seed, **CLEAN)
+        measured = estimate(*injected, seed=seed, lanes=lanes, **CLEAN)
         for value, target in zip(measured, injected):
             assert abs(value - target) <= COMBINED_TOLERANCE, (injected, measured)
 
@@ -216,13 +219,14 @@ def test_skew_saturates():
     assert estimate(-40000, seed=1, **CLEAN)[0] == -32768
 
 
-def test_small_skews_are_not_lost():
+@pytest.mark.parametrize("lanes", [2, 3])
+def test_small_skews_are_not_lost(lanes):
     for seed in range(300, 305):
         for kind in range(3):
             for skew in (10, -10):
                 injected = [0, 0, 0]
                 injected[kind] = skew
-                measured = estimate(*injected, seed=seed, **CLEAN)[kind]
+                measured = estimate(*injected, seed=seed, lanes=lanes, **CLEAN)[kind]
                 assert measured != 0 and (measured > 0) == (skew > 0), (kind, skew, measured)
                 assert abs(measured - skew) <= CLEAN_TOLERANCE, (kind, skew, measured)
 
@@ -357,6 +361,35 @@ def test_odd_window_peak_in_group_2():
     assert max(abs(re >> short_exponent), abs(im >> short_exponent)) > fm.CORDIC_MAX
 
 
+def test_odd_window_three_lanes():
+    window = 17
+    peak = 102
+    frames = fm.synth_frames(fm.skew_spec(200, 100, -300, **CLEAN), window, 13, peak=120)
+    steady = [(list(x_bins), list(y_bins)) for x_bins, y_bins in frames]
+    steady = run(fm.set_pair(steady, peak, (400, 300), (350, 250)), lanes=3)
+
+    for pair in range(fm.PAIRS):
+        assert fm.pair_additions(steady.accumulation, pair) == (17, 9, 17, 8)[pair % 4]
+
+    # Lane 2 writes group 2 in frame W-1, so a steady peak is seen there
+    last_frame = gen_cases.final_writes(steady.accumulation, 0, 0)
+    assert fm.block_exponent(last_frame, 3) == steady.fits[0].exponent
+
+    # A peak in odd frames only sits in lane 0's word, last written in frame W-2
+    fm.set_pair(frames[1::2], peak, (400, 300), (350, 250))
+    result = run(frames, lanes=3)
+    first = result.accumulation.words[0][0][(1 << 6) | (peak >> 2)]
+    second = result.accumulation.words[2][0][(0 << 6) | (peak >> 2)]
+    assert abs(first[0]) > 4 * abs(second[0])
+    short_exponent = fm.block_exponent(gen_cases.final_writes(result.accumulation, 0, 0), 3)
+    assert short_exponent < result.fits[0].exponent
+    re, im = fm.read_pair(result.accumulation, 0, peak)
+    assert max(abs(re >> short_exponent), abs(im >> short_exponent)) > fm.CORDIC_MAX
+    record = result.fits[0].pairs[peak]
+    assert fm.CORDIC_MIN <= record.xr <= fm.CORDIC_MAX and fm.CORDIC_MIN <= record.xi <= fm.CORDIC_MAX
+    assert record.weight == max(r.weight for r in result.fits[0].pairs)
+
+
 # ============================================================================
 # Peak at 45 degrees (R4)
 # ============================================================================
@@ -412,6 +445,23 @@ def test_three_lanes_pair_sum_and_guard_bit():
     two_lanes = run(frames, lanes=2)
     for pair in range(1, fm.PAIRS, 2):
         assert fm.read_pair(accumulation, 1, pair) == fm.read_pair(two_lanes.accumulation, 1, pair)
+
+
+def test_three_lanes_peak_at_45_degrees():
+    frames = fm.synth_frames(fm.skew_spec(200, 100, -300, **CLEAN), 16, 14, peak=60)
+    fm.set_pair(frames, 46, *fm.PEAK45_BINS)
+    result = run(frames, lanes=3)
+    record = result.fits[0].pairs[46]
+    first = result.accumulation.words[0][0][(1 << 6) | (46 >> 2)]
+    second = result.accumulation.words[2][0][(0 << 6) | (46 >> 2)]
+    assert first == second == (8 * 131040, 8 * 131040)
+    assert record.re == record.im == (1 << 21) - 512
+    assert result.accumulation.mag_or[0].bit_length() == 20
+    assert result.fits[0].exponent == 11
+    assert record.xr == record.xi == 1023
+    assert record.re >> 10 > fm.CORDIC_MAX
+    assert 2300 <= record.weight <= fm.WEIGHT_MAX
+    assert abs(record.phase - 2048) <= 8
 
 
 def test_longest_window_stays_in_range():
@@ -523,3 +573,14 @@ def test_committed_vectors_are_current():
         assert starts == list(range(0, len(beats), fm.BEATS))
 
     assert gen_cases.check(gen_cases.CASES_DIR) == []
+
+
+def test_bench_cases_use_default_lanes():
+    lanes = {case.name: case.lanes for case in gen_cases.cases()}
+    others = [value for value in range(1, 4) if value != gen_cases.DEFAULT_LANES]
+    for name, value in lanes.items():
+        if name.startswith("lanes"):
+            assert name == f"lanes{value}_basic" and value in others
+        else:
+            assert value == gen_cases.DEFAULT_LANES, name
+    assert sorted(value for name, value in lanes.items() if name.startswith("lanes")) == others
