@@ -1,0 +1,34 @@
+# ============================================================================
+# picture.tcl  Picture of a placed DEF
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef_file [concat $cell_lefs $sram_lef] {
+  read_lef $lef_file
+}
+read_def $::env(FLOW_PICTURE_DEF)
+
+# Cells, macros and pins, without the power grid
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+
+# Units in colours of their own. Names keep the netlist's escaped brackets,
+# so the lane patterns skip two characters before the lane index.
+set groups {{u_tap.*} {g_lane??0*} {g_lane??1*} {u_fit.*} {u_regs.* u_apb.* u_ctrl.*}}
+set colour 0
+foreach group $groups {
+  foreach pattern $group {
+    select -type Inst -name $pattern -highlight $colour
+  }
+  incr colour
+}
+
+set die [[ord::get_db_block] getDieArea]
+save_image -width 1200 \
+  -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+  $::env(FLOW_PICTURE)
+exit

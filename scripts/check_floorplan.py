@@ -1,0 +1,740 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py  Floorplan and scan targets on the placed DEF
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+import tkinter
+from collections import defaultdict
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.02
+ASPECT_RATIO = 1.6
+ASPECT_TOLERANCE = 0.01
+SCAN_CHAINS = 16
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+GRID_LAYERS = ["M8", "M9"]
+SUPPLY_PIN_LAYER = "M9"
+PIN_SIDES = [
+    ("tap_", "west"),
+    ("dly_", "east"),
+    ("apb_", "south"),
+    ("scan_", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+]
+SRAM_COLUMNS = {"west": ("N", "west"), "east": ("FN", "east")}
+
+
+class InputError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    for name in ("FLOW_NETLIST", "FLOW_SDC", "FLOW_BUILD"):
+        os.environ.setdefault(name, "")
+    if "FLOW_HOME" not in os.environ:
+        raise InputError("FLOW_HOME is not set, so the kit's LEF files cannot be found")
+    tcl = tkinter.Tcl()
+    try:
+        tcl.eval("source {%s}" % path)
+    except tkinter.TclError as error:
+        raise InputError("cannot read settings %s: %s" % (path, error))
+
+    def value(name):
+        try:
+            return tcl.getvar(name)
+        except tkinter.TclError:
+            raise InputError("settings %s have no variable %s" % (path, name))
+
+    def split(text):
+        return list(tcl.splitlist(text))
+
+    settings = {
+        "utilization": float(value("utilization")),
+        "aspect_ratio": float(value("aspect_ratio")),
+        "sram_master": value("sram_master"),
+        "sram_halo": float(value("sram_halo")),
+        "sram_lane_width": float(value("sram_lane_width")),
+        "sram_lane_density": float(value("sram_lane_density")),
+        "sram_lane_regexp": value("sram_lane_regexp"),
+        "sram_columns": [split(column) for column in split(value("sram_columns"))],
+        "scan_chains": int(value("scan_chains")),
+        "scan_groups": [split(group) for group in split(value("scan_groups"))],
+        "signal_layers": split(value("signal_layers")),
+        "clock_layers": split(value("clock_layers")),
+        "grid_layers": split(value("grid_layers")),
+        "pdn_pin_layer": value("pdn_pin_layer"),
+        "tap_bus_order": split(value("tap_bus_order")),
+        "tap_slot_bits": int(value("tap_slot_bits")),
+        "lef_files": [value("tech_lef")] + split(value("cell_lefs")) + [value("sram_lef")],
+    }
+    return settings
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+def read_lef(paths):
+    layers = []
+    macros = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise InputError("LEF file %s is missing" % path)
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and macro is None and len(words) == 2:
+                    layers.append(words[1])
+                elif words[0] == "MACRO":
+                    macro = {"name": words[1], "pins": {}, "class": "", "size": (0.0, 0.0)}
+                    macros[words[1]] = macro
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    macro["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = {"direction": "", "use": "SIGNAL", "rects": []}
+                    macro["pins"][words[1]] = pin
+                elif words[0] == "DIRECTION" and pin is not None:
+                    pin["direction"] = words[1]
+                elif words[0] == "USE" and pin is not None:
+                    pin["use"] = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    pin["rects"].append(tuple(float(word) for word in words[1:5]))
+                elif words[0] == "END" and len(words) == 2:
+                    if pin is not None and words[1] in macro["pins"]:
+                        pin = None
+                    elif words[1] == macro["name"]:
+                        macro = None
+    return layers, macros
+
+
+def signal_pins(master, direction):
+    return [name for name, pin in master["pins"].items()
+            if pin["use"] not in ("POWER", "GROUND") and pin["direction"].startswith(direction)]
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+def def_statements(path):
+    if not os.path.isfile(path):
+        raise InputError("DEF file %s is missing" % path)
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                    continue
+                yield "HEADER", words
+                continue
+            if words[0] == "END" and len(words) == 2 and words[1] == section:
+                section = None
+                continue
+            statement.extend(words)
+            if statement and statement[-1].endswith(";"):
+                yield section, statement
+                statement = []
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": defaultdict(set),
+              "rows": [], "units": 1000.0, "die": None, "net_layers": defaultdict(set)}
+    for section, words in def_statements(path):
+        if section == "HEADER":
+            if words[0] == "UNITS":
+                design["units"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "ROW":
+                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), int(words[9]),
+                                       float(words[11])))
+        elif section == "COMPONENTS":
+            component = {"master": words[2], "status": None, "x": 0.0, "y": 0.0, "orient": "N"}
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER", "FIRM"):
+                    component["status"] = word
+                    component["x"] = float(words[index + 2])
+                    component["y"] = float(words[index + 3])
+                    component["orient"] = words[index + 5]
+                elif word == "UNPLACED":
+                    component["status"] = word
+            design["components"][words[1]] = component
+        elif section == "PINS":
+            pin = {"net": None, "direction": None, "use": "SIGNAL", "layers": [], "places": []}
+            for index, word in enumerate(words):
+                if word == "NET":
+                    pin["net"] = words[index + 1]
+                elif word == "DIRECTION":
+                    pin["direction"] = words[index + 1]
+                elif word == "USE":
+                    pin["use"] = words[index + 1].rstrip(";")
+                elif word == "LAYER":
+                    pin["layers"].append(words[index + 1])
+                elif word in ("PLACED", "FIXED", "COVER"):
+                    pin["places"].append((float(words[index + 2]), float(words[index + 3])))
+            design["pins"][words[1]] = pin
+        elif section == "NETS":
+            name = words[1]
+            connections = []
+            index = 2
+            while index < len(words) and words[index] == "(":
+                connections.append((words[index + 1], words[index + 2]))
+                index += 4
+            design["nets"][name] = connections
+            for position, word in enumerate(words[index:]):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD") and index + position + 1 < len(words):
+                    layer = words[index + position + 1]
+                    if re.fullmatch(r"M\d+|Pad", layer):
+                        design["net_layers"][name].add(layer)
+        elif section == "SPECIALNETS":
+            name = words[1]
+            for position, word in enumerate(words[:-1]):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
+                    layer = words[position + 1]
+                    if re.fullmatch(r"M\d+|Pad", layer):
+                        design["special_layers"][name].add(layer)
+    if design["die"] is None:
+        raise InputError("DEF file %s has no DIEAREA" % path)
+    if not design["rows"]:
+        raise InputError("DEF file %s has no rows" % path)
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+def microns(design, value):
+    return value / design["units"]
+
+
+def core_box(design):
+    x1 = min(row[0] for row in design["rows"])
+    y1 = min(row[1] for row in design["rows"])
+    x2 = max(row[0] + row[2] * row[4] for row in design["rows"])
+    y2 = max(row[1] for row in design["rows"])
+    row_height = min((row[1] for row in design["rows"] if row[1] > y1), default=y1) - y1
+    return tuple(microns(design, value) for value in (x1, y1, x2, y2 + row_height))
+
+
+def placed_box(design, component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x = microns(design, component["x"])
+    y = microns(design, component["y"])
+    return (x, y, x + width, y + height)
+
+
+def pin_side(design, macro, orient):
+    # Side of the macro's placed outline that holds its signal pins
+    width, height = macro["size"]
+    xs = []
+    for name in signal_pins(macro, ""):
+        for rect in macro["pins"][name]["rects"]:
+            xs.append((rect[0] + rect[2]) / 2.0)
+    if not xs:
+        return None
+    centre = sum(xs) / len(xs)
+    local = "west" if centre < width / 2.0 else "east"
+    if orient in ("FN", "S"):
+        local = "east" if local == "west" else "west"
+    return local
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, passed, detail):
+        print("%s %-22s %s" % ("PASS" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failures += 1
+
+
+def check_settings(report, settings):
+    report.result("settings utilization", abs(settings["utilization"] - UTILIZATION) < 1e-6,
+                  "%.2f, target %.2f" % (settings["utilization"], UTILIZATION))
+    report.result("settings aspect", abs(settings["aspect_ratio"] - ASPECT_RATIO) < 1e-6,
+                  "%.2f tall to 1 wide, target %.2f" % (settings["aspect_ratio"], ASPECT_RATIO))
+    for name in ("signal_layers", "clock_layers"):
+        low, high = settings[name]
+        good = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and \
+            SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high)
+        report.result("settings " + name.split("_")[0] + " layers", good,
+                      "%s to %s, allowed %s to %s" % (low, high, SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]))
+    report.result("settings grid layers", settings["grid_layers"] == GRID_LAYERS and
+                  settings["pdn_pin_layer"] == SUPPLY_PIN_LAYER,
+                  "grid %s, supply pins on %s; target grid %s, pins on %s" %
+                  (" ".join(settings["grid_layers"]), settings["pdn_pin_layer"], " ".join(GRID_LAYERS),
+                   SUPPLY_PIN_LAYER))
+    chains = sum(int(group[2]) - int(group[1]) + 1 for group in settings["scan_groups"])
+    report.result("settings scan chains", settings["scan_chains"] == SCAN_CHAINS and chains == SCAN_CHAINS,
+                  "%d chains, %d in the clock groups, target %d" % (settings["scan_chains"], chains, SCAN_CHAINS))
+    report.result("settings halo", settings["sram_halo"] > 0, "%.3f um around each SRAM" % settings["sram_halo"])
+
+
+def check_outline(report, floorplan, macros):
+    die = [microns(floorplan, value) for value in floorplan["die"]]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    aspect = height / width
+    report.result("aspect", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
+                  "die %.3f x %.3f um, %.3f tall to 1 wide, target %.2f +-%d%%" %
+                  (width, height, aspect, ASPECT_RATIO, round(100 * ASPECT_TOLERANCE)))
+
+    core = core_box(floorplan)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for name, component in floorplan["components"].items():
+        if component["master"] not in macros:
+            raise InputError("component %s has master %s, which no LEF holds" % (name, component["master"]))
+        size = macros[component["master"]]["size"]
+        area += size[0] * size[1]
+    utilization = area / core_area
+    report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  "%.1f%% at the floorplan (cells, taps and SRAMs %.1f um2 over core %.1f um2), target %d%% +-%d" %
+                  (100 * utilization, area, core_area, round(100 * UTILIZATION), round(100 * UTILIZATION_TOLERANCE)))
+
+
+def check_srams(report, placed, macros, settings):
+    srams = {name: component for name, component in placed["components"].items()
+             if component["master"] == settings["sram_master"]}
+    if not srams:
+        report.result("sram columns", False, "no %s in the design" % settings["sram_master"])
+        return []
+    core = core_box(placed)
+    boxes = {name: placed_box(placed, component, macros) for name, component in srams.items()}
+
+    columns = defaultdict(list)
+    for name, box in boxes.items():
+        columns[round(box[0], 3)].append(name)
+    ordered = sorted(columns)
+    lanes = {}
+    for name in srams:
+        match = re.search(settings["sram_lane_regexp"], name.replace("\\", ""))
+        lanes[name] = match.group(1) if match else None
+
+    expected = {column[2]: (column[0], column[1]) for column in settings["sram_columns"]}
+    if len(ordered) != 2 or sorted(expected) != ["east", "west"]:
+        report.result("sram columns", False, "%d columns at x %s, expected a west and an east column" %
+                      (len(ordered), ", ".join("%.3f" % x for x in ordered)))
+        return list(boxes.values())
+    heights = [len(columns[x]) for x in ordered]
+    report.result("sram columns", heights[0] == heights[1],
+                  "two columns of %s SRAMs at x %.3f and %.3f um" %
+                  ("/".join(str(height) for height in heights), ordered[0], ordered[1]))
+
+    for side, x in zip(("west", "east"), ordered):
+        lane, _ = expected[side]
+        orient, facing = SRAM_COLUMNS[side]
+        names = sorted(columns[x])
+        wrong_lane = [name for name in names if lanes[name] != lane]
+        wrong_orient = [name for name in names if srams[name]["orient"] != orient]
+        wrong_facing = [name for name in names
+                        if pin_side(placed, macros[settings["sram_master"]], srams[name]["orient"]) != facing]
+        wrong_turn = sorted(set(wrong_orient + wrong_facing))
+        report.result("sram %s lane" % side, not wrong_lane,
+                      "%d SRAMs, all of lane %s%s" %
+                      (len(names), lane, "; of another lane: " + " ".join(wrong_lane) if wrong_lane else ""))
+        report.result("sram %s orientation" % side, not wrong_turn,
+                      "%s (%s) with pins facing %s%s" %
+                      (orient, "R0" if orient == "N" else "MY", facing,
+                       "; turned otherwise: " + " ".join(wrong_turn) if wrong_turn else ""))
+
+    west = [boxes[name] for name in columns[ordered[0]]]
+    east = [boxes[name] for name in columns[ordered[1]]]
+    gap = min(box[0] for box in east) - max(box[2] for box in west)
+    centre_x = (core[0] + core[2]) / 2.0
+    report.result("sram back to back", 0 <= gap <= 1.0 and
+                  max(box[2] for box in west) <= centre_x + 0.5 and min(box[0] for box in east) >= centre_x - 0.5,
+                  "gap %.3f um between the columns, core centre line at x %.3f um" % (gap, centre_x))
+    stack_y1 = min(box[1] for box in boxes.values())
+    stack_y2 = max(box[3] for box in boxes.values())
+    offset = (stack_y1 + stack_y2) / 2.0 - (core[1] + core[3]) / 2.0
+    report.result("sram vertical centre", abs(offset) <= 2.2,
+                  "stack %.3f to %.3f um, %.3f um off the core's centre" % (stack_y1, stack_y2, offset))
+    return list(boxes.values())
+
+
+def check_halos(report, placed, macros, settings, sram_boxes):
+    halo = settings["sram_halo"]
+    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in sram_boxes]
+    boxes = {}
+    intruders = []
+    for name, component in placed["components"].items():
+        if component["master"] == settings["sram_master"] or component["status"] in (None, "UNPLACED"):
+            continue
+        box = placed_box(placed, component, macros)
+        boxes[name] = box
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            intruders.append(name)
+    report.result("sram halo", not intruders,
+                  "%d cells inside the %.2f um halo%s" % (len(intruders), halo,
+                                                           ": " + " ".join(intruders[:5]) if intruders else ""))
+    if not sram_boxes:
+        return
+
+    # The strips beside the pin edges keep room for read registers and hold buffers.
+    x1 = min(box[0] for box in sram_boxes) - halo
+    x2 = max(box[2] for box in sram_boxes) + halo
+    y1 = min(box[1] for box in sram_boxes)
+    y2 = max(box[3] for box in sram_boxes)
+    width = settings["sram_lane_width"]
+    densities = []
+    for strip in ((x1 - width, y1, x1, y2), (x2, y1, x2 + width, y2)):
+        area = 0.0
+        for box in boxes.values():
+            if overlaps(box, strip):
+                area += (min(box[2], strip[2]) - max(box[0], strip[0])) * (min(box[3], strip[3]) - max(box[1], strip[1]))
+        densities.append(area / ((strip[2] - strip[0]) * (strip[3] - strip[1])))
+    limit = settings["sram_lane_density"]
+    report.result("sram buffer strips", max(densities) <= limit,
+                  "cell density %.0f%% west and %.0f%% east in the %.1f um strips, at most %.0f%%" %
+                  (100 * densities[0], 100 * densities[1], width, 100 * limit))
+
+
+def check_pins(report, placed, settings, sram_boxes):
+    die = [microns(placed, value) for value in placed["die"]]
+    stack_top = max(box[3] for box in sram_boxes) if sram_boxes else die[3] / 2.0
+    wrong = []
+    unplaced = []
+    high_layer = []
+    counts = defaultdict(int)
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["places"]:
+            unplaced.append(name)
+            continue
+        x, y = (microns(placed, value) for value in pin["places"][0])
+        sides = []
+        if abs(x - die[0]) < 0.5:
+            sides.append("west")
+        if abs(x - die[2]) < 0.5:
+            sides.append("east")
+        if abs(y - die[1]) < 0.5:
+            sides.append("south")
+        if abs(y - die[3]) < 0.5:
+            sides.append("north")
+        target = next((side for prefix, side in PIN_SIDES if name.startswith(prefix)), None)
+        if target is None:
+            wrong.append("%s (no side for its name)" % name)
+        elif target not in sides or (target == "east" and y < stack_top):
+            wrong.append("%s (%s at %.2f, %.2f)" % (name, "/".join(sides) or "inside", x, y))
+        else:
+            counts[target] += 1
+        if any(layer not in SIGNAL_LAYERS for layer in pin["layers"]):
+            high_layer.append(name)
+    report.result("pin sides", not wrong and not unplaced,
+                  "west %d, east %d above the SRAMs, south %d%s%s" %
+                  (counts["west"], counts["east"], counts["south"],
+                   "; misplaced: " + ", ".join(wrong[:5]) if wrong else "",
+                   "; unplaced: " + " ".join(unplaced[:5]) if unplaced else ""))
+    report.result("pin layers", not high_layer,
+                  "signal pins on %s only%s" % ("..".join((SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1])),
+                                                "; above: " + " ".join(high_layer[:5]) if high_layer else ""))
+
+    # The four slots of each bit of a tap bus lie side by side on the west edge.
+    west = sorted((microns(placed, pin["places"][0][1]), name) for name, pin in placed["pins"].items()
+                  if name.startswith("tap_") and pin["places"])
+    position = {name: index for index, (_, name) in enumerate(west)}
+    bits = settings["tap_slot_bits"]
+    split = []
+    for bus in settings["tap_bus_order"]:
+        for bit in range(bits):
+            names = [name for name in position
+                     if re.fullmatch(re.escape(bus) + r"\[(\d+)\]", name)
+                     and int(re.fullmatch(re.escape(bus) + r"\[(\d+)\]", name).group(1)) % bits == bit]
+            if not names:
+                split.append("%s bit %d missing" % (bus, bit))
+                continue
+            places = sorted(position[name] for name in names)
+            if places[-1] - places[0] != len(places) - 1:
+                split.append("%s bit %d" % (bus, bit))
+    report.result("tap slots interleaved", not split,
+                  "slots of each bus bit adjacent along the west edge%s" %
+                  ("; apart: " + ", ".join(split[:5]) if split else ""))
+
+
+def check_grid(report, placed):
+    problems = []
+    for net in ("VDD", "VSS"):
+        layers = placed["special_layers"].get(net, set())
+        missing = [layer for layer in GRID_LAYERS if layer not in layers]
+        if missing:
+            problems.append("%s has no %s" % (net, " ".join(missing)))
+        pins = [pin for pin in placed["pins"].values() if pin["net"] == net]
+        if not pins or any(layer != SUPPLY_PIN_LAYER for pin in pins for layer in pin["layers"]):
+            problems.append("%s pins not all on %s" % (net, SUPPLY_PIN_LAYER))
+    signal_high = [name for name, layers in placed["net_layers"].items()
+                   if any(layer not in SIGNAL_LAYERS for layer in layers)]
+    if signal_high:
+        problems.append("signal nets routed above %s: %s" % (SIGNAL_LAYERS[-1], " ".join(signal_high[:5])))
+    report.result("grid layers", not problems,
+                  "VDD and VSS on %s with pins on %s, signals on %s..%s%s" %
+                  (" and ".join(GRID_LAYERS), SUPPLY_PIN_LAYER, SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1],
+                   "; " + "; ".join(problems) if problems else ""))
+
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+class Netlist:
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.pin_net = {}
+        self.net_loads = defaultdict(list)
+        self.net_driver = {}
+        for net, connections in design["nets"].items():
+            for component, pin in connections:
+                if component == "PIN":
+                    direction = design["pins"].get(pin, {}).get("direction")
+                    if direction == "INPUT":
+                        self.net_driver[net] = ("PIN", pin)
+                    else:
+                        self.net_loads[net].append(("PIN", pin))
+                    continue
+                self.pin_net[(component, pin)] = net
+                master = macros[design["components"][component]["master"]]
+                if master["pins"].get(pin, {}).get("direction", "").startswith("OUTPUT"):
+                    self.net_driver[net] = (component, pin)
+                else:
+                    self.net_loads[net].append((component, pin))
+        self.port_net = {}
+        for name, pin in design["pins"].items():
+            if pin["net"]:
+                self.port_net[name] = pin["net"]
+
+    def master(self, component):
+        return self.macros[self.design["components"][component]["master"]]
+
+    def master_name(self, component):
+        return self.design["components"][component]["master"]
+
+    def is_flop(self, component):
+        return re.match(r"(SDF|DFF)", self.master_name(component)) is not None
+
+    def single_input(self, component):
+        master = self.master(component)
+        inputs = signal_pins(master, "INPUT")
+        outputs = signal_pins(master, "OUTPUT")
+        if len(inputs) == 1 and len(outputs) == 1 and not self.is_flop(component):
+            return inputs[0], outputs[0]
+        return None
+
+    def source(self, component, pin):
+        # Port or flop behind a pin, through buffers and inverters
+        for _ in range(64):
+            net = self.pin_net.get((component, pin))
+            driver = self.net_driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver
+            component = driver[0]
+            if self.is_flop(component):
+                return driver
+            passing = self.single_input(component)
+            if passing is None:
+                return driver
+            pin = passing[0]
+        return None
+
+    def clock(self, component):
+        pin = "CLK"
+        for _ in range(64):
+            net = self.pin_net.get((component, pin))
+            driver = self.net_driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            component = driver[0]
+            if self.master_name(component).startswith("ICG"):
+                pin = "CLK"
+                continue
+            passing = self.single_input(component)
+            if passing is None:
+                return None
+            pin = passing[0]
+        return None
+
+    def scan_loads(self, net):
+        # SI pins and other loads reached from a net through buffers and inverters
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in self.net_loads.get(current, []):
+                if component == "PIN":
+                    continue
+                if pin == "SI" and self.is_flop(component):
+                    found.append(component)
+                    continue
+                passing = self.single_input(component)
+                if passing is not None:
+                    out = self.pin_net.get((component, passing[1]))
+                    if out:
+                        queue.append(out)
+        return found
+
+
+def check_chains(report, placed, macros, settings):
+    netlist = Netlist(placed, macros)
+    flops = [name for name in placed["components"] if netlist.is_flop(name)]
+    plain = [name for name in flops if not netlist.master_name(name).startswith("SDF")]
+    report.result("full scan", not plain and bool(flops),
+                  "%d flops, %d without scan%s" % (len(flops), len(plain), ": " + " ".join(plain[:5]) if plain else ""))
+
+    group_clock = {}
+    for clock, first, last, _ in settings["scan_groups"]:
+        for chain in range(int(first), int(last) + 1):
+            group_clock[chain] = clock
+
+    in_chain = {}
+    summaries = []
+    problems = []
+    scan_enable = netlist.port_net.get("scan_en")
+    for chain in range(SCAN_CHAINS):
+        scan_in = netlist.port_net.get("scan_in[%d]" % chain)
+        scan_out = netlist.port_net.get("scan_out[%d]" % chain)
+        if scan_in is None or scan_out is None:
+            problems.append("chain %d has no scan_in or scan_out port" % chain)
+            continue
+
+        # scan_out comes from an AND of the chain's last flop and scan_en.
+        gate = netlist.net_driver.get(scan_out)
+        while gate and gate[0] != "PIN" and netlist.single_input(gate[0]):
+            gate = netlist.net_driver.get(netlist.pin_net.get((gate[0], netlist.single_input(gate[0])[0])))
+        if gate is None or gate[0] == "PIN" or not netlist.master_name(gate[0]).startswith("AND2"):
+            problems.append("chain %d: scan_out[%d] is not driven by an AND gate" % (chain, chain))
+            continue
+        sources = [netlist.source(gate[0], pin) for pin in signal_pins(netlist.master(gate[0]), "INPUT")]
+        enable = [source for source in sources if source == ("PIN", "scan_en")]
+        ends = [source for source in sources if source and source[0] != "PIN" and netlist.is_flop(source[0])]
+        if len(enable) != 1 or len(ends) != 1:
+            problems.append("chain %d: the scan_out gate does not take scan_en and one flop" % chain)
+            continue
+        last = ends[0][0]
+
+        # Walk from scan_in through SI and QN to the last flop.
+        members = []
+        loads = netlist.scan_loads(scan_in)
+        while True:
+            if len(loads) != 1:
+                problems.append("chain %d: %d SI pins after %s" %
+                                (chain, len(loads), members[-1] if members else "scan_in"))
+                break
+            flop = loads[0]
+            if flop in in_chain:
+                problems.append("chain %d: %s is already in chain %d" % (chain, flop, in_chain[flop]))
+                break
+            in_chain[flop] = chain
+            members.append(flop)
+            if flop == last:
+                break
+            output = next((pin for pin in signal_pins(netlist.master(flop), "OUTPUT")), None)
+            loads = netlist.scan_loads(netlist.pin_net.get((flop, output)))
+        if not members or members[-1] != last:
+            continue
+
+        clocks = sorted(set(str(netlist.clock(flop)) for flop in members))
+        if len(clocks) != 1:
+            problems.append("chain %d mixes clocks %s" % (chain, " ".join(clocks)))
+        elif clocks[0] != group_clock.get(chain):
+            problems.append("chain %d runs on %s, the settings give %s" % (chain, clocks[0], group_clock.get(chain)))
+
+        # No chain ends on the first stage of a synchronizer.
+        source = netlist.source(last, "D")
+        if source and (source[0] == "PIN" or
+                       (netlist.is_flop(source[0]) and netlist.clock(source[0]) != netlist.clock(last))):
+            problems.append("chain %d ends on %s, a synchronizer's first stage" % (chain, last))
+        summaries.append("%d:%s/%d" % (chain, clocks[0], len(members)))
+
+    missing = [name for name in flops if name not in in_chain]
+    if missing:
+        problems.append("%d scan flops in no chain, such as %s" % (len(missing), " ".join(missing[:3])))
+    report.result("scan chains", not problems and len(summaries) == SCAN_CHAINS,
+                  "%d chains (chain:clock/flops) %s%s" %
+                  (len(summaries), " ".join(summaries), "; " + "; ".join(problems[:5]) if problems else ""))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Checks the floorplan and scan targets of a placed DEF.")
+    parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        layers, macros = read_lef(settings["lef_files"])
+        floorplan = read_def(arguments.floorplan)
+        placed = read_def(arguments.placed)
+        for design, path in ((floorplan, arguments.floorplan), (placed, arguments.placed)):
+            unknown = sorted({component["master"] for component in design["components"].values()} - set(macros))
+            if unknown:
+                raise InputError("%s uses masters that no LEF holds: %s" % (path, " ".join(unknown[:5])))
+
+        check_settings(report, settings)
+        check_outline(report, floorplan, macros)
+        sram_boxes = check_srams(report, placed, macros, settings)
+        check_halos(report, placed, macros, settings, sram_boxes)
+        check_pins(report, placed, settings, sram_boxes)
+        check_grid(report, placed)
+        check_chains(report, placed, macros, settings)
+    except InputError as error:
+        print("FAIL input                 %s" % error)
+        return 2
+    except (KeyError, IndexError, ValueError) as error:
+        print("FAIL input                 unreadable input: %s %s" % (type(error).__name__, error))
+        return 2
+
+    if report.failures:
+        print("check_floorplan: %d checks failed" % report.failures)
+        return 1
+    print("check_floorplan: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
