@@ -6,7 +6,7 @@ lassign $argv out_dir lanes file_list
 if {$out_dir eq ""} {
   error "usage: gatesyn tools/synth.tcl OUT_DIR \[LANES\] \[FILE_LIST\]"
 }
-if {$lanes eq ""}     { set lanes 2 }
+if {$lanes eq ""}     { set lanes 3 }
 if {$file_list eq ""} { set file_list rtl/files.f }
 file mkdir $out_dir
 

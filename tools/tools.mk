@@ -29,3 +29,12 @@ SYNTHESIZE     = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2)
 # refuses paths through a link and inputs in its own folder, so it runs from
 # the real parent of OUT_DIR.
 PROVE          = cd $$(realpath $(dir $(1))) && $(EQUIV) --config $(notdir $(1))/eqcheck.yaml
+
+# $(call PROVE_LAYOUT,NETLIST,OUT_DIR,LANES[,FILE_LIST]) proves a layout
+# netlist with its scan chains against the RTL at LANES (the sources of
+# FILE_LIST, default rtl/files.f). scan_en is held at 0, and scan_out is taken
+# off the reference and off a copy of the netlist in OUT_DIR.
+PROVE_LAYOUT   = mkdir -p $(2) && \
+                 python3 tools/eqcheck/drop_ports.py --top fse --port scan_out $(1) $(2)/fse.v && \
+                 $(SYNTH) tools/eqcheck/layout_ref.tcl $(2) $(3) $(4) && \
+                 cd $$(realpath $(dir $(2))) && $(EQUIV) --config $(notdir $(2))/eqcheck.yaml
