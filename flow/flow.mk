@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Layout stages from floorplan to detailed placement
+# flow.mk  Layout stages from floorplan to GDS
 # ============================================================================
 
 ifeq ($(origin PNR),undefined)
@@ -9,13 +9,17 @@ endif
 FLOW_BUILD   ?= build/flow
 FLOW_NETLIST ?= build/synth/fse.v
 FLOW_SDC     ?= constraints/fse_func.sdc
+FLOW_LANES   ?= 3
+FLOW_RTL     ?= rtl/files.f
 FLOW_THREADS ?= 4
 FLOW_CPUS    ?= 0-3
 OPENROAD     ?= openroad
 PYTHON       ?= python3
+FLOW_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+FLOW_KIT     ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
-FLOW_RUN = $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(PNR) -threads $(FLOW_THREADS) -no_splash -exit
+FLOW_RUN = $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(PNR) -threads $(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -30,6 +34,13 @@ FLOW_INPUTS_3_scan       = $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/scan.tcl
 FLOW_INPUTS_4_place_scan = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) flow/place.tcl
 FLOW_INPUTS_5_stitch     = $(FLOW_BUILD)/4_place_scan.odb $(FLOW_COMMON) flow/scan.tcl
 FLOW_INPUTS_6_place      = $(FLOW_BUILD)/5_stitch.odb $(FLOW_COMMON) flow/place.tcl
+FLOW_INPUTS_7_cts        = $(FLOW_BUILD)/6_place.odb $(FLOW_COMMON) flow/cts.tcl
+FLOW_INPUTS_8_groute     = $(FLOW_BUILD)/7_cts.odb $(FLOW_COMMON) flow/groute.tcl
+FLOW_INPUTS_9_route      = $(FLOW_BUILD)/8_groute.odb $(FLOW_COMMON) flow/droute.tcl
+FLOW_INPUTS_6_place_v    = $(FLOW_BUILD)/6_place.odb flow/settings.tcl flow/netlist.tcl
+FLOW_INPUTS_final        = $(FLOW_BUILD)/9_route.odb $(FLOW_COMMON) flow/finish.tcl
+FLOW_INPUTS_gds          = $(FLOW_BUILD)/final.def scripts/merge_gds.py
+FLOW_INPUTS_routed_png   = $(FLOW_BUILD)/final.def flow/settings.tcl flow/picture.tcl
 FLOW_INPUTS_placed_png   = $(FLOW_BUILD)/6_place.def flow/settings.tcl flow/picture.tcl
 
 $(FLOW_BUILD)/%.md5: FORCE
@@ -42,6 +53,13 @@ $(FLOW_BUILD)/3_scan.md5:       $(FLOW_BUILD)/2_pdn.odb
 $(FLOW_BUILD)/4_place_scan.md5: $(FLOW_BUILD)/3_scan.odb
 $(FLOW_BUILD)/5_stitch.md5:     $(FLOW_BUILD)/4_place_scan.odb
 $(FLOW_BUILD)/6_place.md5:      $(FLOW_BUILD)/5_stitch.odb
+$(FLOW_BUILD)/7_cts.md5:        $(FLOW_BUILD)/6_place.odb
+$(FLOW_BUILD)/8_groute.md5:     $(FLOW_BUILD)/7_cts.odb
+$(FLOW_BUILD)/9_route.md5:      $(FLOW_BUILD)/8_groute.odb
+$(FLOW_BUILD)/6_place_v.md5:    $(FLOW_BUILD)/6_place.odb
+$(FLOW_BUILD)/final.md5:        $(FLOW_BUILD)/9_route.odb
+$(FLOW_BUILD)/gds.md5:          $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/routed_png.md5:   $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/placed_png.md5:   $(FLOW_BUILD)/6_place.odb
 
 # ----------------------------------------------------------------------------
@@ -65,6 +83,37 @@ $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/5_stitch.md5
 $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/6_place.md5
 	FLOW_STEP=final $(FLOW_RUN) -log $(FLOW_BUILD)/6_place.log flow/place.tcl > /dev/null
 
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_cts.md5
+	$(FLOW_RUN) -log $(FLOW_BUILD)/7_cts.log flow/cts.tcl > /dev/null
+
+$(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/8_groute.md5
+	$(FLOW_RUN) -log $(FLOW_BUILD)/8_groute.log flow/groute.tcl > /dev/null
+
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/9_route.md5
+	$(FLOW_RUN) -log $(FLOW_BUILD)/9_route.log flow/droute.tcl > /dev/null
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.md5
+	$(FLOW_RUN) -log $(FLOW_BUILD)/final.log flow/finish.tcl > /dev/null
+
+# The SRAM has no layout in the platform, so its cell stays empty in the GDS.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.md5
+	$(FLOW_KLAYOUT) scripts/merge_gds.py --top fse \
+	  --tech $(FLOW_KIT)/KLayout/asap7.lyt \
+	  --lef $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(FLOW_KIT)/lef/fakeregfile_128x64.lef \
+	  $(foreach vt,R L SL,--gds $(FLOW_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fakeregfile_128x64' \
+	  $(FLOW_BUILD)/final.def $@ > $(FLOW_BUILD)/final_gds.log
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/routed_png.md5
+	$(FLOW_ENV) FLOW_PICTURE_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=600 \
+	  FLOW_PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(FLOW_BUILD)/routed_png.log 2>&1
+
+$(FLOW_BUILD)/6_place.v: $(FLOW_BUILD)/6_place_v.md5
+	FLOW_NETLIST_DB=$(FLOW_BUILD)/6_place.odb FLOW_NETLIST_OUT=$@ $(FLOW_RUN) -log $(FLOW_BUILD)/6_place_v.log flow/netlist.tcl > /dev/null
+
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed_png.md5
 	$(FLOW_ENV) FLOW_PICTURE_DEF=$(FLOW_BUILD)/6_place.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(FLOW_BUILD)/placed_png.log 2>&1
@@ -72,12 +121,19 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed_png.md5
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn scan place placed-picture check-floorplan FORCE
+.PHONY: floorplan pdn scan place cts groute route final gds routed-picture placed-picture \
+        check-floorplan clock-report equiv-placed FORCE
 
 floorplan:      $(FLOW_BUILD)/1_floorplan.odb
 pdn:            $(FLOW_BUILD)/2_pdn.odb
 scan:           $(FLOW_BUILD)/5_stitch.odb
 place:          $(FLOW_BUILD)/6_place.odb
+cts:            $(FLOW_BUILD)/7_cts.odb
+groute:         $(FLOW_BUILD)/8_groute.odb
+route:          $(FLOW_BUILD)/9_route.odb
+final:          $(FLOW_BUILD)/final.odb
+gds:            $(FLOW_BUILD)/final.gds
+routed-picture: $(FLOW_BUILD)/routed.png
 placed-picture: $(FLOW_BUILD)/placed.png
 
 check-floorplan: $(FLOW_BUILD)/6_place.odb
@@ -85,5 +141,36 @@ check-floorplan: $(FLOW_BUILD)/6_place.odb
 	  --floorplan $(FLOW_BUILD)/1_floorplan.def \
 	  --placed    $(FLOW_BUILD)/6_place.def \
 	  --settings  flow/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree on the final layout
+# ----------------------------------------------------------------------------
+# One session for each mode and corner; every one runs, and any failure fails
+# the target.
+CLOCK_MODES   := func shift
+CLOCK_CORNERS := slow typical fast
+
+clock-report: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/clock
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_MODE=$$mode CLOCK_SDC=constraints/fse_$$mode.sdc \
+	    CLOCK_CORNER=$$corner CLOCK_OUT=$(FLOW_BUILD)/clock/$${mode}_$$corner.rpt \
+	    $(FLOW_RUN) -log $(FLOW_BUILD)/clock/$${mode}_$$corner.log scripts/clock_report.tcl > /dev/null \
+	      || status=1; \
+	    grep -E '^(PASS|FAIL|insertion|slew|clock report)' $(FLOW_BUILD)/clock/$${mode}_$$corner.rpt \
+	      || { echo "clock report $$mode $$corner: no report"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ----------------------------------------------------------------------------
+# The last netlist up to global placement, with its scan chains, against the
+# RTL that FLOW_RTL lists, at FLOW_LANES
+equiv-placed: $(FLOW_BUILD)/6_place.v
+	$(call PROVE_LAYOUT,$(FLOW_BUILD)/6_place.v,$(FLOW_BUILD)/equiv_placed,$(FLOW_LANES),$(FLOW_RTL))
 
 FORCE:

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Picture of a placed DEF
+# picture.tcl  Picture of a placed or routed DEF
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -10,15 +10,26 @@ foreach lef_file [concat $cell_lefs $sram_lef] {
 }
 read_def $::env(FLOW_PICTURE_DEF)
 
-# Cells, macros and pins, without the power grid
+# Cells, macros and pins, without the power grid. A routed picture also
+# shows the signal layers that FLOW_PICTURE_LAYERS names.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
+set picture_layers [expr {[info exists ::env(FLOW_PICTURE_LAYERS)] ? $::env(FLOW_PICTURE_LAYERS) : ""}]
+if {[llength $picture_layers]} {
+  foreach layer $picture_layers {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  foreach kind {Signal Clock} {
+    gui::set_display_controls "Nets/$kind" visible true
+  }
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
 
 # Units in colours of their own. Names keep the netlist's escaped brackets,
 # so the lane patterns skip two characters before the lane index.
-set groups {{u_tap.*} {g_lane??0*} {g_lane??1*} {u_fit.*} {u_regs.* u_apb.* u_ctrl.*}}
+set groups {{u_tap.*} {g_lane??0*} {g_lane??1*} {g_lane??2*} {u_fit.*} {u_regs.* u_apb.* u_ctrl.*}}
 set colour 0
 foreach group $groups {
   foreach pattern $group {
@@ -28,7 +39,8 @@ foreach group $groups {
 }
 
 set die [[ord::get_db_block] getDieArea]
-save_image -width 1200 \
+set picture_width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1200}]
+save_image -width $picture_width \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   $::env(FLOW_PICTURE)
 exit

@@ -33,11 +33,19 @@ if {$step eq "final"} {
   global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left $place_pad -pad_right $place_pad
 
-  # The buffer strips beside the SRAM pins only steer global placement. They
-  # go now, so that the legalizer and the hold repair after the clock tree can
-  # use the room kept there.
-  foreach blockage [[ord::get_db_block] getBlockages] {
+  # The buffer strips beside the SRAM pins and the lane regions only steer
+  # global placement. They go now, so that the legalizer, the clock tree and
+  # the repairs can use the room kept there and put buffers among the lanes'
+  # cells.
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
+  }
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
   }
 
   # --------------------------------------------------------------------------

@@ -175,8 +175,12 @@ if {$step eq "swap"} {
         lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
       }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create $block [$db findMaster "$scan_twin($base)_$flavour"] $name]
+    if {$group ne "NULL"} {
+      $group addInst $twin
+    }
     foreach {pin net} $connections {
       [$twin findITerm $pin] connect $net
     }

@@ -20,8 +20,20 @@ set sram_master      fakeregfile_128x64
 set sram_lef         $platform_dir/lef/$sram_master.lef
 set sram_lib         $platform_dir/lib/NLDM/$sram_master.lib
 
-# Slow corner, SS 0.63 V 100 C, in every threshold flavour
-set slow_libs        [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib*]]
+# Slow corner (SS 0.63 V 100 C) for setup and fast corner (FF 0.77 V 0 C) for
+# hold, in every threshold flavour. The SRAM has a typical view only, which
+# serves both corners.
+proc corner_libs {corner} {
+  set files {}
+  foreach vt {R L SL} {
+    foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
+      lappend files [format "$::platform_dir/lib/NLDM/asap7sc7p5t_$group" "${vt}VT_${corner}_nldm"]
+    }
+  }
+  return $files
+}
+set slow_libs        [corner_libs SS]
+set fast_libs        [corner_libs FF]
 
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *ASYNC* DFFASRHQN*}
 
@@ -43,14 +55,40 @@ set tap_distance     25
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Two columns of three SRAMs, back to back at the core's centre line. Lane 0
-# is the west column (R0, pins west), lane 1 the east column (MY, pins east).
-set sram_columns     {{0 R0 west} {1 MY east}}
+# Three columns of three SRAMs, listed from west to east as lane, orientation
+# and the side that the pins face. Every column faces west (R0) into its own
+# lane region, so each lane sits between the tap and its SRAM pins: lane 0
+# beside the tap strip, lane 2 in the centre next to it, since the two share
+# groups 0 and 2 in the readout, and lane 1 in the east. The last column
+# closes the core's east edge. SRAMs turned to face east (MY or R180) are not
+# used: the router reaches their pins only through vias whose M4 pads come
+# too near the SRAM's M4 supply rails.
+set sram_columns     {{0 R0 west} {2 R0 west} {1 R0 west}}
 set sram_lane_regexp {lane[^0-9]*([0-9]+)}
 set sram_stack_gap   0.0
+
+# Gap between a west-facing column and an east-facing one after it, which
+# stand back to back (no such pair in this floorplan)
 set sram_back_gap    0.0
-set sram_x_grid      0.054
+
+# The pin edge of each column lies on a grid of 0.144 um, the common pitch of
+# the M3 and M5 tracks, at the phase that puts an M3 track 9 nm outside the
+# pins and an M5 track on them.
+set sram_pin_grid    0.144
+set sram_pin_phase   {R0 {0.090 0.0}}
 set sram_y_grid      2.160
+
+# The lane regions share the core's width equally, and the westmost one is
+# wider by the strip of tap pin flops.
+set tap_strip_width  6.0
+
+# Placement region of each lane's cells in global placement, none or
+# INCLUSIVE. The regions go before legalization.
+set lane_region_type INCLUSIVE
+
+# Share of the core's height above the SRAM stack, for the fit engine, the
+# solver and the loop filter
+set fit_band_share   0.36
 
 # Rows stop this far from each macro edge, for access to the M4 pins.
 set sram_halo        1.08
@@ -127,6 +165,57 @@ set place_pad        1
 set place_setup_margin 10
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers only. Clock wires are estimated on M5, where the tree runs,
+# instead of the platform's default of about 51 ohm/um.
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer  BUFx12f_ASAP7_75t_L
+set cts_wire_layer   M5
+
+# Skew bound of the tree, in ps, below the 30 ps that the port registers may
+# lie from the mean arrival, and the slew aimed at on register clock pins at
+# the slow corner, which keeps the typical corner under the 60 ps limit
+set cts_max_skew     20
+set cts_max_slew     60
+
+# Each SRAM's clock pins (25 fF each) get a leaf buffer of their own on the
+# register tree, placed beside them on the pin edge. It hangs on a tree net
+# that arrives at least the buffer's expected delay (ps) before the mean of
+# the registers, behind as many delay cells as that takes, up to a limit. A
+# leaf that comes later than the tolerance (ps) moves up the tree.
+set sram_clock_pins       {rclk wclk}
+set sram_clock_buffer     BUFx12f_ASAP7_75t_L
+set sram_clock_delay      30
+set sram_clock_delay_cell BUFx2_ASAP7_75t_L
+set sram_clock_chain_max  16
+set sram_clock_tolerance  15
+
+# Margins of the repair after the tree, in ps. Hold is repaired at both
+# corners, and the SRAM inputs take the 50 ps hold of the macro's view.
+set cts_setup_margin 5
+set hold_margin      5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each signal layer's tracks held back in global routing, as the
+# platform does, and the setup margin (ps) kept for the detailed routes
+set groute_adjustment   0.25
+set groute_setup_margin 5
+
+# Detailed routing starts only with no overflow and setup within this many
+# ps of met at the slow corner.
+set droute_setup_limit  -10
+
+# Filler cells, widest first, so that every row is filled. Each threshold
+# flavour has its own, which match the implant of the cells beside them.
+set filler_cells     {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set signal_layers    {M2 M7}
@@ -136,9 +225,21 @@ set grid_layers      {M8 M9}
 # ----------------------------------------------------------------------------
 # Stage start
 # ----------------------------------------------------------------------------
-proc load_stage {odb_file} {
-  foreach lib_file [concat $::slow_libs $::sram_lib] {
-    read_liberty $lib_file
+# A stage reads the slow corner alone, or both corners once the clock tree
+# is built, so that hold is repaired at the fast one.
+proc load_stage {odb_file {corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib_file [concat $::slow_libs $::sram_lib] {
+      read_liberty $lib_file
+    }
+  } else {
+    define_corners {*}$corners
+    foreach lib_file [concat $::slow_libs $::sram_lib] {
+      read_liberty -corner slow $lib_file
+    }
+    foreach lib_file [concat $::fast_libs $::sram_lib] {
+      read_liberty -corner fast $lib_file
+    }
   }
   read_db $odb_file
   read_sdc $::sdc_file

@@ -29,7 +29,8 @@ PIN_SIDES = [
     ("clk", "south"),
     ("rst_n", "south"),
 ]
-SRAM_COLUMNS = {"west": ("N", "west"), "east": ("FN", "east")}
+DEF_ORIENTATION = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+LANE_SHARE = 0.95
 
 
 class InputError(Exception):
@@ -67,6 +68,10 @@ def read_settings(path):
         "sram_lane_width": float(value("sram_lane_width")),
         "sram_lane_density": float(value("sram_lane_density")),
         "sram_lane_regexp": value("sram_lane_regexp"),
+        "sram_back_gap": float(value("sram_back_gap")),
+        "sram_pin_grid": float(value("sram_pin_grid")),
+        "sram_y_grid": float(value("sram_y_grid")),
+        "fit_band_share": float(value("fit_band_share")),
         "sram_columns": [split(column) for column in split(value("sram_columns"))],
         "scan_chains": int(value("scan_chains")),
         "scan_groups": [split(group) for group in split(value("scan_groups"))],
@@ -331,7 +336,8 @@ def check_srams(report, placed, macros, settings):
              if component["master"] == settings["sram_master"]}
     if not srams:
         report.result("sram columns", False, "no %s in the design" % settings["sram_master"])
-        return []
+        return [], []
+    master = macros[settings["sram_master"]]
     core = core_box(placed)
     boxes = {name: placed_box(placed, component, macros) for name, component in srams.items()}
 
@@ -344,49 +350,96 @@ def check_srams(report, placed, macros, settings):
         match = re.search(settings["sram_lane_regexp"], name.replace("\\", ""))
         lanes[name] = match.group(1) if match else None
 
-    expected = {column[2]: (column[0], column[1]) for column in settings["sram_columns"]}
-    if len(ordered) != 2 or sorted(expected) != ["east", "west"]:
-        report.result("sram columns", False, "%d columns at x %s, expected a west and an east column" %
-                      (len(ordered), ", ".join("%.3f" % x for x in ordered)))
-        return list(boxes.values())
+    expected = settings["sram_columns"]
     heights = [len(columns[x]) for x in ordered]
-    report.result("sram columns", heights[0] == heights[1],
-                  "two columns of %s SRAMs at x %.3f and %.3f um" %
-                  ("/".join(str(height) for height in heights), ordered[0], ordered[1]))
+    if len(ordered) != len(expected):
+        report.result("sram columns", False, "%d columns at x %s, the settings give %d" %
+                      (len(ordered), ", ".join("%.3f" % x for x in ordered), len(expected)))
+        return list(boxes.values()), []
+    report.result("sram columns", len(set(heights)) == 1,
+                  "%d columns of %s SRAMs at x %s um" %
+                  (len(ordered), "/".join(str(height) for height in heights),
+                   ", ".join("%.3f" % x for x in ordered)))
 
-    for side, x in zip(("west", "east"), ordered):
-        lane, _ = expected[side]
-        orient, facing = SRAM_COLUMNS[side]
+    # Lane, orientation and pin side of each column, from west to east
+    pin_edges = []
+    for index, (x, (lane, orientation, facing)) in enumerate(zip(ordered, expected)):
         names = sorted(columns[x])
+        orient = DEF_ORIENTATION.get(orientation)
         wrong_lane = [name for name in names if lanes[name] != lane]
         wrong_orient = [name for name in names if srams[name]["orient"] != orient]
-        wrong_facing = [name for name in names
-                        if pin_side(placed, macros[settings["sram_master"]], srams[name]["orient"]) != facing]
+        wrong_facing = [name for name in names if pin_side(placed, master, srams[name]["orient"]) != facing]
         wrong_turn = sorted(set(wrong_orient + wrong_facing))
-        report.result("sram %s lane" % side, not wrong_lane,
-                      "%d SRAMs, all of lane %s%s" %
-                      (len(names), lane, "; of another lane: " + " ".join(wrong_lane) if wrong_lane else ""))
-        report.result("sram %s orientation" % side, not wrong_turn,
-                      "%s (%s) with pins facing %s%s" %
-                      (orient, "R0" if orient == "N" else "MY", facing,
-                       "; turned otherwise: " + " ".join(wrong_turn) if wrong_turn else ""))
+        report.result("sram column %d lane" % index, not wrong_lane,
+                      "%d SRAMs at x %.3f, all of lane %s%s" %
+                      (len(names), x, lane, "; of another lane: " + " ".join(wrong_lane) if wrong_lane else ""))
+        report.result("sram column %d turn" % index, not wrong_turn and orient is not None,
+                      "%s with pins facing %s%s" %
+                      (orientation, facing, "; turned otherwise: " + " ".join(wrong_turn) if wrong_turn else ""))
+        column_x1 = min(boxes[name][0] for name in names)
+        column_x2 = max(boxes[name][2] for name in names)
+        pin_edges.append((lane, facing, column_x1, column_x2))
 
-    west = [boxes[name] for name in columns[ordered[0]]]
-    east = [boxes[name] for name in columns[ordered[1]]]
-    gap = min(box[0] for box in east) - max(box[2] for box in west)
-    centre_x = (core[0] + core[2]) / 2.0
-    report.result("sram back to back", 0 <= gap <= 1.0 and
-                  max(box[2] for box in west) <= centre_x + 0.5 and min(box[0] for box in east) >= centre_x - 0.5,
-                  "gap %.3f um between the columns, core centre line at x %.3f um" % (gap, centre_x))
+    # A column facing west and the next one facing east stand back to back.
+    for index in range(len(expected) - 1):
+        if expected[index][2] == "west" and expected[index + 1][2] == "east":
+            gap = pin_edges[index + 1][2] - pin_edges[index][3]
+            low = settings["sram_back_gap"]
+            report.result("sram back to back", low - 0.001 <= gap <= low + settings["sram_pin_grid"],
+                          "columns %d and %d %.3f um apart, the settings give %.3f and a pin grid of %.3f" %
+                          (index, index + 1, gap, low, settings["sram_pin_grid"]))
+
+    # The stack leaves the fit band above it.
     stack_y1 = min(box[1] for box in boxes.values())
     stack_y2 = max(box[3] for box in boxes.values())
-    offset = (stack_y1 + stack_y2) / 2.0 - (core[1] + core[3]) / 2.0
-    report.result("sram vertical centre", abs(offset) <= 2.2,
-                  "stack %.3f to %.3f um, %.3f um off the core's centre" % (stack_y1, stack_y2, offset))
-    return list(boxes.values())
+    target = core[3] - settings["fit_band_share"] * (core[3] - core[1])
+    report.result("sram stack height", abs(stack_y2 - target) <= settings["sram_y_grid"] / 2.0 + 0.001,
+                  "stack %.3f to %.3f um, top %.3f um from the fit band's edge at %.3f" %
+                  (stack_y1, stack_y2, stack_y2 - target, target))
+    return list(boxes.values()), pin_edges
 
 
-def check_halos(report, placed, macros, settings, sram_boxes):
+def lane_regions(pin_edges, core):
+    # Each lane's region runs from its column's pin edge to the next column or
+    # the core's edge on that side.
+    regions = {}
+    for index, (lane, facing, x1, x2) in enumerate(pin_edges):
+        if facing == "west":
+            limit = pin_edges[index - 1][3] if index > 0 else core[0]
+            regions[lane] = (limit, x1)
+        else:
+            limit = pin_edges[index + 1][2] if index + 1 < len(pin_edges) else core[2]
+            regions[lane] = (x2, limit)
+    return regions
+
+
+def check_lanes(report, placed, macros, settings, pin_edges):
+    if not pin_edges:
+        report.result("lane regions", False, "no SRAM columns to measure from")
+        return
+    regions = lane_regions(pin_edges, core_box(placed))
+    counts = defaultdict(lambda: [0, 0])
+    for name, component in placed["components"].items():
+        if component["master"] == settings["sram_master"]:
+            continue
+        match = re.match(r"g_lane\[(\d+)\]\.", name.replace("\\", ""))
+        if not match or match.group(1) not in regions or not re.match(r"(SDF|DFF|ICG)", component["master"]):
+            continue
+        box = placed_box(placed, component, macros)
+        centre = (box[0] + box[2]) / 2.0
+        x1, x2 = regions[match.group(1)]
+        counts[match.group(1)][0] += 1
+        if x1 <= centre <= x2:
+            counts[match.group(1)][1] += 1
+    shares = {lane: inside / float(total) for lane, (total, inside) in counts.items()}
+    report.result("lane regions", len(shares) == len(regions) and min(shares.values()) >= LANE_SHARE,
+                  "registers of each lane beside its own SRAM pins: %s, at least %d%%" %
+                  (", ".join("lane %s %.1f%% (x %.1f to %.1f)" % (lane, 100 * shares.get(lane, 0.0),
+                                                                   regions[lane][0], regions[lane][1])
+                             for lane in sorted(regions)), round(100 * LANE_SHARE)))
+
+
+def check_halos(report, placed, macros, settings, sram_boxes, pin_edges):
     halo = settings["sram_halo"]
     keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in sram_boxes]
     boxes = {}
@@ -401,26 +454,29 @@ def check_halos(report, placed, macros, settings, sram_boxes):
     report.result("sram halo", not intruders,
                   "%d cells inside the %.2f um halo%s" % (len(intruders), halo,
                                                            ": " + " ".join(intruders[:5]) if intruders else ""))
-    if not sram_boxes:
+    if not pin_edges:
         return
 
     # The strips beside the pin edges keep room for read registers and hold buffers.
-    x1 = min(box[0] for box in sram_boxes) - halo
-    x2 = max(box[2] for box in sram_boxes) + halo
     y1 = min(box[1] for box in sram_boxes)
     y2 = max(box[3] for box in sram_boxes)
     width = settings["sram_lane_width"]
     densities = []
-    for strip in ((x1 - width, y1, x1, y2), (x2, y1, x2 + width, y2)):
+    for lane, facing, x1, x2 in pin_edges:
+        if facing == "west":
+            strip = (x1 - halo - width, y1, x1 - halo, y2)
+        else:
+            strip = (x2 + halo, y1, x2 + halo + width, y2)
         area = 0.0
         for box in boxes.values():
             if overlaps(box, strip):
                 area += (min(box[2], strip[2]) - max(box[0], strip[0])) * (min(box[3], strip[3]) - max(box[1], strip[1]))
-        densities.append(area / ((strip[2] - strip[0]) * (strip[3] - strip[1])))
+        densities.append((lane, area / ((strip[2] - strip[0]) * (strip[3] - strip[1]))))
     limit = settings["sram_lane_density"]
-    report.result("sram buffer strips", max(densities) <= limit,
-                  "cell density %.0f%% west and %.0f%% east in the %.1f um strips, at most %.0f%%" %
-                  (100 * densities[0], 100 * densities[1], width, 100 * limit))
+    report.result("sram buffer strips", max(density for _, density in densities) <= limit,
+                  "cell density %s in the %.1f um strips, at most %.0f%%" %
+                  (", ".join("lane %s %.0f%%" % (lane, 100 * density) for lane, density in densities),
+                   width, 100 * limit))
 
 
 def check_pins(report, placed, settings, sram_boxes):
@@ -717,8 +773,9 @@ def main():
 
         check_settings(report, settings)
         check_outline(report, floorplan, macros)
-        sram_boxes = check_srams(report, placed, macros, settings)
-        check_halos(report, placed, macros, settings, sram_boxes)
+        sram_boxes, pin_edges = check_srams(report, placed, macros, settings)
+        check_lanes(report, placed, macros, settings, pin_edges)
+        check_halos(report, placed, macros, settings, sram_boxes, pin_edges)
         check_pins(report, placed, settings, sram_boxes)
         check_grid(report, placed)
         check_chains(report, placed, macros, settings)

@@ -1,0 +1,253 @@
+# ============================================================================
+# cts.tcl  Clock trees, SRAM clock leaves, setup and hold repair
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage $build_dir/6_place.odb {slow fast}
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers. Their clock pins leave the net now and get leaf
+# buffers of their own once the register tree stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set clock_net ""
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "SRAM [$inst getName] has no net on $pin"
+    }
+    if {$clock_net ne "" && $net ne $clock_net} {
+      error "SRAM [$inst getName] has its clock pins on different nets"
+    }
+    set clock_net $net
+    $iterm disconnect
+  }
+  lappend srams [list $inst [$clock_net getName]]
+}
+puts "CTS: [llength $srams] SRAMs taken off the clock nets"
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis \
+  -buf_list  $cts_buffers \
+  -root_buf  $cts_root_buffer \
+  -max_skew  $cts_max_skew \
+  -max_slew  $cts_max_slew
+
+# ----------------------------------------------------------------------------
+# SRAM leaf buffers
+# ----------------------------------------------------------------------------
+# Each SRAM's clock pins get a buffer of their own beside them, sized for the
+# two pins. It hangs on the nearest net of the SRAM's own tree (never one
+# behind a clock gate) that arrives early enough, and delay cells go in ahead
+# of it until the pins arrive with the mean of the registers. The gated
+# branches make up most of the tree, so the ungated nets near the SRAMs
+# arrive early.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tree_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc net_arrival {net} {
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    return [get_property [get_ports [$net getName]] arrival_max_rise]
+  }
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [ord::dbu_to_microns $best]
+}
+
+proc place_beside {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+
+array unset tree_nets
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend tree_nets([tree_root $net]) $net
+  }
+}
+
+# Mean arrival at the registers of clk, the clock of every SRAM
+set total 0.0
+set count 0
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set target [expr {$total / $count}]
+puts [format "CTS: mean arrival at %d registers of clk %.1f ps" $count $target]
+
+set leaf_master  [$db findMaster $sram_clock_buffer]
+set delay_master [$db findMaster $sram_clock_delay_cell]
+set index 0
+foreach entry $srams {
+  lassign $entry sram net_name
+  if {![info exists tree_nets($net_name)]} {
+    error "no clock tree on net $net_name for [$sram getName]"
+  }
+
+  # Beside the clock pins, outside the halo on the pin side
+  set pin_box [[$sram findITerm [lindex $sram_clock_pins 0]] getBBox]
+  set sram_box [$sram getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] > ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set pin_x [expr {[$sram_box xMax] + [ord::microns_to_dbu $sram_halo]}]
+  } else {
+    set pin_x [expr {[$sram_box xMin] - [ord::microns_to_dbu $sram_halo] - [$leaf_master getWidth]}]
+  }
+
+  set parent ""
+  set best 0.0
+  foreach net $tree_nets($net_name) {
+    if {[net_arrival $net] > $target - $sram_clock_delay} {
+      continue
+    }
+    set distance [net_distance $net $pin_x $pin_y]
+    if {$parent eq "" || $distance < $best} {
+      set parent $net
+      set best $distance
+    }
+  }
+
+  set leaf [odb::dbInst_create $block $leaf_master "sram_clock_leaf_$index"]
+  set leaf_net [odb::dbNet_create $block "sram_clock_$index"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $parent
+  [$leaf findITerm Y] connect $leaf_net
+  foreach pin $sram_clock_pins {
+    [$sram findITerm $pin] connect $leaf_net
+  }
+  place_beside $leaf $pin_x $pin_y
+
+  # Delay cells ahead of the leaf until the pins come within half a cell's
+  # delay of the mean. Only the first pin is timed: both share the leaf net.
+  set sram_pin [get_pins "[$sram getName]/[lindex $sram_clock_pins 0]"]
+  set first $leaf
+  set cells 0
+  set step 0.0
+  while 1 {
+    estimate_parasitics -placement
+    set arrival [get_property $sram_pin arrival_max_rise]
+    if {$cells > 0} {
+      set step [expr {$arrival - $previous}]
+    }
+    # Pins that come late without a delay cell move one level up the tree.
+    set driver [driver_iterm $parent]
+    if {$cells == 0 && $arrival > $target + $sram_clock_tolerance && $driver ne ""
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $parent
+      continue
+    }
+    if {$arrival >= $target - $step / 2.0 || $cells >= $sram_clock_chain_max} {
+      break
+    }
+    set previous $arrival
+    set cell [odb::dbInst_create $block $delay_master "sram_clock_delay_${index}_$cells"]
+    set cell_net [odb::dbNet_create $block "sram_clock_${index}_$cells"]
+    $cell_net setSigType CLOCK
+    [$first findITerm A] disconnect
+    [$cell findITerm A] connect $parent
+    [$cell findITerm Y] connect $cell_net
+    [$first findITerm A] connect $cell_net
+    place_beside $cell $pin_x $pin_y
+    set first $cell
+    incr cells
+  }
+  puts [format "CTS: %s on %s with %d delay cells, pins at %.1f ps, mean %.1f ps, beside %s" \
+    [$leaf getName] [$parent getName] $cells $arrival $target [$sram getName]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean arrival at the registers, which the
+# constraints find once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $build_dir/7_cts.odb
+write_def $build_dir/7_cts.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set report $build_dir/7_cts.timing.rpt
+report_clock_skew > $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 3 -digits 1 >> $report
+  report_checks -corner $corner -path_delay min -group_path_count 3 -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -1,0 +1,54 @@
+# ============================================================================
+# groute.tcl  Global routing and timing repair on its wires
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage $build_dir/7_cts.odb {slow fast}
+set_wire_rc -clock -layer $cts_wire_layer
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment [join $signal_layers -] $groute_adjustment
+# Without -allow_congestion an overflow stops the stage here.
+global_route -verbose -congestion_report_file $build_dir/8_groute.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Timing on the global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Cells that the repair moved or added get their routes anew.
+global_route -start_incremental
+global_route -verbose -end_incremental -congestion_report_file $build_dir/8_groute.congestion.rpt
+estimate_parasitics -global_routing
+
+write_db $build_dir/8_groute.odb
+write_def $build_dir/8_groute.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set report $build_dir/8_groute.timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 3 -digits 1 >> $report
+  report_checks -corner $corner -path_delay min -group_path_count 3 -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

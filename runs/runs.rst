@@ -1,0 +1,238 @@
+====
+Runs
+====
+
+The layout runs below take the block at ``LANES`` = 3, with nine SRAMs, from
+the floorplan towards the GDS. Each run name is used by the records in this
+folder. Runs L3-01 to L3-10 read netlist N1 and runs L3-11 to L3-14 read
+netlist N2 (section 2). Every run used 4 threads.
+
+1 Results
+=========
+
+The table gives the last stage that each run reached and its figures there.
+WNS and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) and hold
+is the worst hold slack over the slow and the fast corner (FF). Before the
+clock tree the clocks are ideal and hold is not repaired, so no hold figure is
+given. Placement and clock-tree figures rest on estimated wires, global-route
+figures on the global routes, and routed figures on extraction. Area is the
+cell and SRAM area with the utilization of the core. A dash means that the
+figure was not taken in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (µm², %)
+   * - L3-01
+     - placement
+     - +49.1
+     - 0
+     - —
+     - —
+     - —
+     - —
+   * - L3-02
+     - first placement, stopped (GPL-0301)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+   * - L3-03
+     - placement
+     - −676.8
+     - −10,674.9
+     - —
+     - —
+     - —
+     - —
+   * - L3-04
+     - placement
+     - +1.1
+     - 0
+     - —
+     - —
+     - —
+     - —
+   * - L3-05
+     - placement
+     - −55.5
+     - −77.2
+     - —
+     - —
+     - —
+     - —
+   * - L3-06
+     - placement
+     - +28.5
+     - 0
+     - —
+     - —
+     - —
+     - 10,724, 60
+   * - L3-07
+     - clock tree
+     - +24.1
+     - 0
+     - +8.1
+     - —
+     - —
+     - 11,090, 62
+   * - L3-08
+     - clock tree
+     - +1.5
+     - 0
+     - −0.1
+     - —
+     - —
+     - 11,431, 64
+   * - L3-09
+     - detailed route, stopped
+     - +39.7 (global route)
+     - 0
+     - +8.0
+     - 0
+     - about 900
+     - —
+   * - L3-10
+     - detailed route
+     - +30.5 (global route)
+     - 0
+     - +6.6
+     - 0
+     - 2,826
+     - —
+   * - L3-11
+     - detailed route
+     - +68.6 (global route)
+     - 0
+     - +10.2
+     - 0
+     - 2,826
+     - 11,792, 62
+   * - L3-12
+     - detailed route
+     - +91.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 11,787, 62
+   * - L3-13
+     - fill, stopped (DPL-0050)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+   * - L3-14
+     - GDS
+     - +85.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 11,782, 62
+
+2 Netlists
+==========
+
+Both netlists were synthesized at ``LANES`` = 3 with the project's synthesis
+make variable (``$(call SYNTHESIZE,DIR,3)``). N2 was made from a copy of the
+RTL taken into the run's own folder, because the RTL in the checkout was being
+changed during the runs, and the layout and its equivalence proof must read
+the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - RTL (SHA-256 prefix of the sources in file-list order)
+     - Cells
+     - Registers
+     - Area with SRAMs (µm²)
+     - Netlist SHA-256 prefix
+   * - N1
+     - not kept
+     - 43,848
+     - 12,229
+     - 9,481
+     - ``fa5ba3a9367f``
+   * - N2
+     - ``ed02e58d3277``
+     - 47,476
+     - 13,299
+     - 10,081
+     - ``10a4144e028c``
+
+3 Equivalence runs
+==================
+
+The proofs below compare a netlist with the RTL in the equivalence checker,
+with ``scan_en`` held at 0 and, for layout netlists, ``scan_out`` taken off
+both sides (the make target ``equiv-placed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Against
+     - Result
+     - Time
+   * - EQ-01
+     - placed netlist of L3-10 (from N1)
+     - RTL of the checkout at the time of the proof
+     - not equivalent (2,403 registers without partner)
+     - 2 min
+   * - EQ-02
+     - N2
+     - RTL ``ed02e58d3277``
+     - equivalent
+     - 14 s
+   * - EQ-03
+     - placed netlist of L3-11
+     - RTL ``ed02e58d3277``
+     - equivalent
+     - 48 s
+   * - EQ-04
+     - placed netlist of L3-14
+     - RTL ``ed02e58d3277``
+     - equivalent
+     - 34 s
+
+4 Records
+=========
+
+The runs that decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Runs
+     - Decision
+   * - ``layout_lane_regions.rst``
+     - L3-01 to L3-06
+     - lane regions from the registers' cones, fit band at 36% of the core
+   * - ``layout_sram_clocks.rst``
+     - L3-07 to L3-09
+     - regions released before legalization, SRAM clock leaves balanced by delay cells
+   * - ``layout_sram_orientation.rst``
+     - L3-09 to L3-12
+     - every SRAM column at R0, pin edges on the 0.144 µm track grid
+   * - ``layout_final.rst``
+     - L3-13, L3-14
+     - fillers of every flavour; figures of the layout at every stage and corner
+   * - ``layout_equivalence.rst``
+     - EQ-01 to EQ-04
+     - the layout proves against the RTL copy that it was synthesized from

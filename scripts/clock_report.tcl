@@ -1,0 +1,329 @@
+# ============================================================================
+# clock_report.tcl  Clock-tree slew, skew and insertion delay
+# ============================================================================
+# Runs in a session of its own for one corner and one mode, and exits 1 when
+# a limit is broken. A routed database is extracted, and a placed one (as
+# before routing, with CLOCK_ESTIMATE set) is estimated.
+
+set design_db  $::env(CLOCK_DB)
+set mode       $::env(CLOCK_MODE)
+set mode_sdc   $::env(CLOCK_SDC)
+set corner     $::env(CLOCK_CORNER)
+set out_file   $::env(CLOCK_OUT)
+set flow_dir   [file join [file dirname [info script]] .. flow]
+
+source [file join $flow_dir settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+# Without a clock-path slew limit in the constraints, the sign-off limit on
+# register clock pins at the typical corner applies.
+set typical_slew_limit 60.0
+set port_skew_limit    30.0
+set port_prefixes      {tap_ dly_}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+array set corner_tag {slow SS typical TT fast FF}
+if {![info exists corner_tag($corner)]} {
+  error "unknown corner $corner"
+}
+foreach lib_file [concat [corner_libs $corner_tag($corner)] $sram_lib] {
+  read_liberty $lib_file
+}
+read_db $design_db
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $rc_m8 -capacitance 0
+set_layer_rc -layer M9 -resistance $rc_m9 -capacitance 0
+if {[info exists ::env(CLOCK_ESTIMATE)]} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+set block [ord::get_db_block]
+set report [open $out_file w]
+set failures 0
+
+proc note {text} {
+  puts $::report $text
+  puts $text
+}
+
+proc fail {text} {
+  incr ::failures
+  note "FAIL $text"
+}
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+# From each clock port through buffers, inverters and clock gates down to the
+# clock pins of registers and macros
+proc single_output {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+set tree_pins {}
+set sink_pins {}
+array unset sink_clock
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach source [get_property $clock sources] {
+    set nets [list [[$block findBTerm [get_full_name $source]] getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net in $seen} {
+        continue
+      }
+      lappend seen $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+          lappend tree_pins $name
+          continue
+        }
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+          lappend sink_pins $name
+          set sink_clock($name) $clock_name
+          continue
+        }
+        lappend tree_pins $name
+        foreach output [single_output $inst] {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+note "clock report: mode $mode, corner $corner, [llength $tree_pins] tree pins, [llength $sink_pins] sink pins"
+
+# ----------------------------------------------------------------------------
+# Slew limit
+# ----------------------------------------------------------------------------
+# The constraints as read are written out, and a set_max_transition with
+# -clock_path in them binds every pin of the tree at every corner.
+set written [file rootname $out_file].sdc
+write_sdc $written
+set clock_path_limit ""
+set handle [open $written]
+foreach line [split [read $handle] \n] {
+  if {[string match {set_max_transition*-clock_path*} $line]
+      && [regexp {\s([0-9]+(?:\.[0-9]*)?)(?:\s|$)} $line -> value]} {
+    set clock_path_limit [expr {$clock_path_limit eq "" ? $value : min($clock_path_limit, $value)}]
+  }
+}
+close $handle
+file delete $written
+
+if {$clock_path_limit ne ""} {
+  set limit $clock_path_limit
+  set limited_pins [concat $tree_pins $sink_pins]
+  note [format "limit: %.1f ps on every tree pin, from set_max_transition -clock_path" $limit]
+} elseif {$corner eq "typical"} {
+  set limit $typical_slew_limit
+  set limited_pins $sink_pins
+  note [format "limit: %.1f ps on register and macro clock pins at the typical corner (no clock-path limit in the constraints)" $limit]
+} else {
+  set limit ""
+  set limited_pins {}
+  note "limit: none at this corner (no clock-path limit in the constraints), figures only"
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+proc pin_slew {name} {
+  set pin [get_pins $name]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+array unset slew
+foreach name [concat $tree_pins $sink_pins] {
+  set slew($name) [pin_slew $name]
+}
+
+foreach group {tree sink} {
+  set names [set ${group}_pins]
+  set worst ""
+  foreach name $names {
+    if {$worst eq "" || $slew($name) > $slew($worst)} {
+      set worst $name
+    }
+  }
+  note [format "slew %-5s %6d pins, worst %6.1f ps at %s" $group [llength $names] $slew($worst) $worst]
+}
+
+set over {}
+foreach name $limited_pins {
+  if {$slew($name) > $limit} {
+    lappend over [list $name $slew($name)]
+  }
+}
+set over [lsort -real -decreasing -index 1 $over]
+if {$limit ne ""} {
+  if {[llength $over]} {
+    fail [format "slew: %d pins over %.1f ps" [llength $over] $limit]
+    foreach entry [lrange $over 0 19] {
+      note [format "     %6.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
+    }
+  } else {
+    note [format "PASS slew: %d pins at most %.1f ps" [llength $limited_pins] $limit]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
+# The mean is that of the registers, against which the port budgets and the
+# macro clock pins are judged.
+array unset arrival
+array unset clock_sinks
+foreach name $sink_pins {
+  set arrival($name) [get_property [get_pins $name] arrival_max_rise]
+  if {![[[$block findInst [file dirname $name]] getMaster] isBlock]} {
+    lappend clock_sinks($sink_clock($name)) $name
+  }
+}
+
+array unset mean
+foreach clock [lsort [array names clock_sinks]] {
+  set values {}
+  foreach name $clock_sinks($clock) {
+    lappend values $arrival($name)
+  }
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set mean($clock) [expr {$total / [llength $values]}]
+  note [format "insertion %-9s %6d registers, min %6.1f mean %6.1f max %6.1f ps, skew %5.1f ps" \
+    $clock [llength $values] [lindex $values 0] $mean($clock) [lindex $values end] \
+    [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+
+# Macro clock pins against the mean of their clock's registers
+foreach name [lsort $sink_pins] {
+  set inst [$block findInst [file dirname $name]]
+  if {[[$inst getMaster] isBlock]} {
+    note [format "macro     %-56s %6.1f ps, %+6.1f from the mean, slew %5.1f ps" $name \
+      $arrival($name) [expr {$arrival($name) - $mean($sink_clock($name))}] $slew($name)]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers whose data pin is reached from a tap input, or whose output
+# reaches a tap or delay-word output, through buffers and inverters alone
+proc pass_through {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return ""
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  set outputs [single_output $inst]
+  if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+    return [list [lindex $inputs 0] [lindex $outputs 0]]
+  }
+  return ""
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set matched 0
+  foreach prefix $port_prefixes {
+    if {[string match $prefix* $port]} {
+      set matched 1
+    }
+  }
+  if {!$matched || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set input_port [expr {[$bterm getIoType] eq "INPUT"}]
+        if {$input_port && [$iterm isOutputSignal]} {
+          continue
+        }
+        if {!$input_port && ![$iterm isOutputSignal]} {
+          continue
+        }
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          set clock_pin "[$inst getName]/CLK"
+          if {[info exists arrival($clock_pin)] && $clock_pin ni $port_registers} {
+            lappend port_registers $clock_pin
+          }
+          continue
+        }
+        set passing [pass_through $inst]
+        if {$passing eq ""} {
+          continue
+        }
+        if {$input_port} {
+          lappend next [[lindex $passing 1] getNet]
+        } else {
+          lappend next [[lindex $passing 0] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
+set worst ""
+set worst_offset 0.0
+foreach name $port_registers {
+  set offset [expr {$arrival($name) - $mean($sink_clock($name))}]
+  if {$worst eq "" || abs($offset) > abs($worst_offset)} {
+    set worst $name
+    set worst_offset $offset
+  }
+}
+if {![llength $port_registers]} {
+  fail "port registers: none found behind the tap and delay-word ports"
+} elseif {abs($worst_offset) > $port_skew_limit} {
+  fail [format "port registers: %d, worst %+.1f ps from the mean at %s, limit %.0f ps" \
+    [llength $port_registers] $worst_offset $worst $port_skew_limit]
+} else {
+  note [format "PASS port registers: %d, worst %+.1f ps from the mean at %s, limit %.0f ps" \
+    [llength $port_registers] $worst_offset $worst $port_skew_limit]
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+if {$failures} {
+  note "clock report: $failures checks failed"
+  close $report
+  exit 1
+}
+note "clock report: all checks passed"
+close $report
+exit 0
