@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fse #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -210,14 +210,10 @@ module fse #(
   assign lane_gate_en = core_rst | lane_busy | fit_busy;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [43:0]  tributary_x;
-    logic [43:0]  tributary_y;
-    logic [39:0]  bin_k;
-    logic         sep_valid;
-    logic [6:0]   sep_addr;
-    logic         sep_first;
-    logic         sep_final;
-    logic [137:0] stat;
+    logic [87:0]  tributary_x;
+    logic [87:0]  tributary_y;
+    logic [79:0]  bin_k;
+    logic [383:0] stat;
 
     fse_icg u_icg (
       .clk  (clk),
@@ -228,19 +224,10 @@ module fse #(
 
     fse_sep u_sep (
       .clk         (lane_clk[l]),
-      .rst         (core_rst),
       .tap_data    (lane_data[80*l+79:80*l]),
-      .in_valid    (lane_valid[l]),
-      .in_addr     (lane_addr[7*l+6:7*l]),
-      .in_first    (lane_first[l]),
-      .in_final    (lane_final[l]),
       .tributary_x (tributary_x),
       .tributary_y (tributary_y),
-      .bin_k       (bin_k),
-      .out_valid   (sep_valid),
-      .out_addr    (sep_addr),
-      .out_first   (sep_first),
-      .out_final   (sep_final)
+      .bin_k       (bin_k)
     );
 
     fse_prod u_prod (
@@ -255,10 +242,10 @@ module fse #(
       .clk         (clk),
       .lane_clk    (lane_clk[l]),
       .rst         (core_rst),
-      .in_valid    (sep_valid),
-      .in_addr     (sep_addr),
-      .in_first    (sep_first),
-      .in_final    (sep_final),
+      .in_valid    (lane_valid[l]),
+      .in_addr     (lane_addr[7*l+6:7*l]),
+      .in_first    (lane_first[l]),
+      .in_final    (lane_final[l]),
       .stat        (stat),
       .fit_rd_en   (fit_rd_en[3*l+2:3*l]),
       .fit_rd_addr (fit_rd_addr[7*l+6:7*l]),

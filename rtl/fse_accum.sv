@@ -11,7 +11,7 @@ module fse_accum (
   input  logic [6:0]   in_addr,
   input  logic         in_first,
   input  logic         in_final,
-  input  logic [137:0] stat,
+  input  logic [383:0] stat,
 
   input  logic [2:0]   fit_rd_en,
   input  logic [6:0]   fit_rd_addr,
@@ -20,34 +20,51 @@ module fse_accum (
 );
 
   // ---------------------------------------------------------------------------
-  // Control pipeline, aligned with the product stages
+  // Control pipeline, aligned with the separation and product stages
   // ---------------------------------------------------------------------------
 
+  // m1 receives the beat from the slot select, m2 reads, m3 loads the read
+  // register, m4 meets the statistic, m5 holds the partial sums.
   logic       m1_valid;
-  logic       m1_read;
   logic [6:0] m1_addr;
   logic       m1_first;
   logic       m1_final;
   logic       m2_valid;
+  logic       m2_read;
   logic [6:0] m2_addr;
   logic       m2_first;
   logic       m2_final;
   logic       m3_valid;
+  logic       m3_clear;
   logic [6:0] m3_addr;
   logic       m3_first;
   logic       m3_final;
+  logic       m4_valid;
+  logic [6:0] m4_addr;
+  logic       m4_first;
+  logic       m4_final;
+  logic       m5_valid;
+  logic [6:0] m5_addr;
+  logic       m5_first;
+  logic       m5_final;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       m1_valid <= 1'b0;
-      m1_read  <= 1'b0;
       m2_valid <= 1'b0;
+      m2_read  <= 1'b0;
       m3_valid <= 1'b0;
+      m3_clear <= 1'b0;
+      m4_valid <= 1'b0;
+      m5_valid <= 1'b0;
     end else begin
       m1_valid <= in_valid;
-      m1_read  <= in_valid & ~in_first;
       m2_valid <= m1_valid;
+      m2_read  <= m1_valid & ~m1_first;
       m3_valid <= m2_valid;
+      m3_clear <= m2_valid & m2_first;
+      m4_valid <= m3_valid;
+      m5_valid <= m4_valid;
     end
   end
 
@@ -61,6 +78,12 @@ module fse_accum (
     m3_addr  <= m2_addr;
     m3_first <= m2_first;
     m3_final <= m2_final;
+    m4_addr  <= m3_addr;
+    m4_first <= m3_first;
+    m4_final <= m3_final;
+    m5_addr  <= m4_addr;
+    m5_first <= m4_first;
+    m5_final <= m4_final;
   end
 
   // ---------------------------------------------------------------------------
@@ -69,7 +92,7 @@ module fse_accum (
 
   logic [6:0] rd_addr;
 
-  assign rd_addr = m1_read ? m1_addr : fit_rd_addr;
+  assign rd_addr = m2_read ? m2_addr : fit_rd_addr;
 
   // ---------------------------------------------------------------------------
   // Write stage
@@ -84,15 +107,74 @@ module fse_accum (
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= m3_valid;
+      write_valid <= m5_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    write_addr  <= m3_addr;
-    write_first <= m3_first;
-    write_final <= m3_final;
+    write_addr  <= m5_addr;
+    write_first <= m5_first;
+    write_final <= m5_final;
   end
+
+  // ---------------------------------------------------------------------------
+  // Two-cycle add
+  // ---------------------------------------------------------------------------
+
+  // The read word and the two rows of the statistic meet in one carry-save
+  // level, and the sum is cut into 6-bit chunks whose carries wait a cycle.
+  // A chunk that carries out is never all ones, so in the second cycle each
+  // chunk takes at most one carry from below. Which chunks are all ones is
+  // found in the first cycle.
+  localparam int CHUNK  = 6;
+  localparam int CHUNKS = (32 + CHUNK - 1) / CHUNK;
+  localparam int TOP    = (CHUNKS - 1) * CHUNK;
+  localparam int SPLIT  = 32 + 2 * CHUNKS - 3;
+
+  function automatic logic [SPLIT-1:0] chunk_add(
+    input logic [31:0] old,
+    input logic [31:0] sum_row,
+    input logic [31:0] carry_row
+  );
+    logic [31:0]       x;
+    logic [31:0]       y;
+    logic [31:0]       total;
+    logic [CHUNKS-2:0] carries;
+    logic [CHUNKS-2:1] ones;
+    logic [CHUNK:0]    part;
+    x = old ^ sum_row ^ carry_row;
+    y = {(old[30:0] & sum_row[30:0]) | (old[30:0] & carry_row[30:0])
+         | (sum_row[30:0] & carry_row[30:0]), 1'b0};
+    for (int k = 0; k < CHUNKS - 1; k++) begin
+      part                  = {1'b0, x[k*CHUNK+:CHUNK]} + {1'b0, y[k*CHUNK+:CHUNK]};
+      total[k*CHUNK+:CHUNK] = part[CHUNK-1:0];
+      carries[k]            = part[CHUNK];
+      if (k > 0) begin
+        ones[k] = &part[CHUNK-1:0];
+      end
+    end
+    total[31:TOP] = x[31:TOP] + y[31:TOP];
+    return {ones, carries, total};
+  endfunction
+
+  function automatic logic [31:0] carry_add(
+    input logic [SPLIT-1:0] chunks
+  );
+    logic [31:0]       total;
+    logic [CHUNKS-2:0] carries;
+    logic [CHUNKS-2:1] ones;
+    logic [31:0]       result;
+    logic              carry_in;
+    {ones, carries, total} = chunks;
+    result[CHUNK-1:0] = total[CHUNK-1:0];
+    carry_in          = carries[0];
+    for (int k = 1; k < CHUNKS - 1; k++) begin
+      result[k*CHUNK+:CHUNK] = total[k*CHUNK+:CHUNK] + CHUNK'(carry_in);
+      carry_in               = carries[k] | (carry_in & ones[k]);
+    end
+    result[31:TOP] = total[31:TOP] + (32 - TOP)'(carry_in);
+    return result;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // One macro per statistic
@@ -100,17 +182,14 @@ module fse_accum (
 
   for (genvar s = 0; s < 3; s++) begin : g_stat
 
-    logic        [63:0] sram_rd_data;
-    logic        [63:0] old_word;
-    logic        [63:0] write_data;
-    logic signed [22:0] stat_re;
-    logic signed [22:0] stat_im;
-    logic signed [31:0] sum_re;
-    logic signed [31:0] sum_im;
+    logic [63:0]          sram_rd_data;
+    logic [63:0]          old_word;
+    logic [63:0]          write_data;
+    logic [2*SPLIT-1:0]   chunks;
 
     fse_sram u_sram (
       .clk     (clk),
-      .rd_en   (m1_read | fit_rd_en[s]),
+      .rd_en   (m2_read | fit_rd_en[s]),
       .rd_addr (rd_addr),
       .rd_data (sram_rd_data),
       .wr_en   (write_valid),
@@ -118,38 +197,31 @@ module fse_accum (
       .wr_data (write_data)
     );
 
-    // read data register beside the macro
+    // Read register beside the macro. A first-sweep write reads nothing and
+    // adds to zero.
     always_ff @(posedge lane_clk) begin
-      old_word <= sram_rd_data;
+      if (m3_clear) begin
+        old_word <= '0;
+      end else begin
+        old_word <= sram_rd_data;
+      end
     end
 
     assign rd_data[64*s+63:64*s] = old_word;
 
     // add
-    assign stat_re = stat[46*s+45:46*s+23];
-    assign stat_im = stat[46*s+22:46*s];
-
-    always_comb begin
-      if (m3_first) begin
-        sum_re = 32'(stat_re);
-        sum_im = 32'(stat_im);
-      end else begin
-        sum_re = old_word[63:32] + 32'(stat_re);
-        sum_im = old_word[31:0] + 32'(stat_im);
-      end
-    end
-
     always_ff @(posedge lane_clk) begin
-      write_data <= {sum_re, sum_im};
+      chunks     <= {chunk_add(old_word[63:32], stat[128*s+127:128*s+96], stat[128*s+95:128*s+64]),
+                     chunk_add(old_word[31:0], stat[128*s+63:128*s+32], stat[128*s+31:128*s])};
+      write_data <= {carry_add(chunks[2*SPLIT-1:SPLIT]), carry_add(chunks[SPLIT-1:0])};
     end
 
-    // block exponent, one's complement magnitude of the final writes
+    // Block exponent, one's complement magnitude of the final writes. The
+    // first sweep of every window clears it, so it takes no reset.
     logic [31:0] magnitude_or;
 
     always_ff @(posedge lane_clk) begin
-      if (rst) begin
-        magnitude_or <= '0;
-      end else if (write_valid && write_first) begin
+      if (write_valid && write_first) begin
         magnitude_or <= '0;
       end else if (write_valid && write_final) begin
         magnitude_or <= magnitude_or

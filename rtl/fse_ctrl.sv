@@ -56,6 +56,15 @@ module fse_ctrl (
   logic   skip;
   logic   drained;
 
+  // The window control takes the core reset from a register of its own, one
+  // cycle after the rest of the core, so that its load enables do not wait
+  // for the reset net of the whole block.
+  logic   ctrl_rst;
+
+  always_ff @(posedge clk) begin
+    ctrl_rst <= rst;
+  end
+
   // ---------------------------------------------------------------------------
   // State transitions
   // ---------------------------------------------------------------------------
@@ -103,7 +112,7 @@ module fse_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ctrl_rst) begin
       state <= IDLE;
     end else begin
       state <= state_next;
@@ -113,7 +122,7 @@ module fse_ctrl (
   // After an abort the next frame start may have been announced with the
   // slots of the broken window, so it is let pass and the one after it arms.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ctrl_rst) begin
       skip <= 1'b0;
     end else if (abort) begin
       skip <= 1'b1;
@@ -125,7 +134,10 @@ module fse_ctrl (
   assign arm_ready  = (state == ARMED) & cfg_en & ~skip;
   assign accum      = (state == ACCUM);
   assign armed_next = (state_next == ARMED);
-  assign accum_next = (state_next == ACCUM);
+
+  // This is state_next == ACCUM written flat, because the slot gates and
+  // tap_grp wait on it.
+  assign accum_next = arm | (accum & ~abort & ~window_end);
 
   // ---------------------------------------------------------------------------
   // Window settings, latched at the arming beat
@@ -144,13 +156,11 @@ module fse_ctrl (
     end
   end
 
+  // The settings follow the register file until the window arms, so they
+  // hold the values of the arming beat, and in reset they take the reset
+  // values of the register file.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      floor_s0 <= 21'd1;
-      gain_iq  <= 3'd3;
-      gain_xy  <= 3'd3;
-      loop_en  <= 1'b0;
-    end else if (arm) begin
+    if (state == IDLE || state == ARMED) begin
       floor_s0 <= cfg_floor;
       gain_iq  <= cfg_kiq;
       gain_xy  <= cfg_kxy;
@@ -168,7 +178,7 @@ module fse_ctrl (
   logic [1:0] frame_number;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ctrl_rst) begin
       frames_left  <= '0;
       frame_number <= 2'd0;
     end else if (arm) begin
@@ -183,7 +193,8 @@ module fse_ctrl (
   end
 
   assign last_frame = (frames_left == 10'd0);
-  assign last_next  = accum_next & ~arm & (next_frame ? (frames_left == 10'd1) : last_frame);
+  assign last_next  = accum & ~abort & ~window_end
+                    & (next_frame ? (frames_left == 10'd1) : last_frame);
 
   // sweep flags of the beat in the pin register
   always_comb begin
@@ -203,23 +214,23 @@ module fse_ctrl (
   // Lane occupancy and fit start
   // ---------------------------------------------------------------------------
 
-  // one bit per lane stage, tap output to write stage
-  logic [5:0] occupancy;
+  // one bit per lane stage, slot select to write stage
+  logic [6:0] occupancy;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ctrl_rst) begin
       occupancy <= '0;
     end else begin
-      occupancy <= {occupancy[4:0], take};
+      occupancy <= {occupancy[5:0], take};
     end
   end
 
   assign lane_busy = take | (|occupancy);
-  assign drained   = ~take & ~(|occupancy[4:0]);
+  assign drained   = ~take & ~(|occupancy[5:0]);
 
   // start leaves with the edge that writes the last word
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ctrl_rst) begin
       start <= 1'b0;
     end else begin
       start <= (state == DRAIN) & drained;
@@ -235,7 +246,7 @@ module fse_ctrl (
   assign st_fit   = (state == DRAIN) | (state == FIT);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ctrl_rst) begin
       abort_pulse <= 1'b0;
     end else begin
       abort_pulse <= abort;

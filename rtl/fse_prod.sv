@@ -4,56 +4,46 @@
 
 module fse_prod (
   input  logic         clk,
-  input  logic [43:0]  tributary_x,
-  input  logic [43:0]  tributary_y,
-  input  logic [39:0]  bin_k,
-  output logic [137:0] stat
+  input  logic [87:0]  tributary_x,
+  input  logic [87:0]  tributary_y,
+  input  logic [79:0]  bin_k,
+  output logic [383:0] stat
 );
 
-  // XIQ = XI * conj(XQ)
-  logic signed [22:0] xiq_re;
-  logic signed [22:0] xiq_im;
+  // Statistic s is {re_sum, re_carry, im_sum, im_carry} at [128s+127:128s].
+  // Each part is its sum row plus its carry row modulo 2^32.
 
+  // XIQ = XI * conj(XQ)
   fse_cmul #(.WIDTH(11)) u_xiq (
-    .clk  (clk),
-    .a_re (tributary_x[43:33]),
-    .a_im (tributary_x[32:22]),
-    .b_re (tributary_x[21:11]),
-    .b_im (tributary_x[10:0]),
-    .p_re (xiq_re),
-    .p_im (xiq_im)
+    .clk         (clk),
+    .re_operands (tributary_x[43:0]),
+    .im_operands (tributary_x[87:44]),
+    .re_sum      (stat[127:96]),
+    .re_carry    (stat[95:64]),
+    .im_sum      (stat[63:32]),
+    .im_carry    (stat[31:0])
   );
 
   // YIQ = YI * conj(YQ)
-  logic signed [22:0] yiq_re;
-  logic signed [22:0] yiq_im;
-
   fse_cmul #(.WIDTH(11)) u_yiq (
-    .clk  (clk),
-    .a_re (tributary_y[43:33]),
-    .a_im (tributary_y[32:22]),
-    .b_re (tributary_y[21:11]),
-    .b_im (tributary_y[10:0]),
-    .p_re (yiq_re),
-    .p_im (yiq_im)
+    .clk         (clk),
+    .re_operands (tributary_y[43:0]),
+    .im_operands (tributary_y[87:44]),
+    .re_sum      (stat[255:224]),
+    .re_carry    (stat[223:192]),
+    .im_sum      (stat[191:160]),
+    .im_carry    (stat[159:128])
   );
 
   // SXY = X(k) * conj(Y(k)), taken from the tap values of bin k
-  logic signed [20:0] sxy_re;
-  logic signed [20:0] sxy_im;
-
   fse_cmul #(.WIDTH(10)) u_sxy (
-    .clk  (clk),
-    .a_re (bin_k[39:30]),
-    .a_im (bin_k[29:20]),
-    .b_re (bin_k[19:10]),
-    .b_im (bin_k[9:0]),
-    .p_re (sxy_re),
-    .p_im (sxy_im)
+    .clk         (clk),
+    .re_operands (bin_k[39:0]),
+    .im_operands (bin_k[79:40]),
+    .re_sum      (stat[383:352]),
+    .re_carry    (stat[351:320]),
+    .im_sum      (stat[319:288]),
+    .im_carry    (stat[287:256])
   );
-
-  assign stat[45:0]   = {xiq_re, xiq_im};
-  assign stat[91:46]  = {yiq_re, yiq_im};
-  assign stat[137:92] = {{2{sxy_re[20]}}, sxy_re, {2{sxy_im[20]}}, sxy_im};
 
 endmodule

@@ -4,22 +4,18 @@
 
 module fse_sep (
   input  logic        clk,
-  input  logic        rst,
-
   input  logic [79:0] tap_data,
-  input  logic        in_valid,
-  input  logic [6:0]  in_addr,
-  input  logic        in_first,
-  input  logic        in_final,
-
-  output logic [43:0] tributary_x,
-  output logic [43:0] tributary_y,
-  output logic [39:0] bin_k,
-  output logic        out_valid,
-  output logic [6:0]  out_addr,
-  output logic        out_first,
-  output logic        out_final
+  output logic [87:0] tributary_x,
+  output logic [87:0] tributary_y,
+  output logic [79:0] bin_k
 );
+
+  // receive register, so that the wire from the slot select has a whole cycle
+  logic [79:0] tap_word;
+
+  always_ff @(posedge clk) begin
+    tap_word <= tap_data;
+  end
 
   // tap word fields, 10-bit two's complement
   logic signed [9:0] xk_i;
@@ -31,14 +27,14 @@ module fse_sep (
   logic signed [9:0] ym_i;
   logic signed [9:0] ym_q;
 
-  assign xk_i = tap_data[79:70];
-  assign xk_q = tap_data[69:60];
-  assign xm_i = tap_data[59:50];
-  assign xm_q = tap_data[49:40];
-  assign yk_i = tap_data[39:30];
-  assign yk_q = tap_data[29:20];
-  assign ym_i = tap_data[19:10];
-  assign ym_q = tap_data[9:0];
+  assign xk_i = tap_word[79:70];
+  assign xk_q = tap_word[69:60];
+  assign xm_i = tap_word[59:50];
+  assign xm_q = tap_word[49:40];
+  assign yk_i = tap_word[39:30];
+  assign yk_q = tap_word[29:20];
+  assign ym_i = tap_word[19:10];
+  assign ym_q = tap_word[9:0];
 
   // exact 11-bit sums
   logic signed [10:0] xi_re;
@@ -59,22 +55,12 @@ module fse_sep (
   assign yq_re = 11'(yk_q) + 11'(ym_q);
   assign yq_im = 11'(ym_i) - 11'(yk_i);
 
-  // output register
+  // Output register, once for the real and once for the imaginary part of
+  // each product, since one copy would drive every partial product of both.
   always_ff @(posedge clk) begin
-    tributary_x <= {xi_re, xi_im, xq_re, xq_im};
-    tributary_y <= {yi_re, yi_im, yq_re, yq_im};
-    bin_k       <= {xk_i, xk_q, yk_i, yk_q};
-    out_addr    <= in_addr;
-    out_first   <= in_first;
-    out_final   <= in_final;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= in_valid;
-    end
+    tributary_x <= {2{xi_re, xi_im, xq_re, xq_im}};
+    tributary_y <= {2{yi_re, yi_im, yq_re, yq_im}};
+    bin_k       <= {2{xk_i, xk_q, yk_i, yk_q}};
   end
 
 endmodule

@@ -169,6 +169,8 @@ module fse_tap #(
   // Slot select to the lanes
   // ---------------------------------------------------------------------------
 
+  // Every lane registers these outputs again on arrival, so that each drives
+  // one wire with a whole cycle to reach a lane beyond the SRAM columns.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int SLOT0 = (l == 2) ? 2 : l;
     localparam int SLOT1 = (l == 2) ? 0 : l + 2;
@@ -178,6 +180,19 @@ module fse_tap #(
     logic        stage_first;
     logic        stage_final;
     logic [79:0] stage_data;
+    logic        select;
+
+    // Phase of the beat in the pin register if a lane takes it, one register
+    // for each lane since it selects 80 bits. A beat taken while armed is
+    // the first of a window, and a taken beat that finds the frame full
+    // starts the next frame.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select <= 1'b0;
+      end else begin
+        select <= ~armed_next & (beat_next[6] ^ phase_next);
+      end
+    end
 
     always_ff @(posedge lane_clk[l]) begin
       if (rst) begin
@@ -188,10 +203,10 @@ module fse_tap #(
     end
 
     always_ff @(posedge lane_clk[l]) begin
-      stage_addr  <= {phase_next, take_index};
+      stage_addr  <= {select, take_index};
       stage_first <= beat_first;
       stage_final <= beat_final;
-      stage_data  <= phase_next ? slot_q[SLOT1] : slot_q[SLOT0];
+      stage_data  <= select ? slot_q[SLOT1] : slot_q[SLOT0];
     end
 
     assign lane_valid[l]           = stage_valid;
