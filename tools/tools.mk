@@ -12,6 +12,23 @@ SIM    := poppy sim
 EQUIV  := eqcheck
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# The simulator runs in four states, so every register starts unknown.
+SIM_THREADS ?= 3
+SIM_OPTIONS  = --threads $(SIM_THREADS) --timescale 1ns/1ps
+
+# $(call SIMULATE_RTL,TOP,SOURCES,FILE_LIST[,ARGS]) runs testbench TOP on the
+# sources and the RTL that FILE_LIST names, with plusargs ARGS.
+SIMULATE_RTL   = $(SIM) $(SIM_OPTIONS) $(2) -f $(3) --top $(1) $(4)
+
+# $(call SIMULATE_GATES,TOP,SOURCES,CELL_MODELS[,ARGS]) runs testbench TOP on a
+# netlist among SOURCES. Cell models are read as libraries, so only the cells
+# in use are built, and their specify blocks are left out.
+SIMULATE_GATES = $(SIM) $(SIM_OPTIONS) -nospecify $(2) $(addprefix -v ,$(3)) --top $(1) $(4)
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
