@@ -48,6 +48,7 @@ $(FLOW_BUILD)/%.md5: FORCE
 	@md5sum $(FLOW_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(FLOW_BUILD)/1_floorplan.md5:  $(FLOW_NETLIST)
 $(FLOW_BUILD)/2_pdn.md5:        $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_BUILD)/3_scan.md5:       $(FLOW_BUILD)/2_pdn.odb
 $(FLOW_BUILD)/4_place_scan.md5: $(FLOW_BUILD)/3_scan.odb

@@ -1,0 +1,170 @@
+# ============================================================================
+# signoff.mk  Sign-off run, own checks and hand-off views
+# ============================================================================
+
+ifeq ($(origin PNR),undefined)
+include tools/tools.mk
+endif
+ifeq ($(origin FLOW_RUN),undefined)
+include flow/flow.mk
+endif
+
+PYTHON         ?= python3
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/fse.toml
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    ?= build/signoff/fse
+
+CHECK_BUILD    ?= build/checks
+CHECK_CPUS     ?= $(FLOW_CPUS)
+CHECK_THREADS  ?= 3
+
+.PHONY: signoff scan-shift reset-x slvt-share views
+
+# ----------------------------------------------------------------------------
+# Cell models for gate-level simulation
+# ----------------------------------------------------------------------------
+# The kit has models of its RVT cells only. Run-time copies serve the LVT and
+# SLVT cells under their own names with the same function, and leave out the
+# cells that sim/ models. Flop outputs change 10 ps after the clock edge, so
+# that no flop on a deeper branch of the zero-delay clock tree takes the new
+# value at the same edge.
+SIM_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SIM_OWN_MODELS := $(wildcard sim/*.sv)
+SIM_CELLS      := $(foreach vt,R L SL,$(CHECK_BUILD)/cells/asap7_$(vt).v)
+
+$(CHECK_BUILD)/cells/asap7_%.v: $(SIM_KIT_MODELS) $(SIM_OWN_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(SIM_KIT_MODELS)" || { echo "no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	cat $(SIM_KIT_MODELS) | sed -E \
+	  -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #(0.01) (\2, \3);/' \
+	  $(foreach model,$(basename $(notdir $(SIM_OWN_MODELS))),-e '/^module $(model) /,/^endmodule/d') \
+	  > $@.new
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_CHAINS  ?= $(FLOW_BUILD)/scan_chains.rpt
+SCAN_DIR      = $(CHECK_BUILD)/scan
+SCAN_SOURCES  = tests/scan/fse_scan_tb.sv $(SCAN_NETLIST) $(SIM_OWN_MODELS)
+SCAN_ARGS     = +chains=$(SCAN_DIR)/chains.hex
+
+scan-shift: $(FLOW_BUILD)/final.odb $(SIM_CELLS)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.hex $(SCAN_DIR)/chains.log $(SCAN_DIR)/sim.log
+	@status=0; \
+	$(PYTHON) tests/scan/chain_lengths.py --report $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --out $(SCAN_DIR)/chains.hex > $(SCAN_DIR)/chains.log 2>&1 || status=1; \
+	if [ $$status = 0 ]; then \
+	  taskset -c $(CHECK_CPUS) $(call SIMULATE_GATES,fse_scan_tb,$(SCAN_SOURCES),$(SIM_CELLS),$(SCAN_ARGS)) \
+	    > $(SCAN_DIR)/sim.log 2>&1 || status=1; \
+	  grep -q '^scan shift: PASS$$' $(SCAN_DIR)/sim.log || status=1; \
+	fi; \
+	{ \
+	  echo "scan shift: $(SCAN_NETLIST), chains from $(SCAN_CHAINS)"; \
+	  tail -n 1 $(SCAN_DIR)/chains.log; \
+	  if [ -f $(SCAN_DIR)/sim.log ]; then tail -n 24 $(SCAN_DIR)/sim.log; fi; \
+	  if [ $$status = 0 ]; then echo "PASS scan-shift"; else echo "FAIL scan-shift"; fi; \
+	} | tee $(CHECK_BUILD)/scan_shift.rpt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state reset on the RTL and the final netlist
+# ----------------------------------------------------------------------------
+# RESET_ARGS passes plusargs to the testbench, for example +reset_ns=10.
+RESET_RTL     ?= rtl/files.f
+RESET_NETLIST ?= $(FLOW_BUILD)/final.v
+RESET_ARGS    ?=
+RESET_DIR      = $(CHECK_BUILD)/reset
+RESET_BENCH    = tests/reset/fse_reset_tb.sv
+RESET_SOURCES  = $(RESET_BENCH) $(RESET_NETLIST) $(SIM_OWN_MODELS)
+
+reset-x: $(FLOW_BUILD)/final.odb $(SIM_CELLS)
+	@mkdir -p $(RESET_DIR)
+	@rm -f $(RESET_DIR)/rtl.log $(RESET_DIR)/netlist.log
+	@status=0; \
+	taskset -c $(CHECK_CPUS) $(call SIMULATE_RTL,fse_reset_tb,$(RESET_BENCH) $(SIM_OWN_MODELS),$(RESET_RTL),$(RESET_ARGS)) \
+	  > $(RESET_DIR)/rtl.log 2>&1 || status=1; \
+	grep -q '^reset: PASS$$' $(RESET_DIR)/rtl.log || status=1; \
+	taskset -c $(CHECK_CPUS) $(call SIMULATE_GATES,fse_reset_tb,$(RESET_SOURCES),$(SIM_CELLS),$(RESET_ARGS)) \
+	  > $(RESET_DIR)/netlist.log 2>&1 || status=1; \
+	grep -q '^reset: PASS$$' $(RESET_DIR)/netlist.log || status=1; \
+	{ \
+	  echo "reset on the RTL of $(RESET_RTL)"; \
+	  tail -n 20 $(RESET_DIR)/rtl.log; \
+	  echo; \
+	  echo "reset on the netlist $(RESET_NETLIST)"; \
+	  tail -n 20 $(RESET_DIR)/netlist.log; \
+	  if [ $$status = 0 ]; then echo "PASS reset-x"; else echo "FAIL reset-x"; fi; \
+	} | tee $(CHECK_BUILD)/reset_x.rpt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# SLVT share of the final layout
+# ----------------------------------------------------------------------------
+SLVT_LAYOUT ?= $(FLOW_BUILD)/final.def
+SLVT_MACROS := fakeregfile_128x64
+
+slvt-share: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(CHECK_BUILD)
+	$(PYTHON) scripts/slvt_share.py $(SLVT_LAYOUT) $(addprefix --macro ,$(SLVT_MACROS)) \
+	  --report $(CHECK_BUILD)/slvt_share.rpt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract, netlist and constraints come from one session, and the SPEF
+# and Liberty model of each corner from a session of their own.
+VIEWS_DIR     ?= build/views
+VIEWS_CORNERS := slow typical fast
+VIEWS_INPUTS   = $(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_COMMON)
+VIEWS_RUN      = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) taskset -c $(CHECK_CPUS) $(PNR) -threads $(CHECK_THREADS)
+VIEWS_BLOCK   := $(addprefix $(VIEWS_DIR)/fse,.lef .v _func.sdc _shift.sdc)
+VIEWS_TIMING  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fse_$(corner).lib $(VIEWS_DIR)/fse_$(corner).spef)
+
+$(VIEWS_BLOCK) &: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=block $(VIEWS_RUN) -log $(VIEWS_DIR)/block.log flow/views.tcl > /dev/null
+
+$(VIEWS_DIR)/fse_%.lib $(VIEWS_DIR)/fse_%.spef: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=$* $(VIEWS_RUN) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null
+
+$(VIEWS_DIR)/fse.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views: $(VIEWS_BLOCK) $(VIEWS_TIMING) $(VIEWS_DIR)/fse.gds
+	@ls -l $^
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The layout is built to GDS, then the sign-off command and every own check
+# run, each to the end. The target passes only on SIGNOFF PASS with every own
+# check passed, and build/checks/signoff.rpt lists each result.
+SIGNOFF_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share
+
+signoff: final gds
+	@mkdir -p $(CHECK_BUILD) $(dir $(SIGNOFF_OUT))
+	@echo "signoff run $(SIGNOFF_CONFIG), log in $(CHECK_BUILD)/signoff_run.log"
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	  > $(CHECK_BUILD)/signoff_run.log 2>&1 || status=1; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECK_BUILD)/signoff_run.log | tail -n 1); \
+	if [ "$$verdict" != "SIGNOFF PASS" ]; then status=1; fi; \
+	echo "$${verdict:-no verdict}  signoff run $(SIGNOFF_CONFIG)" > $(CHECK_BUILD)/signoff.rpt; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
+	      > $(CHECK_BUILD)/$$check.log 2>&1; then \
+	    echo "PASS  $$check" >> $(CHECK_BUILD)/signoff.rpt; \
+	  else \
+	    echo "FAIL  $$check, see $(CHECK_BUILD)/$$check.log" >> $(CHECK_BUILD)/signoff.rpt; \
+	    status=1; \
+	  fi; \
+	done; \
+	cat $(CHECK_BUILD)/signoff.rpt; \
+	exit $$status
