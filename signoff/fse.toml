@@ -41,6 +41,50 @@ stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack"]
+reason = "toggle request and acknowledge of the register handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst.rst_n_meta", "u_core_rst_apb.rst_n_meta"]
+reason = "core reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_rst.rst_n_meta", "u_apb_rst_core.rst_n_meta"]
+reason = "APB reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+to     = ["u_apb.rdata"]
+reason = "read data held by the core end and taken only when the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "address, data and direction held by the APB end until the acknowledge returns, taken when the synchronized request toggles"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addresses only, and no register field above bit 20"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
