@@ -52,9 +52,10 @@ module fse_apb (
   // Transfer decode
   // After a reset of this end alone, req may differ from the core's
   // acknowledge for a few cycles. A new transfer is held until the two agree.
-  // A setup phase seen during the reset is held as well. An access phase
-  // without a setup phase seen is a transfer that may have been started
-  // before the reset, so it is answered with an error and never restarted.
+  // A setup phase seen during the reset is dropped, so its access phase
+  // arrives without a setup phase seen. Such an access phase may belong to a
+  // transfer started before the reset, so it is answered with an error once
+  // the reset ends and is never started.
   assign settled   = (ack_sync == req);
   assign setup     = psel & ~penable;
   assign orphan    = psel & penable & ~busy & ~hold & ~done;
@@ -70,7 +71,7 @@ module fse_apb (
   // flight behind it.
   always_ff @(posedge apb_pclk) begin
     if (rst) begin
-      hold  <= candidate;
+      hold  <= 1'b0;
       busy  <= 1'b0;
       lost  <= 1'b0;
       done  <= 1'b0;

@@ -67,6 +67,8 @@ module fse_regs (
   localparam logic [2:0]  KXY_RESET     = 3'd3;
   localparam logic [20:0] FLOOR_RESET   = 21'd1;
 
+  logic        regs_rst;
+  logic        access_rst;
   logic        req_sync;
   logic        access;
   logic        write_access;
@@ -91,6 +93,20 @@ module fse_regs (
   logic [31:0] read_word;
 
   // ==========================================================================
+  // Local resets
+  // ==========================================================================
+
+  // The core reset is taken from registers of its own, one cycle after its
+  // synchronizer. The copy for the access decode has a single load, so the
+  // load enables do not wait for the reset net. The APB reset comes straight
+  // from its synchronizer, because the core end must see it before the APB
+  // end clears the held transfer.
+  always_ff @(posedge clk) begin
+    regs_rst   <= rst;
+    access_rst <= rst;
+  end
+
+  // ==========================================================================
   // Handshake
   // ==========================================================================
 
@@ -107,7 +123,7 @@ module fse_regs (
     ack <= req_sync;
   end
 
-  assign access       = (req_sync ^ ack) & ~rst & ~apb_rst;
+  assign access       = (req_sync ^ ack) & ~(access_rst | apb_rst);
   assign write_access = access & req_write;
   assign read_access  = access & ~req_write;
   assign addr         = {req_addr, 2'b00};
@@ -122,8 +138,8 @@ module fse_regs (
   // Clock gates
   // ==========================================================================
 
-  assign access_gate_en = access | rst;
-  assign fit_gate_en    = fit_done | rst;
+  assign access_gate_en = access | regs_rst;
+  assign fit_gate_en    = fit_done | regs_rst;
 
   fse_icg u_access_icg (
     .clk  (clk),
@@ -144,7 +160,7 @@ module fse_regs (
   // ==========================================================================
 
   always_ff @(posedge access_clk) begin
-    if (rst) begin
+    if (regs_rst) begin
       cfg_en     <= 1'b0;
       cfg_loop   <= 1'b0;
       cfg_window <= WINDOW_RESET;
@@ -175,7 +191,7 @@ module fse_regs (
 
   // Abort flag, a new abort wins over a clear in the same cycle
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (regs_rst) begin
       abort <= 1'b0;
     end else if (abort_pulse) begin
       abort <= 1'b1;
@@ -186,7 +202,7 @@ module fse_regs (
 
   // Last fit
   always_ff @(posedge fit_clk) begin
-    if (rst) begin
+    if (regs_rst) begin
       fits         <= '0;
       fit_noslope  <= '0;
       fit_exps     <= '0;
