@@ -4,15 +4,28 @@ Burgundy-FSE design review
 
 The plan of the block was reviewed before design work began, by working
 concrete cases through it and recomputing its budgets. The plan was then
-fixed for each fault, and no requirement was eased. Rows R1 to R12 come from
-the review of the plan, rows S1 to S3 from a second review of the plan, and
-rows B1 and B2 are the two budgets that the review left open. The table below
-gives each failing case with its severity, the fix and the test or run that
-covers it.
+fixed for each fault, and no requirement was eased. The change to three
+lanes, nine SRAMs and a new floorplan was later reviewed the same way.
+
+The Status column says "passes" only where a committed run shows it. The
+reference model's tests pass (54 tests). The testbench has not yet passed on
+the RTL as it stands, so every row that a testbench run covers is still
+planned. Layout figures come from run L3-14 and are those of the layout
+flow's timer and checks, since the sign-off command has not passed on that
+layout.
+
+--------------------
+1 Review of the plan
+--------------------
+
+Rows R1 to R12 come from the review of the plan, rows S1 to S3 from a second
+review of the plan, and rows B1 and B2 are the two budgets that the review
+left open. The table below gives each failing case with its severity, the
+fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 26 22 8
+   :widths: 5 29 8 24 20 14
 
    * - Row
      - Failing case
@@ -27,9 +40,9 @@ covers it.
      - serious
      - Round once after the factor, skew = RNE(32 N/D), saturated to 16 bits.
        Each statistic's factor and sign are stated.
-     - model test of small injected skews, ``+test=skews`` (case
-       skew_small)
-     - planned
+     - model test of small injected skews at two and three lanes,
+       ``+test=skews`` (case skew_small)
+     - model test passes, testbench planned
    * - R2
      - An all-zero tap, or a tone that leaves weight on one bin pair, gives
        D = 0. The divider returns all ones and the loop drives the delay
@@ -37,8 +50,9 @@ covers it.
      - serious
      - D = 0 or S0 below FLOOR gives no slope, a NOSLOPE bit and a zero
        loop increment.
-     - ``+test=degenerate`` (cases zero and tone)
-     - planned
+     - model tests of a zero tap, a single tone and the floor,
+       ``+test=degenerate`` (cases zero, tone and floor)
+     - model tests pass, testbench planned
    * - R3
      - W = 17 leaves groups 0 and 1 one addition ahead. An exponent taken in
        the last sweep sees frame 16 alone, misses groups 2 and 3, and a
@@ -46,8 +60,9 @@ covers it.
      - serious
      - Gather the exponent over the final write of each address, in
        frames W-2 and W-1, and state the uneven addition count.
-     - ``+test=windows`` (case odd_peak)
-     - planned
+     - model tests of an odd window at two and three lanes,
+       ``+test=windows`` (case odd_peak)
+     - model tests pass, testbench planned
    * - R4
      - The largest word at 45 degrees with both parts near 2^20. An exponent
        that fits each part in 12 bits allows a magnitude of 5791, and 9537
@@ -55,8 +70,9 @@ covers it.
      - serious
      - Shift the parts into [-1024, 1023], so the weight with the gain of
        1.6468 stays at or below 2389.
-     - model test at 45 degrees, ``+test=skews`` (case peak45)
-     - planned
+     - model tests at 45 degrees at two and three lanes, ``+test=windows``
+       (case peak45)
+     - model tests pass, testbench planned
    * - R5
      - Three lanes, W = 1024, steady signal. The two words of a group-0 pair
        are each near the exponent's bound, so their sum needs 13 bits of
@@ -64,9 +80,13 @@ covers it.
      - serious
      - A 33-bit pair adder and one guard bit in the exponent at three
        lanes, with the 2:1 addition count stated.
-     - model test at three lanes, and the testbench case lanes3_basic if
-       trial synthesis chooses three lanes
-     - planned
+     - model tests of the pair sum and the guard bit at three lanes, and
+       ``+test=windows`` (case peak45, whose pair 46 of group 2 sums two
+       words near 2^20 at three lanes). The vectors lanes2_basic and
+       lanes1_basic cover the other sizes and need a design built with
+       that ``LANES``.
+     - model tests pass, testbench planned, no run at one or two lanes set
+       up
    * - R6
      - W = 16, the neighbour restarts in frame 3 and a frame start comes at
        beat 40. The new frame's first beat is lost behind gated slots or
@@ -112,9 +132,9 @@ covers it.
      - serious
      - Each SRAM gets a leaf buffer of its own, sized for its load and
        balanced with the registers.
-     - sign-off checks clocks and electrical, the project's clock-slew
-       measurement at each corner and mode
-     - planned
+     - sign-off checks clocks and electrical, the project's clock report at
+       each corner and mode (row A3)
+     - clock report of L3-14 passes, sign-off planned
    * - R10
      - The ASAP7 scan flop's SI arcs do not depend on SE, so with SE at 0
        the path from ``scan_in`` is timed on ``clk`` against a 4.5 ns input
@@ -131,7 +151,7 @@ covers it.
        strobe comes and the ``fit_cycles`` figure never ends.
      - minor
      - ``dly_valid`` follows every completed fit.
-     - ``+test=workload`` with a converged loop (case converge), printing
+     - ``+test=converge`` (case converge) and ``+test=workload``, printing
        ``fit_cycles``
      - planned
    * - R12
@@ -150,7 +170,7 @@ covers it.
        unwrapped value clamped to 19 bits.
      - model test with a +1.5 sample skew, ``+test=skews`` (cases
        skew_large and anti_phase)
-     - planned
+     - model test passes, testbench planned
    * - S2
      - Both resets overlap while both ends of the handshake copy each other.
        ``req`` and ``ack`` swap through the synchronizers, and the reset that
@@ -177,16 +197,126 @@ covers it.
        the logic's power density, so the drop depends on the strap pitch
        near the SRAM columns (M8 crossings about 10 um apart there).
      - open budget
-     - The first routed grid sets the strap pitch, and the run records
-       give the drop.
+     - The grid has M8 and M9 straps every 5.4 um over the whole core
+       (rows A4 and A5).
      - sign-off check ir, 2% on VDD and on VSS
-     - planned
+     - planned, no IR figure yet
    * - B2
      - Hold on the tap inputs at FF with a minimum input delay of 0. The
        clock arrival at the pin registers must be covered by the input wire
        or by hold buffers, which cost setup in the 284 ps budget at SS.
      - open budget
-     - The first clock tree keeps the port-register tree short, and the
-       run records give hold and setup slack on the tap inputs.
+     - The tree keeps the port registers within 30 ps of the mean arrival,
+       and hold is repaired at FF.
      - sign-off check slack, hold at FF and setup at SS
+     - L3-14 meets hold at FF (+4.9 ps) and setup at SS (+85.0 ps) on the
+       flow's timer, sign-off planned
+
+-------------------------------------
+2 Review of the change to three lanes
+-------------------------------------
+
+Trial synthesis set ``LANES`` to 3 (specification, section 5), which brings
+nine SRAMs, and the floorplan changed to three SRAM columns, all facing
+west, with the lanes in the order 0, 2 and 1 from west to east
+(specification, section 6). The cases below were worked through that sizing
+and the floorplan of L3-14 by arithmetic and from the run records. Rows A5
+and A6 are faults. In the other rows the case held, and the row says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - Area and pins. N2 gives 7,604 um2 of cells and 2,528 um2 of SRAM, so
+       the core is 108.918 x 175.5 um. Across it lie the 6.0 um tap strip,
+       three columns of 8.36 um and three lane regions of about 26 um, each
+       about 45% full. The stack of 100.8 um under a north band of 62.8 um
+       leaves 11.9 um below it. The 324 west pins fit along the stack at a
+       0.311 um pitch against the minimum of 0.288 um, the 49 east pins
+       along the north band at 1.28 um, and the 118 south pins along 111 um.
+     - held
+     - none needed
+     - floorplan check (outline, columns, regions, halo, pin sides, scan)
+     - floorplan check of L3-14 passes
+   * - A2
+     - Tap to the far lane. Lane 1's receive register lies 68 to 95 um east
+       of the tap strip, past the columns of lanes 0 and 2, which block M1
+       to M4. Its 90 wires (80 data, 7 address, 3 flags) and lane 2's cross
+       lane 0's column on M6, 180 wires against about 1,300 M6 tracks that
+       the grid leaves over its 100.8 um. Each wire is a register-to-register
+       path with a whole cycle, and 100 um of M6 is about 1.2 kOhm and
+       18 fF, some 10 ps of wire delay.
+     - held
+     - none needed
+     - routed timing of L3-14, global route overflow
+     - L3-14 setup +85.0 ps at SS, no overflow, sign-off planned
+   * - A3
+     - Nine SRAM clock leaves. Eighteen clock pins of 25 fF hang in pairs on
+       nine BUFx12f leaves of their own, each behind 1 to 8 BUFx2 delay
+       cells. In L3-14 they arrive -8.2 to +18.9 ps from the registers' mean
+       at SS with 46 to 50 ps of slew. The late end costs the SRAM read path
+       18.9 ps of 889. The SRAM inputs need the view's 50 ps of hold, the
+       clock's lateness and 8 ps of uncertainty in data delay at FF, which
+       hold repair added.
+     - held
+     - none needed
+     - the project's clock report at each corner and mode, sign-off checks
+       clocks and slack
+     - clock report of L3-14 passes, hold at FF +4.9 ps, sign-off planned
+   * - A4
+     - IR with nine SRAMs at 2.0 mW each. They draw 18 mW, 2.9 mA each at
+       0.7 V. Over each macro about 36 via stacks from M5 to the M8 mesh
+       carry 80 uA each, which with the flow's via resistances drops about
+       0.6 mV a stack and 0.2 mV along the M5 strap. The SRAM path takes
+       about 1 mV of the 4 mV that its level of the grid is given.
+     - held, by estimate
+     - none needed
+     - sign-off check ir at the workload's power
+     - planned, no IR figure yet
+   * - A5
+     - IR budget between levels. The specification gave the whole 2%
+       (14 mV) to the levels of the block's grid, and sign-off feeds
+       the block over its M9 pins. On the chip the drop of the chip's grid
+       from its bumps to those pins adds to it, so a block at its limit
+       leaves the chip's grid no drop at all, and any drop of the chip's
+       grid puts the total over 2%.
+     - serious
+     - The block takes 7 mV (1%) from its M9 pins down, and the chip's grid
+       the other 7 mV (specification, section 9, and the integration
+       notes).
+     - sign-off check ir, its ``ir_drop_mv`` figure read against 7 mV on
+       each net
+     - open, no IR figure yet
+   * - A6
+     - Scan ports in ``shift``. The layout repairs hold with the functional
+       constraints alone, where ``scan_in`` has a false path, so no path
+       from a ``scan_in`` pin to its chain head is repaired. In ``shift``
+       the sign-off timing of L3-14 finds hold at ``scan_in[11]`` to the
+       head of chain 11 (a product register of lane 1) at -76.5 ps at SS,
+       with 20 endpoints failing. ``scan_en``, timed from both clocks,
+       reaches ``scan_out[15]`` through chain 15's output gate and misses
+       setup by 42.6 ps at SS.
+     - serious
+     - Repair hold with the ``shift`` constraints as well, and give chain
+       15's output gate a ``scan_en`` branch near its pin. Not yet done.
+     - sign-off check slack in ``shift`` at SS, TT and FF, and the scan
+       shift simulation
+     - open
+   * - A7
+     - Lane pipeline hazard. The new pipeline reads an address at edge 4
+       and writes it at edge 8 after the beat's capture, and the address
+       comes back 128 beats later. The fit's start leaves with the last
+       write's edge, so its first read comes at least one cycle later.
+       ``fit_cycles`` grows to 849 against the limit of 960.
+     - held
+     - none needed
+     - ``+test=workload`` and every testbench run, whose SRAM model returns
+       unknown data on a read of the address written in the same cycle
      - planned

@@ -185,9 +185,10 @@ Phase  tap_grp   Lane 0  Lane 1 (LANES>=2)  Lane 2 (LANES=3)
 =====  ========  ======  =================  =================
 
 The data of a slot that no lane takes in a frame are ignored and may take any
-value, so the equalizer may hold them. With ``LANES`` = 3 the equalizer
-presents slot 2 - ``tap_grp`` as well, because ``tap_grp`` names only the
-slots of lanes 0 and 1.
+value, so the equalizer may hold them. The block is built with ``LANES`` = 3
+and takes three slots in every frame. The equalizer presents slot
+2 - ``tap_grp`` as well, because ``tap_grp`` names only the slots of lanes 0
+and 1, so it may hold slot 3 in phase 0 and slot 1 in phase 1.
 
 2.3 Bin-group select
 ====================
@@ -289,23 +290,35 @@ them stable for the whole access, as APB3 requires.
 ``apb_pready`` is 1 only in the cycle that completes an access, and
 ``apb_pslverr`` is valid only in that cycle and 0 otherwise. ``apb_prdata``
 carries the read value in the completing cycle of a read without error and is
-0 in every other cycle. In ``func`` a normal access has three or four wait
-states. They cover the two synchronizers and the core's access cycle, and
-their number varies because the clocks are asynchronous.
+0 in every other cycle.
 
-An access completes with ``apb_pslverr`` = 1 and has no effect in the cases
-below:
+In ``func`` a normal access has three wait states. The request reaches the
+core end, is performed and is acknowledged within four ``clk`` cycles, well
+inside one ``apb_pclk`` period, and the acknowledge then takes two
+``apb_pclk`` cycles through its synchronizer. The master must still wait for
+``apb_pready``, because the count grows after an APB reset (section 8.3) and
+with a slower ``clk``.
+
+An access completes with ``apb_pslverr`` = 1 in the cases below:
 
 - its setup phase falls while the APB end sees the core reset, and it then
-  completes in its first access-phase cycle,
-- it is pending when the APB end first sees the core reset,
-- its setup phase fell while the APB end was in its own reset, or it has an
-  access phase without a setup phase.
+  completes in its first access-phase cycle with no effect,
+- it is in flight when the APB end first sees the core reset, and it then
+  waits for its acknowledge, which the core end returns in reset too, and
+  completes when that arrives,
+- its setup phase falls while the APB end is in its own reset, or it was
+  in flight as the APB end entered its own reset and the master still holds
+  it afterwards. ``apb_pready`` stays 0 in the reset, and the access
+  completes one cycle after the APB end leaves its reset, with no further
+  effect.
 
-In the second case the access may already have been performed, and its
-effect is lost with the reset. No other access gets an error. Addresses
-without a register read 0 and ignore writes, and writes to read-only
-registers are ignored, all with ``apb_pslverr`` = 0 and normal wait states.
+In the second case a write may have been performed before the core end saw
+the reset, and its effect is then lost with the reset. In the third case a
+write in flight may or may not have been performed before the core end saw
+the APB reset, and it is never performed afterwards. No other access gets an
+error. Addresses without a register read 0 and ignore writes, and writes to
+read-only registers are ignored, all with ``apb_pslverr`` = 0 and normal
+wait states.
 
 -----------
 5 Registers
@@ -485,11 +498,15 @@ below, or the order is stated to be free.
 
 ``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins.
 Each must be held low for at least 3 ``apb_pclk`` periods (30 ns) in
-``func``, which covers more than 3 ``clk`` periods. The two resets may
-overlap in any order and for any length. A reset reaches the logic of each
-domain within 3 cycles of that domain's clock after the pin falls, and leaves
-it 2 or 3 cycles after the pin rises. No port accepts a transfer while the
-logic behind it is in reset.
+``func``, which covers more than 33 ``clk`` periods. Both clocks must run
+while a reset pin is low, because each pin reaches the logic only through
+the two-flop synchronizers of both domains and acts as a synchronous reset.
+The two resets may overlap in any order and for any length. A reset reaches
+the logic of each domain within 3 cycles of that domain's clock after the
+pin falls, and leaves it 2 or 3 cycles after the pin rises. Some parts of
+the core take the reset through one more register of their own, one ``clk``
+cycle later. No port accepts a transfer while the logic behind it is in
+reset.
 
 8.2 One domain alone
 ====================
@@ -518,8 +535,12 @@ A reset of one domain alone affects the block as listed below.
        writes without reading
      - unaffected
    * - APB port
-     - each access completes at once with ``apb_pslverr`` = 1
-     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0
+     - a new access completes in its first access-phase cycle with
+       ``apb_pslverr`` = 1, and one in flight waits for its acknowledge and
+       completes with ``apb_pslverr`` = 1
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and an
+       access whose setup phase fell in the reset or before it completes
+       with ``apb_pslverr`` = 1 after the reset if the master still holds it
    * - Core end of the handshake
      - loads ``ack`` from the synchronized ``req`` and performs no access
      - loads ``ack`` from the synchronized ``req`` and performs no access
@@ -533,25 +554,30 @@ ignored until software sets CTRL.EN.
 8.3 Handshake rules in reset
 ============================
 
-The two ends of the handshake follow these rules, so that no access is
-replayed after a reset and neither end waits for ever:
+The two ends of the handshake follow the rules below, so that no access is
+replayed after a reset and neither end waits for ever.
 
-- While the core end sees either reset (its own synchronized ``rst_n``, or
-  ``apb_presetn`` synchronized into ``clk``) it loads ``ack`` from the
-  synchronized ``req`` and performs no access.
+- The core end loads ``ack`` from the synchronized ``req`` in every cycle.
+  While it sees either reset (its own synchronized ``rst_n``, or
+  ``apb_presetn`` synchronized into ``clk``), a change of ``req`` is taken
+  without an access.
 - The APB end is reset only by its own reset. Its reset sets ``req`` to 0,
-  and it never copies the acknowledge. After its reset it starts no access
-  until the synchronized ``ack`` equals ``req``.
-- While the APB end sees the core reset (``rst_n`` synchronized into
-  ``apb_pclk``), an access completes in its first access-phase cycle with
-  ``apb_pslverr`` = 1 and has no effect. An access pending when the APB end
-  first sees the core reset completes with ``apb_pslverr`` = 1.
+  the held direction to read and the held address to 0x000, and it never
+  copies the acknowledge. It starts no access until the synchronized
+  ``ack`` equals ``req``.
 - While the APB end is in its own reset, ``apb_pready``, ``apb_pslverr`` and
-  ``apb_prdata`` are 0.
-- The APB reset also sets the held direction to read and the held address to
-  0x000. An APB reset of minimum length can end before the core end sees
-  ``req`` return to 0, and the core end then performs one read of ID, which
-  has no effect. The APB end waits for that acknowledge before its next
+  ``apb_prdata`` are 0, and a setup phase is not taken. An access phase
+  whose setup phase the APB end has not taken outside its reset may belong
+  to a transfer started before the reset, so it is answered with
+  ``apb_pslverr`` = 1 one cycle after the reset ends and is never started.
+- While the APB end sees the core reset (``rst_n`` synchronized into
+  ``apb_pclk``), a new access completes in its first access-phase cycle with
+  ``apb_pslverr`` = 1 and has no effect. An access in flight when the APB end
+  first sees the core reset waits for its acknowledge and completes with
+  ``apb_pslverr`` = 1.
+- An APB reset of minimum length can end before the core end sees ``req``
+  return to 0. The core end then performs one read of ID (0x000), which has
+  no effect, and the APB end waits for that acknowledge before its next
   access.
 
 8.4 Accesses around a reset
@@ -567,17 +593,20 @@ Cycle 1 is the ``apb_pclk`` cycle in which the reset pin rises.
    * - Case
      - Outcome
    * - Access in flight when ``rst_n`` falls
-     - completes normally if the core performed it before it saw the reset
-       (a write is then undone by the reset), or with ``apb_pslverr`` = 1 and
-       no effect. The order is free.
+     - completes normally if its acknowledge returns before the APB end sees
+       the core reset (a write is then undone by the reset), or waits for
+       its acknowledge and completes with ``apb_pslverr`` = 1 and no effect.
+       The order is free.
    * - Access in flight when ``apb_presetn`` falls
      - a write may or may not have been performed, and it is not performed
        after the reset. ``apb_pready`` stays 0 in the reset, and if the
        master still holds the access afterwards it ends with
        ``apb_pslverr`` = 1.
    * - Access with its setup phase in cycle 1 or 2 after ``rst_n``
-     - completes at once with ``apb_pslverr`` = 1 and has no effect
-   * - Access with its setup phase in cycle 1 or 2 after ``apb_presetn``
+     - completes in its first access-phase cycle with ``apb_pslverr`` = 1
+       and has no effect
+   * - Access with its setup phase in cycle 1 or 2 after ``apb_presetn``,
+       or during that reset
      - ``apb_pready`` is 0 until the APB end leaves its reset, then the
        access completes with ``apb_pslverr`` = 1 and has no effect
    * - Access with its setup phase in cycle 3 after either reset
@@ -588,15 +617,18 @@ Cycle 1 is the ``apb_pclk`` cycle in which the reset pin rises.
    * - Beat after ``rst_n`` rises, before software sets CTRL.EN
      - ignored, because the block is in IDLE
 
-An access that completes with an error after a reset can be repeated at once.
+An access that completes with an error after a reset can be repeated at
+once.
 
 -------------
 9 Scan ports
 -------------
 
 In ``func`` the scan ports take no part in operation. ``scan_en`` must be
-held at 0, ``scan_in`` is ignored and ``scan_out`` is 0. In ``shift`` both
-clocks run at 10 ns, ``scan_en`` = 1 selects the scan path of all flops and
-opens all clock gates, and chain i shifts from ``scan_in[i]`` to
-``scan_out[i]``. Each chain holds flops of one clock only. The run records
-give the chain lengths.
+held at 0, ``scan_in`` is ignored and ``scan_out`` is 0, because each chain's
+last flop reaches its ``scan_out`` pin through an AND gate with ``scan_en``.
+In ``shift`` both clocks run at 10 ns, ``scan_en`` = 1 selects the scan path
+of all flops and opens all clock gates, and chain i shifts from
+``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock only.
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. The
+specification, section 7.5, gives the chain lengths.

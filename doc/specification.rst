@@ -24,9 +24,12 @@ slope for each statistic. The loop filter turns the three slopes into four
 12-bit delay words. Ports, registers and protocols are given in the
 Burgundy-FSE interface document.
 
-The parameter ``LANES`` (1 to 3, planned at 2) sets the number of product
-lanes, and section 5 gives its effect. The units below are one module each
-and follow the data from west to east. The stage counts are design targets.
+The parameter ``LANES`` (1 to 3) sets the number of product lanes. It is
+set to 3 for this block, so the block holds nine SRAMs (section 5). The units
+below are one module each and follow the data from west to east. The stage
+counts of the tap and the lanes are those of the RTL. The fit engine is
+pipelined for the 889 ps clock, and its latency is given as a share of the
+measured throughput in section 4.
 
 .. list-table::
    :header-rows: 1
@@ -38,21 +41,22 @@ and follow the data from west to east. The stage counts are design targets.
      - Stages
    * - Tap
      - ``fse_tap``
-     - pin registers, frame and beat count, sweep phase, slot select,
-       ``tap_grp``
+     - pin registers, frame and beat count, sweep phase, slot select
+       register of each lane, ``tap_grp``
      - 2
    * - Separation
      - ``fse_sep``
-     - tributary spectra, exact 11-bit sums
-     - 1
+     - receive register, tributary spectra in exact 11-bit sums
+     - 2
    * - Products
      - ``fse_prod``, ``fse_cmul``
-     - three statistics per bin pair, exact
-     - 3
+     - three statistics per bin pair, radix-4 Booth products in two
+       carry-save stages, exact
+     - 2
    * - Accumulator
      - ``fse_accum``, ``fse_sram``
-     - read, register, add, write
-     - 3
+     - read, read register, two-cycle add, write
+     - 4
    * - Window control
      - ``fse_ctrl``
      - window states, settings latched at arm, hand-over to the fit
@@ -60,7 +64,7 @@ and follow the data from west to east. The stage counts are design targets.
    * - Fit
      - ``fse_fit``, ``fse_cordic``, ``fse_rsum``
      - readout, block exponent, CORDIC, unwrapping, five sums
-     - about 24
+     - pipelined
    * - Solver
      - ``fse_solve``
      - three slopes, sequential
@@ -68,7 +72,7 @@ and follow the data from west to east. The stage counts are design targets.
    * - Loop filter
      - ``fse_loop``
      - delay words
-     - 2
+     - pipelined
    * - Registers
      - ``fse_apb``, ``fse_regs``
      - APB3 slave, register file, register handshake
@@ -141,9 +145,9 @@ change. SXY itself is not invariant. Its magnitude and phase follow the
 polarization state, and it vanishes when the state lies on the X or the Y
 axis, where the X/Y skew cannot be measured. The block exponent and the
 truncated CORDIC can move the fixed-point result by a rounding step. The
-property is therefore tested in floating point by a model test (model/test_fse_model.py)
-that rotates the state at random and checks that each injected skew is
-recovered.
+property is therefore tested in floating point by a test of the reference
+model that rotates the state at random and checks that each injected skew
+is recovered.
 
 2.3 Accumulation
 ================
@@ -162,14 +166,37 @@ so a part stays within 512 x 2^21 = 2^30 < 2^31 and cannot overflow. SXY stays
 within 2^28.
 
 With an odd W, groups 0 and 1 are taken in (W + 1)/2 frames and groups 2 and
-3 in (W - 1)/2 frames, because the last frame has phase 0. The fit treats all
-groups alike, and their weights differ in about that ratio.
+3 in (W - 1)/2 frames, because the last frame has phase 0. With three lanes
+groups 0 and 2 are both taken in W frames, since lane 2 takes them in the
+opposite phases, and the additions of groups 0 to 3 for W = 17 are 17, 9, 17
+and 8. The fit treats all groups alike, and their weights differ in about
+that ratio.
 
-The read of an address and its write are 3 cycles apart, and the address is
-visited again only after 128 valid beats. No forwarding is needed, and the
-read and write ports never meet on one address in one cycle. The readout of a
-window starts only after the last write has left the lane pipeline
-(section 3).
+Every lane runs the same pipeline, and every stage advances in each clock
+cycle while a beat is in flight. The table below gives the register that
+each ``clk`` edge loads for one beat, counted from edge 0, which captures the
+beat at the pins.
+
+=====  ==========================================================================
+Edge   Register loaded
+=====  ==========================================================================
+0      pin registers of the tap
+1      slot select register of the lane, in the tap
+2      receive register, in the lane's region
+3      tributary spectra (separation sums)
+4      first carry-save stage of the products, SRAM read address taken
+5      statistic as a sum row and a carry row, read register beside the macro
+6      old word and both rows in one carry-save level, 6-bit chunk sums
+7      chunk carries resolved, write word
+8      SRAM write
+=====  ==========================================================================
+
+The read of an address and its write are therefore 4 cycles apart, and the
+address is visited again only after 128 valid beats. No forwarding is needed,
+and the read and write ports never meet on one address in one cycle. A
+write of the first sweep reads nothing, and its read register is cleared. The
+window control starts the fit with edge 8 of the window's last beat, so the
+readout reads no word before its last write (section 3).
 
 2.4 Block exponent
 ==================
@@ -202,7 +229,10 @@ then reach 2^31, which needs the 33rd bit. A sum of two parts lies in
 e = max(0, b - 9), which keeps the shifted sum in [-1024, 1023].
 
 A part is at most 2^30, which bounds b at 31 and e at 21 (22 with three
-lanes). The EXP register gives each e in 5 bits.
+lanes). The EXP register gives each e in 5 bits. The register that gathers
+M_s has no reset, because the writes of the first sweep clear it and the
+final writes follow in frames W-2 and W-1, which come after the first sweep
+for every W of 16 or more.
 
 2.5 CORDIC
 ==========
@@ -333,21 +363,38 @@ within 150 cycles after the last pair of its statistic, and the solution of
 statistic s overlaps the readout of statistic s + 1, so only the last
 statistic's solution adds to the fit time.
 
-The model's tests measure the accuracy on synthetic windows of 16 frames
-(bins scaled to a peak of 480, five seeds, skews swept in steps of 128/1024
-sample). The table below gives the largest error that the tests allow.
+The accuracy of the fixed-point estimate was measured with the reference
+model on synthetic windows of 16 frames, with the bins scaled to a peak of
+480. The table below gives the largest error found in each sweep at two and
+at three lanes. A clean signal has I and Q fully correlated and no noise,
+and a noisy one has a correlation of 0.9 and noise about 23 dB below the
+signal. The single-kind sweeps use five seeds and skews from -4096 to
++4096/1024 sample in steps of 128, the combined sweeps 60 seeds with random
+skews, and the small-skew sweep 40 seeds with +10 and -10/1024 sample of
+each kind (240 runs at each lane count).
 
-=========================================================================  ==============
-Signal                                                                     Error (1/1024)
-=========================================================================  ==============
-One kind of skew alone within 4 samples, I and Q fully correlated          8
-All three kinds together, I/Q skews within 1/4 sample                      12
-I/Q correlation 0.9, noise about 23 dB below the signal                    24
-=========================================================================  ==============
+====================================================================  ==========  ==========
+Sweep                                                                 LANES = 2   LANES = 3
+====================================================================  ==========  ==========
+One kind alone, clean, error of that kind                             8           14
+One kind alone, clean, within 1/4 sample                              7           11
+Small skews of 10/1024 sample, clean                                  6           9
+I/Q skew within 1/4 sample, clean, X/Y skew read                      5           12
+All three kinds, I/Q within 1/4 sample, X/Y within 4 samples, clean   11          18
+One kind alone, noisy                                                 23          19
+All three kinds, noisy                                                30          33
+====================================================================  ==========  ==========
 
-The floor in every arithmetic shift biases the skews by about -1 to
--2/1024 sample. I/Q skews beyond about half a sample disturb the X/Y
-estimate by hundreds of units, and within 1/4 sample by at most 5/1024.
+All errors are in units of 1/1024 sample. At three lanes the exponent's
+guard bit leaves the CORDIC one bit less of each word, and the clean errors
+grow by about half. In the small-skew sweep at three lanes 2 of the 240
+runs are off by 9, the others by 8 or less, and no skew reads 0 or takes the
+wrong sign. The model's tests check a subset of these sweeps at two and at
+three lanes, with fewer seeds and coarser steps, against limits of 8 for
+one kind alone or a small skew, 12 for all three kinds and 24 for a noisy
+signal, and they pass. The sweeps above are wider than the tests, so the test limits are not
+a bound on the error at three lanes. I/Q skews beyond about half a sample
+disturb the X/Y estimate by hundreds of units.
 
 2.9 Loop filter
 ===============
@@ -421,15 +468,20 @@ FIT       FIT              readout, solver and loop filter
 Writing CTRL.EN = 1 moves IDLE to ARMED, and clearing it moves ARMED back to
 IDLE. In ARMED the first valid beat with ``tap_frame_start`` = 1 is beat 0 of
 frame 0. It arms the window, and its slots for phase 0 are captured and
-accumulated. At that beat WINDOW, GAIN, FLOOR and CTRL.LOOP are latched for
-the whole window and its fit. WINDOW is taken as 16 below 16 and as 1024
-above 1024. A later write takes effect at the next arm, which keeps a
+accumulated. The window settings (WINDOW, GAIN, FLOOR and CTRL.LOOP) follow
+the register file in every cycle of IDLE and ARMED, and from the arming beat
+on they hold the values that the register file had in that beat's cycle,
+for the whole window and its fit. WINDOW is taken as 16 below 16 and as
+1024 above 1024. A later write takes effect at the next arm, which keeps a
 shorter window written in mid-window from being missed by the frame count.
 
 In ACCUM every frame must be exactly 64 valid beats. The window ends after the
 64th beat of frame W-1, and the controller moves to DRAIN. DRAIN waits until
-the last write has left the lane pipeline, and then FIT reads the
-accumulators, solves the three slopes and updates the delay words. The cycle
+the last write has left the lane pipeline. The controller follows every
+taken beat through the seven lane stages after the pin register, and it
+gives the fit its start with edge 8 of the last beat (section 2.3), which is
+the edge that writes the last word. FIT then reads the accumulators, solves
+the three slopes and updates the delay words. The cycle
 of ``dly_valid`` ends FIT, and the controller returns to ARMED if CTRL.EN is
 1, else to IDLE. No frame start is skipped after a completed fit. Frame
 starts and beats during DRAIN and FIT are ignored.
@@ -455,29 +507,30 @@ complete with ``dly_valid``, and no new window arms.
 4 Throughput
 ------------
 
-Two lanes take each of the 256 bin pairs once in each two-frame sweep
-(128 valid beats). A window costs W x 64 valid beats of accumulation plus the
-readout and fit, during which the tap is ignored. The testbench measures the
-readout and fit as ``fit_cycles`` (interface document, section 3), from the
-capture of the window's last beat at the pins to ``dly_valid``, and the limit
-is 960 cycles. The budget below adds up the stages.
+With three lanes, lanes 0 and 1 take each of the 256 bin pairs once in each
+two-frame sweep (128 valid beats), and lane 2 takes groups 0 and 2 a second
+time. A window costs W x 64 valid beats of accumulation plus the readout
+and fit, during which the tap is ignored. The testbench measures the readout
+and fit as ``fit_cycles`` (interface document, section 3), from the capture
+of the window's last beat at the pins to ``dly_valid``, and the limit is 960
+cycles. The table below splits the measured figure into its parts.
 
 =======================================================  ===========
-Stage                                                    Cycles
+Part                                                     Cycles
 =======================================================  ===========
-Tap, separation, products and accumulator (last write)   about 10
+Last beat at the pins to the fit's start (last write)    8
 Readout, one pair a cycle, 3 x 256 pairs                 768
-SRAM read and read register                              2
-Fit pipeline (exponent shift, CORDIC, unwrapping, sums)  about 24
-Solver of statistic 2                                    at most 150
-Loop filter and strobe                                   2
-Total                                                    at most 956
+SRAM read, fit pipeline, solver of statistic 2, loop     73
+filter and strobe
+Total, measured                                          849
 =======================================================  ===========
 
-With the solver at its limit the total leaves 4 cycles of margin. The
-solver must therefore aim for far fewer cycles than 150. The measured figure is
-printed by the workload run of the testbench (``+test=workload``) and kept
-in the run records.
+The total leaves 111 cycles of margin below the limit. The figure was
+measured at three lanes on the testbench of the lane pipeline, with the fit
+engine of that time. The top-level testbench prints it in its workload run
+(``+test=workload``), and that run has not yet given the figure on the RTL
+as it stands. The solver alone may take up to 150 cycles, which the margin
+covers.
 
 --------
 5 Sizing
@@ -498,64 +551,163 @@ LANES  SRAMs  Slots taken per frame  Additions per pair in W frames
 With one lane, lane 0 takes groups 0 and 2, and groups 1 and 3 read as zero
 words. With three lanes, lane 2 takes group 2 in phase 0 and group 0 in phase
 1, opposite to lane 0, so groups 0 and 2 get twice the additions of groups 1
-and 3 (section 2.4 gives the guard bit). The planned size is 52,000 cells at
-two lanes. Trial synthesis counts the cells, and ``LANES`` is set to the value
-nearest to that plan. The run records give the cell count.
+and 3 (section 2.4 gives the guard bit).
+
+The block was first sized at two lanes and 52,000 cells, with ``LANES`` to
+be set to the value whose trial synthesis comes nearest to that count.
+Trial synthesis of one RTL at each value gave the netlists below (run record
+"Synthesis at one, two and three lanes", section 2). The cell counts include
+the SRAMs, and the areas are those of the synthesized netlists.
+
+=====  ======  =========  ==============================  ===============
+LANES  Cells   Registers  Standard-cell area (um2)        SRAM area (um2)
+=====  ======  =========  ==============================  ===============
+1      21,167  4,676      3,193                           826
+2      29,396  6,506      4,442                           1,651
+3      35,859  8,176      5,504                           2,477
+=====  ======  =========  ==============================  ===============
+
+Three lanes come nearest to 52,000 cells, so ``LANES`` is 3. The block
+therefore holds nine SRAM macros instead of the six that the requirements
+name for two lanes. The requirements accept nine macros with three lanes.
+The third lane adds a third SRAM column to the floorplan, three SRAM clock
+leaves and 6 mW of SRAM power to the static IR drop (18 mW in all), and it
+needs the pair adder and the guard bit of section 2.4.
+
+The lanes were then pipelined for layout margin (receive registers, the
+two-stage Booth products and the two-cycle add of section 2.3), and the fit
+engine was reworked for timing. The netlist of the last layout run (N2 in
+the run table "Runs", section 2) has 47,476 cells with 13,299 registers.
+After scan, the clock tree, timing repair and routing, the layout of run
+L3-14 holds 54,434 cells with the SRAMs and without taps and fillers, which
+is within 5% of the planned 52,000.
 
 -----------
 6 Floorplan
 -----------
 
-The outline is a rectangle 1.6 times as tall as it is wide, sized for 53%
-starting utilization. Utilization counts the standard cells, taps and macros
-over the core area. The core area is (cell area + macro area) / 0.53, its
-width is the square root of that area divided by 1.6, and its height is 1.6
-times its width. Each macro is 8.36 um by 33.6 um (281 um2), and six take
-1685 um2. The cell area comes from trial synthesis, and the run records give
-the resulting core and die size.
+6.1 Outline
+===========
 
-The floorplan follows the data flow. The regions are given below for
-``LANES`` = 2.
+The outline is a rectangle 1.6 times as tall as it is wide, sized for 53%
+starting utilization. Utilization counts the standard cells and the SRAMs of
+the synthesized netlist over the core area. With a core margin m of 1.08 um
+and the aspect ratio a = 1.6, the die width W solves
+
+::
+
+   (W - 2m) (a W - 2m) = (cell area + SRAM area) / 0.53
+
+and is rounded to the site width (0.054 um), and the die height a W is
+rounded to the row height (0.270 um). Each macro is 8.36 um by 33.6 um
+(281 um2), so nine take 2,528 um2. The outline of run L3-14 is given below
+(run record "Layout to GDS at three lanes, L3-13 and L3-14", section 2).
+
+=======================================  ===============================================
+Figure                                   L3-14
+=======================================  ===============================================
+Die                                      111.078 x 177.660 um
+Core                                     108.918 x 175.500 um, 19,115 um2
+Cells and SRAMs at the floorplan         7,604 + 2,528 um2, 53.0% of the core
+Cells and SRAMs after routing            11,782 um2, 62% of the core
+SRAM stack                               y = 12.96 to 113.76 um
+North band above the stack               62.8 um, 36% of the core's height
+=======================================  ===============================================
+
+6.2 Regions
+===========
+
+Every SRAM column is placed R0, with its pins facing west into its own lane
+region, so each lane's logic lies between the tap and the lane's SRAM
+pins. The regions are listed below from west to east, and then the bands
+above and below the SRAM stack.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Region
+   * - Region (x in um)
      - Contents
-   * - West strip, about 8 um
+   * - Tap strip, 1.08 to 7.08
      - tap pin registers beside their pins, slots interleaved along the edge
-   * - West half, below the fit band
-     - lane 0 (separation, products, accumulator adders)
-   * - Centre
-     - two SRAM columns of three macros, back to back and vertically
-       centred. The west column is lane 0's, placed R0 with its pins facing
-       west. The east column is lane 1's, placed MY with its pins facing
-       east.
-   * - East half, below the fit band
-     - lane 1, fed from the west strip through one pipeline stage over the
-       SRAMs
-   * - North band, about 34 um
-     - fit engine, solver and loop filter, with the loop filter at the east
-   * - South band
-     - window control, register file, synchronizers
+   * - Lane 0, 7.08 to 32.92
+     - receive registers, separation, products and accumulator add of lane 0
+   * - SRAM column, 32.92 to 41.28
+     - the three SRAMs of lane 0
+   * - Lane 2, 41.28 to 67.19
+     - lane 2, beside lane 0, since the fit adds the words of the two
+   * - SRAM column, 67.19 to 75.55
+     - the three SRAMs of lane 2
+   * - Lane 1, 75.55 to 101.61
+     - lane 1
+   * - SRAM column, 101.61 to 109.97
+     - the three SRAMs of lane 1, closing the core's east edge
+   * - North band, above the stack
+     - fit engine, solver and loop filter, with the ``dly_*`` pins at its
+       east end
+   * - Below the stack
+     - window control, register file, synchronizers, and the south-edge pins
 
-A column of three macros is 100.8 um tall before its halo, which sets a lower
-bound on the core height together with the north and south bands. The macros
-block M1 to M4 only, and signals cross them on M5 to M7. Their signal pins all
-lie on one long edge, on M4, and each macro keeps a halo for pin access and
-hold buffers. Another value of ``LANES`` removes or adds one column and its
-lane region.
+The lane regions are about 26 um wide, and each holds about 7,800 cells of
+1,245 um2, which fills it to about 45%. A gate belongs to a lane when the
+registers of that lane alone reach it. The regions steer global placement
+only and are removed before legalization, so that the clock tree and the
+repair can place buffers among the lanes' registers (run record "Clock tree
+and SRAM clock leaves, L3-07 to L3-09", section 3). The north band was
+widened from 28% to 36% of the core's height to give the fit engine room
+(run record "Lane regions and the fit band, L3-01 to L3-06", section 3).
 
-The pins are placed by edge as listed below.
+The tap data of lane 2 cross lane 0's column, and those of lane 1 cross two
+columns. The macros block M1 to M4 only, so these wires run on M5 to M7, and
+each has a whole cycle from the slot select register in the tap to the
+lane's receive register.
 
-=====  =====================================================================
-Edge   Pins
-=====  =====================================================================
-West   ``tap_*`` inputs and ``tap_grp``
-East   ``dly_*``, in the north part beside the loop filter
-South  ``clk``, ``rst_n``, ``apb_*``, ``scan_*``
-=====  =====================================================================
+6.3 SRAM columns
+================
+
+Columns that face east (MY, or R180 raised by half an M4 pitch) were tried
+first, with the pins of lane 2 back to back with lane 0's. The router could
+not reach their pins. It left 2,826 spacing faults on M4 at the inner side
+of the east-facing pins, where the M4 pads of its vias came too near the
+macro's M4 supply rails, while the west-facing pins had none. With every
+column at R0 the detailed route ended with no violation (run record "SRAM
+orientation and pin grid, L3-09 to L3-12", sections 1 to 3).
+
+Each column keeps the rules below.
+
+- The three macros of a column stand in one stack whose base lies on a
+  2.16 um grid, which keeps every SRAM pin on an M4 track.
+- The pin edge lies on a 0.144 um grid (the common pitch of the M3 and M5
+  tracks) at the phase that leaves an M3 track 9 nm outside the pins.
+- Rows stop 1.08 um from each macro edge, for pin access.
+- A strip 5.4 um wide beside each pin edge is held to 50% placement density
+  for the read registers and the hold buffers of the SRAM inputs.
+- The east column stands as near to the core's east edge as the pin grid
+  allows, and the sliver of rows left there must be narrower than one site
+  (0.028 um in L3-14).
+
+The signal pins of the macro all lie on its west edge, on M4, and signals
+cross the macros on M5 to M7.
+
+6.4 Pins
+========
+
+The pins are placed by edge as listed below, each on a routing track of its
+layer.
+
+=====  =====  =====  ==================================================================
+Edge   Pins   Layer  Placement
+=====  =====  =====  ==================================================================
+West   324    M4     ``tap_*`` along the height of the SRAM stack, bus by bus with the
+                     four slots of each bit adjacent, ``tap_valid``,
+                     ``tap_frame_start`` and ``tap_grp`` at the middle
+East   49     M4     ``dly_*`` along the north band, beside the loop filter
+South  118    M5     ``clk``, ``rst_n`` and ``scan_en`` at the middle, the APB pins
+                     from 4% of the width, each scan pair under its chain's strip
+=====  =====  =====  ==================================================================
+
+The west pins take 100.8 um at a pitch of 0.311 um, against a minimum of
+0.288 um, so the west edge could take about 26 more pins beside the stack.
 
 ----------------------------
 7 Clocks, resets and scan
@@ -588,8 +740,11 @@ low and asynchronous at the pins. Each is synchronized into both clock
 domains by a two-flop synchronizer (``fse_rst_sync``), four in all, and used
 as a synchronous reset, because ASAP7 has no scan flop with an asynchronous
 reset. The synchronized reset is ORed into every clock-gate enable, so that
-flops behind a closed gate are reset too. What each reset does at the ports,
-and its minimum length, are given in the interface document, section 8.
+flops behind a closed gate are reset too. Some units, the window control
+among them, take the core reset through one more register, one ``clk`` cycle
+later than the rest of the core, which keeps their load enables off the
+reset net of the whole block. What each reset does at the ports, and its minimum length,
+are given in the interface document, section 8.
 
 7.3 Clock-domain crossings
 ==========================
@@ -621,19 +776,52 @@ read-data register beside each macro is behind them.
 ========
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Each chain holds flops of one clock only, so no lockup latch is needed. The
-chains are stitched in the layout flow, and ``scan_out`` is ANDed with
-``scan_en`` there to hold it at 0 in ``func``. In the RTL ``scan_out`` is tied to 0
-and ``scan_in`` has no load. The run records give the chain lengths.
+Each chain holds flops of one clock only, so no lockup latch is needed.
+Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``apb_pclk`` flops.
+The layout flow swaps every flop for its scan twin after the floorplan and
+stitches the chains by location after a first global placement. Each
+``clk`` chain runs north and back south through an upright strip of the die,
+so both of its ends lie near its pins on the south edge. The last flop of
+each chain drives ``scan_out`` through an AND gate with ``scan_en``, which
+holds ``scan_out`` at 0 in ``func``. In the RTL ``scan_out`` is tied to 0 and
+``scan_in`` has no load. In L3-14 the 13,299 flops form chains of 881 or 882
+flops on ``clk`` and one of 76 flops on ``apb_pclk``.
 
 7.6 Clock tree
 ==============
 
-The ``clk`` tree is built in LVT cells from the south-edge ``clk`` pin. The
-register tree is balanced, and the port registers lie within 30 ps of the
-mean arrival. Each SRAM has two clock pins (read and write) of 25 fF each.
-Each macro gets a leaf buffer of its own on the register tree, sized for its
-load and balanced with the registers, instead of a separate macro tree.
+The ``clk`` and ``apb_pclk`` trees are built from the south-edge clock pins
+in LVT buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f, with a BUFx12f root), for
+a skew of at most 20 ps and a slew of at most 60 ps at the register clock
+pins at the slow corner. The port registers must lie within 30 ps of the mean
+arrival of the registers.
+
+The nine SRAMs take ``clk`` without a clock gate, and each has two clock
+pins (read and write) of 25 fF each. Their pins are taken off the clock net
+before the tree is built, so that the tree builder makes no macro tree of its
+own. Each SRAM then gets a BUFx12f leaf buffer of its own, placed beside its
+clock pins outside the halo and driving those two pins alone. The leaf hangs
+on the nearest net of the ungated tree that arrives at least 30 ps before
+the registers' mean, and BUFx2 delay cells go in ahead of it until its pins
+arrive within half a cell's delay of the mean. L3-14 needed 1 to 8 delay
+cells a SRAM. The figures of the final layout of L3-14, on extracted wires,
+are given below (run record "Layout to GDS at three lanes, L3-13 and
+L3-14", section 4).
+
+=======  =========================  ==========  ===============  ==========  ==============
+Corner   clk insertion, min / mean  clk skew    apb_pclk         Largest     Port registers
+         / max (ps)                 (ps)        insertion, mean  register    from the mean
+                                                (ps)             slew (ps)   (ps)
+=======  =========================  ==========  ===============  ==========  ==============
+Slow     266.1 / 278.8 / 293.9      27.9        123.8            59.8        +12.5
+Typical  192.8 / 202.8 / 214.8      22.0        91.9             41.7        +10.2
+Fast     151.0 / 160.0 / 170.2      19.2        74.0             34.8        +8.0
+=======  =========================  ==========  ===============  ==========  ==============
+
+The SRAM clock pins arrive between -8.2 and +18.9 ps of the registers' mean
+at the slow corner, with slews of 46 to 50 ps. The clock report of the layout
+holds every register and SRAM clock pin to 60 ps of slew at the typical
+corner, and all pass.
 
 ----------------
 8 Timing budgets
@@ -664,9 +852,12 @@ targets.
    * - APB and scan ports
      - 10 - 4.5 = 5.5 ns
      - on ``apb_pclk``, or the shift clock
+   * - ``scan_en`` to ``scan_out`` in ``shift``
+     - 10 - 4.5 - 4.5 - 0.027 = 0.973 ns
+     - the AND gate at each chain's end, fed from the ``scan_en`` net
    * - SRAM read to register
      - 218 ps + 10% = 240 ps, plus wire and setup, within 862 ps
-     - register beside the macro pins, add in the next cycle
+     - register beside the macro pins, two-cycle add after it
    * - SRAM inputs
      - 50 ps setup at the macro, derated by 10%
      - address and data registered in the lane
@@ -681,45 +872,64 @@ The clock arrival at a port register helps an input and is lost by an
 output, so the tree to the ``tap_grp`` and ``dly_*`` registers is kept short.
 Hold on the tap inputs is timed at FF with a minimum input delay of 0. There
 the input wire must cover the clock arrival at the pin registers, and any
-hold buffer is paid for out of the 284 ps setup budget at SS. The design
-review lists this budget as open. No timing exception covers the tap or the
-fit loops.
+hold buffer is paid for out of the 284 ps setup budget at SS. No timing
+exception covers the tap or the fit loops.
+
+On the layout flow's timer, with extracted wires, the routed layout of L3-14
+meets setup at SS with 85.0 ps of slack and hold at FF with 4.9 ps, in
+``func``, with no negative slack anywhere (run record "Layout to GDS at
+three lanes, L3-13 and L3-14", section 3). Every path through an SRAM rests
+on its typical view and is an estimate. Sign-off timing has not passed, and
+``shift`` is not yet closed at the scan ports (design review, row A6).
 
 -----------------------------
 9 Power grid and IR drop
 -----------------------------
 
-The power grid is planned layer by layer as below. Signals use M1 to M7 and
-the grid alone uses M8 and M9.
+The power grid of the layout is given below layer by layer. Signals use M1
+to M7, and the grid alone uses M8 and M9. Widths, spacings and pitches are
+those of each net's straps.
 
-======  ============  ===========================================================
+======  ============  =======================================================================
 Layer   Direction     Use
-======  ============  ===========================================================
-M1, M2  along rows    standard-cell rails
-M5      vertical      straps, also over the SRAMs to reach their M4 supply pins
-M6      horizontal    straps
-M8      horizontal    mesh
-M9      vertical      mesh, with the block's supply pins
-======  ============  ===========================================================
+======  ============  =======================================================================
+M1, M2  along rows    standard-cell rails, 0.018 um, joined to the M5 straps
+M5      vertical      straps of 0.120 um at a 5.4 um pitch, and over every SRAM straps of
+                      0.120 um at a 1.35 um pitch that reach its M4 supply rails
+M6      horizontal    straps of 0.288 um at a 5.4 um pitch
+M8      horizontal    mesh of 1.6 um straps at a 5.4 um pitch, joined to the M5 straps by
+                      via stacks of at most four rows of cuts
+M9      vertical      mesh of 1.6 um straps at a 5.4 um pitch, 20 for VDD and 20 for VSS,
+                      which are the block's supply pins
+======  ============  =======================================================================
 
-The static drop is judged with each SRAM at 2.0 mW and the logic at the power
-of the workload run. The block is fed at points on its M9 straps at a pitch
-of 50 um per rail, as the chip's bumps would feed it. The limit is 2% on VDD
-and 2% on VSS, 14 mV of the 0.7 V typical supply on each net. The block is
-flat, and the whole limit is divided between the levels of its grid as
-below.
+The static drop is judged at the typical corner with each SRAM at 2.0 mW and
+the logic at the power of the workload run. The limit is 2% on VDD and 2% on
+VSS, 14 mV of the 0.7 V typical supply on each net. On the chip the drop of
+the chip's grid, from its bumps to the block's M9 pins, adds to the drop
+inside the block, so the limit is shared between the two levels as below.
 
-========================================================  =====
-Level                                                     Share
-========================================================  =====
-M9 and M8 mesh, from the feed points to the M8 crossings  4 mV
-M6 and M5 straps and vias, down to M4 and M2              6 mV
-M2 and M1 rails and vias, to the cell pins                4 mV
-Total, on each net                                        14 mV
-========================================================  =====
+==============================================================  =====
+Level                                                           Share
+==============================================================  =====
+Chip grid, from the bumps to the block's M9 pins                7 mV
+M9 and M8 mesh of the block, from its pins to the M8 straps     1 mV
+M6 and M5 straps and their vias, down to M4 and M2              4 mV
+M2 and M1 rails and vias, to the cell pins                      2 mV
+Total, on each net                                              14 mV
+==============================================================  =====
 
-An SRAM draws 2.0 mW / 0.7 V = 2.9 mA over 281 um2, about 7.1 uW/um2, which
-is several times the density of the logic. The straps near the SRAM
-columns therefore carry the largest currents. Their pitch is an open budget in the
-design review. The first routed grid sets it, and the run records give the
-drop.
+The block's share is therefore 7 mV (1%) on each net. The sign-off check
+feeds the block over its M9 pins, so its figure is the drop inside the
+block, to be read against 7 mV although the check itself passes at 14 mV. The M9 pins
+run the core's full height and meet the M8 straps every 5.4 um, so the mesh
+carries little current inside the block.
+
+The nine SRAMs draw 9 x 2.0 mW = 18 mW, 2.9 mA each at 0.7 V over 281 um2,
+about 7.1 uW/um2, which is several times the density of the logic. Over each
+macro about six M5 straps of each net meet about six M8 straps, so each of
+some 36 via stacks carries about 80 uA. With the flow's via resistances
+(11.8, 8.2 and 8.2 ohm a cut from M5 to M8) and four cuts a level, a stack
+drops about 0.6 mV, and the M5 strap between two M8 straps about 0.2 mV. The
+SRAMs therefore take about 1 mV of the 4 mV of their level, by estimate. No
+IR figure has been measured yet.

@@ -1,0 +1,292 @@
+==============================
+Burgundy-FSE integration notes
+==============================
+
+--------
+1 Block
+--------
+
+Burgundy-FSE (top module ``fse``) is a flat ASAP7 macro that estimates the
+front-end skews of one optical channel and drives the receiver front end's
+four fractional-delay filters. The chip carries two copies, one per optical
+channel. Each copy holds nine two-port SRAMs (``fakeregfile_128x64``) and
+a power grid up to M9, and it is placed as one hard block. Its
+function, formats and floorplan are given in the specification, and its
+ports, registers and reset behaviour in the interface document. Both
+documents and the reference model go to the chip team with the views below.
+
+The two copies are the same macro with the same views. Each copy has its own
+tap from its channel's equalizer and its own delay words to its channel's
+front end. The copies may share ``clk``, ``apb_pclk``, the resets, the APB
+bus (with an ``apb_psel`` each) and ``scan_en``, since each copy synchronizes
+its resets and handshake itself. Their supply currents add in the chip's
+grid.
+
+The figures in these notes come from layout run L3-14 unless another source
+is named (run record "Layout to GDS at three lanes, L3-13 and L3-14"). The
+block is not signed off, and section 8 lists what is still open.
+
+----------------
+2 Hand-off views
+----------------
+
+The views are built from the final layout database into ``build/views`` and
+are not kept in the repository. ``make views`` builds all of them, and it
+first runs whatever stage of the layout flow and of the GDS merge is out of
+date. ``make gds`` builds the GDS alone. The abstract, the netlist and the
+constraints come from one session of the layout tool, and the timing model
+and the parasitics of each corner from a separate session. The views are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - View
+     - File
+     - Contents
+   * - Abstract
+     - ``fse.lef``
+     - outline, signal pins, the M9 supply pins and the obstructions
+   * - Timing model, per corner
+     - ``fse_slow.lib``, ``fse_typical.lib``, ``fse_fast.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), of mode
+       ``func``
+   * - Parasitics, per corner
+     - ``fse_slow.spef``, ``fse_typical.spef``, ``fse_fast.spef``
+     - extracted from the routed layout
+   * - Netlist
+     - ``fse.v``
+     - routed netlist with the scan chains, without tap and filler cells
+   * - Constraints, per mode
+     - ``fse_func.sdc``, ``fse_shift.sdc``
+     - the block's constraints as the timer holds them on the built clock
+       tree
+   * - Layout
+     - ``fse.gds``
+     - merged GDS of the block, with an empty cell for each SRAM
+
+Each timing model is made from a copy of the functional constraints without
+their ``set_driving_cell`` lines, because the model would otherwise count the
+driving cell's delay into every arc from an input. A model leaves out the
+path exceptions that name an end point (the bounds on the paths between the
+two clocks inside the block), so it may be slightly tight there. The
+platform's extraction rules hold one process model, so the three SPEF files
+carry the same values and only the libraries differ between corners.
+
+The platform has no layout of the SRAM macro. The chip's GDS merge must put
+the macro's layout into the nine empty SRAM cells of each copy, and a DRC or
+LVS of the block alone can only treat the macros as black boxes.
+
+------------------------
+3 Pins and port budgets
+------------------------
+
+3.1 Pin sides
+=============
+
+The pins sit on three edges, each on a routing track of its layer, as listed
+below. Coordinates are in um from the block's lower left corner.
+
+=====  =====  =====  ==================================================================
+Edge   Pins   Layer  Ports and place
+=====  =====  =====  ==================================================================
+West   324    M4     ``tap_*`` inputs and ``tap_grp``, y = 13.1 to 113.6, along the
+                     SRAM stack
+East   49     M4     ``dly_*``, y = 114.4 to 175.9, beside the loop filter
+South  118    M5     ``clk``, ``rst_n`` and ``scan_en`` at x = 55.0 to 56.1, the APB
+                     pins at x = 4.4 to 31.8, the scan pairs spread over the width
+=====  =====  =====  ==================================================================
+
+The west edge faces the equalizer's FFT, the east edge the receiver front
+end, and the south edge the chip's control and test logic. The west pins
+take 100.8 um at a 0.311 um pitch, close to the 0.288 um minimum, so the tap
+wires of the chip arrive as a dense bus on M4.
+
+3.2 Port budgets
+================
+
+The block is closed against the budgets below. The input and output delays
+of ``func`` count from the clock edge as it arrives at the block's registers
+(the register nearest the mean arrival), not from the clock pin. The chip's
+clock tree must therefore deliver ``clk`` to the block early by the block's
+own insertion delay (section 4), so that this edge lines up with the
+neighbours' registers.
+
+=========================================  ========  ======================  =======================
+Ports                                      Clock     Input delay, max / min  Output delay, max / min
+=========================================  ========  ======================  =======================
+``tap_*`` inputs                           clk       578 / 0 ps              none
+``tap_grp``                                clk       none                    578 / 0 ps
+``dly_*``                                  clk       none                    400 / 0 ps
+``apb_*``                                  apb_pclk  4.5 / 0 ns              4.5 / 0 ns
+``scan_in``, ``scan_out``, chains 0 to 14  clk       4.5 / 0 ns              4.5 / 0 ns
+``scan_in``, ``scan_out``, chain 15        apb_pclk  4.5 / 0 ns              4.5 / 0 ns
+``scan_en``                                both      4.5 / 0 ns              none
+=========================================  ========  ======================  =======================
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints and every
+output drives 3 fF. In ``func`` the paths from ``scan_in`` carry a false
+path and ``scan_en`` is held at 0. In ``shift`` every port takes 4.5 ns each
+way on its clock. The tap inputs and ``tap_grp`` are registered at the pin
+with no logic between, and the ``dly_*`` words come straight from flops.
+
+--------------------
+4 Clocks and resets
+--------------------
+
+4.1 Clocks
+==========
+
+The block has two clocks, asynchronous to each other, and two modes, as
+listed below. The constraints take 27 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation.
+
+============  ==========  ==========  ====================================================
+Clock         func        shift       Domain
+============  ==========  ==========  ====================================================
+``clk``       0.889 ns    10 ns       tap, lanes, SRAMs, window control, fit, registers
+``apb_pclk``  10 ns       10 ns       APB end of the register handshake
+============  ==========  ==========  ====================================================
+
+Both clock trees start at the south-edge pins. Their insertion delays in
+L3-14, on extracted wires, are given below (run record "Layout to GDS at
+three lanes, L3-13 and L3-14", section 4). The port registers of ``clk`` lie
+within 12.5 ps of its mean arrival at every corner.
+
+=======  ===============================  ===================================
+Corner   ``clk`` min / mean / max (ps)    ``apb_pclk`` mean (ps)
+=======  ===============================  ===================================
+SS       266.1 / 278.8 / 293.9            123.8
+TT       192.8 / 202.8 / 214.8            91.9
+FF       151.0 / 160.0 / 170.2            74.0
+=======  ===============================  ===================================
+
+4.2 Resets
+==========
+
+``rst_n`` resets the core and ``apb_presetn`` the APB end. Both are active
+low and may be asserted and released at any time. Each pin enters two-flop
+synchronizers in both clock domains and acts as a synchronous reset inside,
+so the rules below hold for each copy.
+
+- Each reset must be held low for at least 30 ns (3 ``apb_pclk`` periods),
+  which covers more than 33 ``clk`` periods.
+- Both clocks must run while a reset is low, or the reset does not reach
+  the logic.
+- The two resets may overlap in any order and for any length, and either
+  may be given alone. The interface document, section 8, gives what each
+  does at the ports.
+
+Inside the block each reset pin is bounded to its first synchronizer flop
+within the shorter clock period and has no hold check, so the chip's reset
+nets need no timing relation to either clock.
+
+-------
+5 Scan
+-------
+
+The block has full scan in 16 chains, stitched in the layout. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]`` and holds flops of one clock only, so
+no lockup latch is needed. The chains of L3-14 are listed below.
+
+=======  ============  =====================
+Chains   Shift clock   Flops each
+=======  ============  =====================
+0 to 14  ``clk``       881 or 882
+15       ``apb_pclk``  76
+=======  ============  =====================
+
+``scan_en`` drives the scan enable of every flop and the test enable of
+every clock gate, so ``scan_en`` = 1 opens all clock gates. It must be held
+at 0 in ``func``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is
+timed at 4.5 ns from both. Each ``scan_out`` pin is the chain's last flop
+ANDed with ``scan_en``, so it is 0 in ``func``. The chip's test logic must
+shift chain 15 with ``apb_pclk`` and the others with ``clk``.
+
+---------
+6 Power
+---------
+
+The block has one supply pair, VDD and VSS, with pins on M9 only. Each net
+has 20 straps of 1.6 um on M9 at a 5.4 um pitch, running the core's full
+height (y = 1.07 to 176.7 um), and the chip's grid connects to them. The
+block's grid beneath them is given in the specification, section 9.
+
+The static IR drop may be at most 2% on VDD and on VSS at the typical
+corner, 14 mV of 0.7 V on each net, from the chip's bumps to the cell pins.
+The limit is shared between the levels as below.
+
+================================================================  =====
+Level                                                             Share
+================================================================  =====
+Chip grid, from the bumps to the block's M9 pins                  7 mV
+Block grid, from its M9 pins to the cell and SRAM supply pins     7 mV
+Total, on each net                                                14 mV
+================================================================  =====
+
+The block's figure is judged with each SRAM at 2.0 mW and the logic at the
+power of the testbench's workload run, fed over its M9 pins. The nine SRAMs
+of a copy draw 18 mW (25.7 mA at 0.7 V), and the two copies 36 mW. The
+logic's power and the block's drop have not been measured yet, so the chip's
+grid must be sized for the block's current once the sign-off power figure
+exists.
+
+----------------
+7 SRAM timing
+----------------
+
+The SRAM macro has a typical Liberty view only. The block's timing uses it
+at every corner with a 10% derate (0.90 early, 1.10 late) in place of the
+cells' 5%, so its 218 ps read, its 50 ps setup and hold and its clock pin
+load are the same at SS, TT and FF. Every slack of a path through an SRAM is
+therefore an estimate. The SRAM paths lie inside the block, so the timing
+models of section 2 hold none of them, but the closure of the block rests on
+them.
+
+-----------------------------------
+8 Sources of figures and open items
+-----------------------------------
+
+The sources of the figures in these notes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Source
+   * - Outline, pins, cell count, utilization
+     - L3-14, run record "Layout to GDS at three lanes, L3-13 and L3-14",
+       section 2
+   * - Slacks and clock insertion
+     - L3-14 on the layout flow's timer with extracted wires, same record,
+       sections 3 and 4
+   * - Chain lengths
+     - the stitch stage of L3-14
+   * - Netlist
+     - N2, run table "Runs", section 2, synthesized from a copy of the RTL
+       taken during the timing work
+   * - Views in ``build/views``
+     - ``make views`` on the final database of L3-14
+   * - ``fit_cycles`` of 849
+     - the testbench of the lane pipeline (specification, section 4)
+
+The items below are not signed off or are known to be open.
+
+- The sign-off command has not passed on any layout, so no timing, IR drop,
+  power, DRC or LVS result is signed off.
+- The RTL has moved on since N2 (among others the slot select of each lane,
+  the window control's reset register and the fit engine), and the top-level
+  testbench has not yet passed on the RTL as it stands. The views must be
+  built again from the final RTL before they are used.
+- The placed netlist of L3-14 is proved equal to the RTL copy it was
+  synthesized from, with ``scan_en`` at 0. The routed netlist is not yet
+  proved.
+- ``shift`` is not closed at the scan ports. Hold from the ``scan_in`` pins
+  to the chain heads and setup from ``scan_en`` to ``scan_out[15]`` miss at
+  SS (design review, row A6).
+- The sign-off electrical check wants a buffer at every switching port, and
+  99 ports, the APB address bits among them, still reach logic directly.
+- No IR drop or power figure exists, so the block's share of section 6 is a
+  budget, not a measurement.
