@@ -34,13 +34,24 @@ module fse_fit #(
   localparam int WORDS = 3 * LANES;
   localparam int GUARD = (LANES == 3) ? 9 : 10;
 
-  // Three lanes add two words for groups 0 and 2, so one more guard bit
-  function automatic logic [4:0] block_exponent(input logic [31:0] magnitude);
+  // Bit length of a byte, 0 for a zero byte
+  function automatic logic [3:0] byte_length(input logic [7:0] value);
+    byte_length = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (value[i]) begin
+        byte_length = 4'(i + 1);
+      end
+    end
+  endfunction
+
+  // The exponent from the bit lengths of the four bytes of M. Three lanes add
+  // two words for groups 0 and 2, so one more guard bit.
+  function automatic logic [4:0] block_exponent(input logic [15:0] lengths);
     logic [5:0] length;
     length = 6'd0;
-    for (int i = 0; i < 32; i++) begin
-      if (magnitude[i]) begin
-        length = 6'(i + 1);
+    for (int k = 0; k < 4; k++) begin
+      if (lengths[4*k +: 4] != 4'd0) begin
+        length = 6'(8 * k) + 6'(lengths[4*k +: 4]);
       end
     end
     if (length > 6'(GUARD)) begin
@@ -50,27 +61,80 @@ module fse_fit #(
     end
   endfunction
 
-  logic start_accepted;
+  // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+  // Reset is registered once more, one copy for each unit, to keep the fan-out
+  // of the reset port off the fit-engine paths. The gated clock of the engine
+  // must pass the edge that clears these copies, so busy is held through
+  // reset and the cycle after it (see below).
+  localparam int UNIT_READ   = 0;
+  localparam int UNIT_DATA   = 1;
+  localparam int UNIT_CORDIC = 2;
+  localparam int UNIT_SUMS   = 3;
+  localparam int UNIT_SOLVE  = 4;
+  localparam int UNIT_RESULT = 5;
+  localparam int UNIT_LOOP   = 6;
+  localparam int UNITS       = 7;
 
-  assign start_accepted = start && !busy;
+  logic [UNITS-1:0] unit_rst;
+
+  always_ff @(posedge clk) begin
+    unit_rst <= {UNITS{rst}};
+  end
 
   // --------------------------------------------------------------------------
   // Busy and block exponents
   // --------------------------------------------------------------------------
   // Busy stays high through the cycle of the strobe, so a clock gate enabled
-  // by start or busy also clocks the strobe back to 0.
+  // by start or busy also clocks the strobe back to 0. For the same reason it
+  // is high through reset and the cycle after it. The magnitudes are
+  // loaded in every idle cycle and so hold their value from start. Their
+  // bytes are measured in the next cycle and the exponents formed in the one
+  // after.
+  logic        start_accepted;
+  logic        measure_pending;
+  logic        exps_pending;
+  logic [95:0] magnitude;
+  logic [47:0] byte_lengths;
+
+  assign start_accepted = start && !busy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      busy <= 1'b1;
+    end else if (unit_rst[UNIT_READ]) begin
       busy <= 1'b0;
-      exps <= '0;
+    end else if (start_accepted) begin
+      busy <= 1'b1;
+    end else if (dly_valid) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unit_rst[UNIT_READ]) begin
+      measure_pending <= 1'b0;
+      exps_pending    <= 1'b0;
+      exps            <= '0;
     end else begin
-      if (start_accepted) begin
-        busy <= 1'b1;
-        exps <= {block_exponent(mag_or[95:64]),
-                 block_exponent(mag_or[63:32]),
-                 block_exponent(mag_or[31:0])};
-      end else if (dly_valid) begin
-        busy <= 1'b0;
+      measure_pending <= start_accepted;
+      exps_pending    <= measure_pending;
+      if (exps_pending) begin
+        exps <= {block_exponent(byte_lengths[47:32]),
+                 block_exponent(byte_lengths[31:16]),
+                 block_exponent(byte_lengths[15:0])};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!busy) begin
+      magnitude <= mag_or;
+    end
+    if (measure_pending) begin
+      for (int k = 0; k < 12; k++) begin
+        byte_lengths[4*k +: 4] <= byte_length(magnitude[8*k +: 8]);
       end
     end
   end
@@ -83,7 +147,7 @@ module fse_fit #(
   logic [7:0] read_pair;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst[UNIT_READ]) begin
       read_on   <= 1'b0;
       read_stat <= '0;
       read_pair <= '0;
@@ -123,7 +187,7 @@ module fse_fit #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst[UNIT_READ]) begin
       rd_en   <= '0;
       rd_addr <= '0;
     end else begin
@@ -143,7 +207,7 @@ module fse_fit #(
   logic [WORDS-1:0] tag_enable [READ_LATENCY+1];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst[UNIT_DATA]) begin
       tag_valid[0]  <= 1'b0;
       tag_enable[0] <= '0;
     end else begin
@@ -156,7 +220,7 @@ module fse_fit #(
 
   for (genvar i = 0; i < READ_LATENCY; i++) begin : gen_tag
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (unit_rst[UNIT_DATA]) begin
         tag_valid[i+1]  <= 1'b0;
         tag_enable[i+1] <= '0;
       end else begin
@@ -195,7 +259,7 @@ module fse_fit #(
   logic [63:0] capture_b;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst[UNIT_DATA]) begin
       capture_valid <= 1'b0;
     end else begin
       capture_valid <= tag_valid[READ_LATENCY];
@@ -209,58 +273,173 @@ module fse_fit #(
   // --------------------------------------------------------------------------
   // Pair sum
   // --------------------------------------------------------------------------
-  logic               total_valid;
-  logic [1:0]         total_stat;
-  logic [7:0]         total_pair;
-  logic signed [32:0] total_re;
-  logic signed [32:0] total_im;
+  // Each 33-bit sum takes four cycles, 9, 8, 8 and 8 bits from the bottom,
+  // with the carry between them in a flop. Part 0 is the real part.
+  localparam int PARTS = 2;
+
+  function automatic logic [32:0] part_word(input logic [63:0] word, input int part);
+    part_word = (part == 0) ? {word[63], word[63:32]} : {word[31], word[31:0]};
+  endfunction
+
+  logic        first_valid;
+  logic [1:0]  first_stat;
+  logic [7:0]  first_pair;
+  logic [9:0]  first_sum    [PARTS];
+  logic [23:0] first_a      [PARTS];
+  logic [23:0] first_b      [PARTS];
+
+  logic        second_valid;
+  logic [1:0]  second_stat;
+  logic [7:0]  second_pair;
+  logic [17:0] second_sum   [PARTS];
+  logic [15:0] second_a     [PARTS];
+  logic [15:0] second_b     [PARTS];
+
+  logic        third_valid;
+  logic [1:0]  third_stat;
+  logic [7:0]  third_pair;
+  logic [25:0] third_sum    [PARTS];
+  logic [7:0]  third_a      [PARTS];
+  logic [7:0]  third_b      [PARTS];
+
+  // The shift of each part is taken from its own register
+  function automatic logic [4:0] stat_scale(input logic [14:0] exponents, input logic [1:0] stat);
+    case (stat)
+      2'd0:    stat_scale = exponents[4:0];
+      2'd1:    stat_scale = exponents[9:5];
+      default: stat_scale = exponents[14:10];
+    endcase
+  endfunction
+
+  logic        total_valid;
+  logic [1:0]  total_stat;
+  logic [7:0]  total_pair;
+  logic [32:0] total        [PARTS];
+  logic [4:0]  next_scale;
+  logic [1:0]  total_coarse [PARTS][2];
+  logic [2:0]  total_fine   [PARTS];
+
+  assign next_scale = stat_scale(exps, third_stat);
+
+  for (genvar part = 0; part < PARTS; part++) begin : gen_part
+    logic [32:0] word_a;
+    logic [32:0] word_b;
+
+    assign word_a = part_word(capture_a, part);
+    assign word_b = part_word(capture_b, part);
+
+    always_ff @(posedge clk) begin
+      first_sum[part]       <= {1'b0, word_a[8:0]} + {1'b0, word_b[8:0]};
+      first_a[part]         <= word_a[32:9];
+      first_b[part]         <= word_b[32:9];
+      second_sum[part]      <= {{1'b0, first_a[part][7:0]} + {1'b0, first_b[part][7:0]}
+                                + 9'(first_sum[part][9]), first_sum[part][8:0]};
+      second_a[part]        <= first_a[part][23:8];
+      second_b[part]        <= first_b[part][23:8];
+      third_sum[part]       <= {{1'b0, second_a[part][7:0]} + {1'b0, second_b[part][7:0]}
+                                + 9'(second_sum[part][17]), second_sum[part][16:0]};
+      third_a[part]         <= second_a[part][15:8];
+      third_b[part]         <= second_b[part][15:8];
+      total[part]           <= {third_a[part] + third_b[part] + 8'(third_sum[part][25]),
+                                third_sum[part][24:0]};
+      total_coarse[part][0] <= next_scale[4:3];
+      total_coarse[part][1] <= next_scale[4:3];
+      total_fine[part]      <= next_scale[2:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      total_valid <= 1'b0;
+    if (unit_rst[UNIT_DATA]) begin
+      first_valid  <= 1'b0;
+      second_valid <= 1'b0;
+      third_valid  <= 1'b0;
+      total_valid  <= 1'b0;
     end else begin
-      total_valid <= capture_valid;
+      first_valid  <= capture_valid;
+      second_valid <= first_valid;
+      third_valid  <= second_valid;
+      total_valid  <= third_valid;
     end
-    total_stat <= capture_stat;
-    total_pair <= capture_pair;
-    total_re   <= 33'($signed(capture_a[63:32])) + 33'($signed(capture_b[63:32]));
-    total_im   <= 33'($signed(capture_a[31:0])) + 33'($signed(capture_b[31:0]));
+    first_stat  <= capture_stat;
+    first_pair  <= capture_pair;
+    second_stat <= first_stat;
+    second_pair <= first_pair;
+    third_stat  <= second_stat;
+    third_pair  <= second_pair;
+    total_stat  <= third_stat;
+    total_pair  <= third_pair;
   end
 
   // --------------------------------------------------------------------------
   // Block-exponent scaling
   // --------------------------------------------------------------------------
-  logic [4:0]         scale;
-  logic signed [10:0] shifted_re;
-  logic signed [10:0] shifted_im;
+  // The shift by e (at most 23) takes two cycles: whole bytes first, into an
+  // 18-bit window, then the bits. The select flops are copied for each group
+  // of about nine bits they steer.
+  localparam int WINDOW      = 18;
+  localparam int FINE_COPIES = 3;
+
+  logic              window_valid;
+  logic [1:0]        window_stat;
+  logic [7:0]        window_pair;
+  logic [WINDOW-1:0] window      [PARTS];
+  logic [2:0]        window_fine [PARTS][FINE_COPIES];
+
+  for (genvar part = 0; part < PARTS; part++) begin : gen_window
+    logic [33:0] word;
+
+    assign word = {total[part][32], total[part]};
+
+    for (genvar b = 0; b < WINDOW; b++) begin : gen_bit
+      always_ff @(posedge clk) begin
+        case (total_coarse[part][b / 9])
+          2'd0:    window[part][b] <= word[b];
+          2'd1:    window[part][b] <= word[b + 8];
+          default: window[part][b] <= word[b + 16];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int copy = 0; copy < FINE_COPIES; copy++) begin
+        window_fine[part][copy] <= total_fine[part];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unit_rst[UNIT_DATA]) begin
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= total_valid;
+    end
+    window_stat <= total_stat;
+    window_pair <= total_pair;
+  end
 
   logic               scaled_valid;
   logic [1:0]         scaled_stat;
   logic [7:0]         scaled_pair;
   logic signed [10:0] scaled_re;
   logic signed [10:0] scaled_im;
+  logic [10:0]        shifted [PARTS];
 
-  always_comb begin
-    case (total_stat)
-      2'd0:    scale = exps[4:0];
-      2'd1:    scale = exps[9:5];
-      default: scale = exps[14:10];
-    endcase
+  for (genvar part = 0; part < PARTS; part++) begin : gen_shift
+    for (genvar b = 0; b < 11; b++) begin : gen_bit
+      assign shifted[part][b] = window[part][b + 32'(window_fine[part][b / 4])];
+    end
   end
 
-  assign shifted_re = 11'(total_re >>> scale);
-  assign shifted_im = 11'(total_im >>> scale);
-
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst[UNIT_DATA]) begin
       scaled_valid <= 1'b0;
     end else begin
-      scaled_valid <= total_valid;
+      scaled_valid <= window_valid;
     end
-    scaled_stat <= total_stat;
-    scaled_pair <= total_pair;
-    scaled_re   <= shifted_re;
-    scaled_im   <= shifted_im;
+    scaled_stat <= window_stat;
+    scaled_pair <= window_pair;
+    scaled_re   <= shifted[0];
+    scaled_im   <= shifted[1];
   end
 
   // --------------------------------------------------------------------------
@@ -275,7 +454,7 @@ module fse_fit #(
     .TAG_WIDTH (10)
   ) u_cordic (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (unit_rst[UNIT_CORDIC]),
     .in_valid  (scaled_valid),
     .in_re     (scaled_re),
     .in_im     (scaled_im),
@@ -299,7 +478,7 @@ module fse_fit #(
 
   fse_rsum u_rsum (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (unit_rst[UNIT_SUMS]),
     .in_valid   (polar_valid),
     .in_stat    (polar_tag[9:8]),
     .in_pair    (polar_tag[7:0]),
@@ -324,7 +503,7 @@ module fse_fit #(
 
   fse_solve u_solve (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (unit_rst[UNIT_SOLVE]),
     .take         (sums_valid),
     .take_stat    (sums_stat),
     .sum_w        (sum_w),
@@ -345,7 +524,7 @@ module fse_fit #(
   logic loop_update;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst[UNIT_RESULT]) begin
       noslope     <= '0;
       skew_xiq    <= '0;
       skew_yiq    <= '0;
@@ -377,7 +556,7 @@ module fse_fit #(
   // --------------------------------------------------------------------------
   fse_loop u_loop (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (unit_rst[UNIT_LOOP]),
     .update    (loop_update),
     .skew_xiq  (skew_xiq),
     .skew_yiq  (skew_yiq),
