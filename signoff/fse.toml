@@ -85,6 +85,14 @@ names  = ["apb_paddr[0]", "apb_paddr[1]",
 reason = "word addresses only, and no register field above bit 20"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_fit.u_loop.*"]
+reason    = "synthesis merges the loop filter's carry-save rows, so they have no one-to-one partner; the synthesized netlist is proved equal to the RTL with registers free (make equiv)"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
