@@ -225,6 +225,19 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+# scan_in has a false path in func and scan_en a case analysis, so the paths
+# from the scan ports and the scan_en tree are repaired here, with the scan
+# enable free. Setup is then repaired again in func, in case the new hold
+# buffers took some.
+load_mode shift
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin
+load_mode func
+repair_timing -setup -setup_margin $cts_setup_margin
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -251,3 +264,10 @@ foreach corner {slow fast} {
   report_checks -corner $corner -path_delay min -group_path_count 3 -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+load_mode shift
+set channel [open $report a]
+puts $channel "\nShift mode"
+close $channel
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report

@@ -45,15 +45,32 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  repair_routed_timing \
-    -setup_margin 0 \
-    -hold_margin  0 \
-    -extract_args [list -ext_model_file $rules]
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+proc repair_routed {mode} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "Route: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $mode [sta::worst_slack -max] [sta::worst_slack -min] $slews $loads]
+  if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slews > 0 || $loads > 0} {
+    repair_routed_timing \
+      -setup_margin 0 \
+      -hold_margin  0 \
+      -extract_args [list -ext_model_file $::rules]
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts [format "Route: %s mode after repair, %d slew and %d capacitance violations" \
+      $mode [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
 }
+
+repair_routed func
+
+# The scan_en tree and the paths from the scan ports were last repaired on
+# the global routes, and in func their nets are constant or false paths.
+load_mode shift
+repair_routed shift
+load_mode func
+repair_routed func
 
 write_db $build_dir/9_route.odb
 write_def $build_dir/9_route.def

@@ -62,14 +62,19 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 set report $build_dir/final.timing.rpt
 set summary [open $build_dir/final.summary.rpt w]
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
-    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    puts $summary [format "%-5s %-4s worst slack %s" $corner $delay $slack]
+foreach mode {shift func} {
+  load_mode $mode
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      puts $summary [format "%-5s %-5s %-4s worst slack %s" $mode $corner $delay $slack]
+    }
   }
+  puts $summary "$mode tns [sta::total_negative_slack -max]"
+  puts $summary "$mode slew violations [sta::max_slew_violation_count]"
+  puts $summary "$mode capacitance violations [sta::max_capacitance_violation_count]"
 }
-puts $summary "tns [sta::total_negative_slack -max]"
 puts $summary "router violations $violations"
 puts $summary "wiring faults $opens"
 puts $summary "antenna violations $antennas"

@@ -24,6 +24,14 @@ report_worst_slack -min
 
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode, with the scan enable free
+load_mode shift
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin
+load_mode func
+repair_timing -setup -setup_margin $groute_setup_margin
+
 detailed_placement
 check_placement
 
@@ -52,3 +60,10 @@ foreach corner {slow fast} {
   report_checks -corner $corner -path_delay min -group_path_count 3 -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+load_mode shift
+set channel [open $report a]
+puts $channel "\nShift mode"
+close $channel
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report

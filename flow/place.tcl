@@ -38,6 +38,7 @@ if {$step eq "final"} {
   # the repairs can use the room kept there and put buffers among the lanes'
   # cells.
   set block [ord::get_db_block]
+  set db [ord::get_db]
   foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
@@ -49,14 +50,57 @@ if {$step eq "final"} {
   }
 
   # --------------------------------------------------------------------------
-  # Electrical repair
+  # Port buffers and electrical repair
   # --------------------------------------------------------------------------
   # scan_en is held at 0 in func, and the resizer leaves nets under a case
-  # analysis alone. Release it here so that its thousands of SE pins get a
-  # buffer tree, then hold it again for timing.
+  # analysis alone, and ports that are constant there unbuffered. Release it
+  # here, so that scan_en and the scan outputs get port buffers and its
+  # thousands of SE pins a buffer tree, then hold it again for timing.
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  buffer_ports -inputs -outputs
+
+  # Each tap input's buffer stays at its pin, or at most tap_buffer_reach
+  # before its flop where the flop lies further away. The wire that it drives
+  # adds to hold at the fast corner, and a long one costs setup and slew at
+  # the slow corner.
+  set tap_inputs 0
+  set tap_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $tap_port_pattern [$bterm getName]]} {
+      continue
+    }
+    incr tap_inputs
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "tap input [$bterm getName] meets [llength $loads] pins instead of its port buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set output [[$buffer findITerm Y] getNet]
+    set sinks [$output getITerms]
+    set flop [[lindex $sinks [expr {[lindex $sinks 0] eq [$buffer findITerm Y]}]] getInst]
+    if {[llength $sinks] != 2 || ![[$flop getMaster] isSequential]
+        || ![get_property [get_lib_cells */[[$buffer getMaster] getName]] is_buffer]} {
+      error "tap input [$bterm getName] has no port buffer of its own ahead of one flop"
+    }
+    $buffer swapMaster [$db findMaster $tap_port_buffer]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($buffer_x - $flop_x) + abs($buffer_y - $flop_y)}]
+    set reach [ord::microns_to_dbu $tap_buffer_reach]
+    if {$distance > $reach} {
+      set share [expr {double($reach) / $distance}]
+      $buffer setLocation [expr {round($flop_x + $share * ($buffer_x - $flop_x))}] \
+        [expr {round($flop_y + $share * ($buffer_y - $flop_y))}]
+    }
+    $buffer setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
+    $output setDoNotTouch 1
+    incr tap_buffers
+  }
+  puts "Place: $tap_inputs tap inputs, $tap_buffers behind a $tap_port_buffer"
+
+  repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports scan_en]
 
   # --------------------------------------------------------------------------

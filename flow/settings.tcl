@@ -9,6 +9,7 @@ set design_name      fse
 set platform_dir     $::env(FLOW_HOME)/platforms/asap7
 set netlist_file     $::env(FLOW_NETLIST)
 set sdc_file         $::env(FLOW_SDC)
+set shift_sdc_file   [file join [file dirname $sdc_file] ${design_name}_shift.sdc]
 set build_dir        $::env(FLOW_BUILD)
 
 set tech_lef         $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -161,6 +162,19 @@ set scan_out_gate    AND2x2_ASAP7_75t_R
 set place_density    0.66
 set place_pad        1
 
+# Every port that switches gets a buffer. A tap input's buffer is the one
+# cell allowed between the pin and its flop, so it is the slowest hold
+# buffer, and the repairs leave it and its two nets alone. It drives at most
+# tap_buffer_reach (um) of the wire, whose delay adds to hold at the fast
+# corner.
+set tap_port_pattern tap_*
+set tap_port_buffer  HB4xp67_ASAP7_75t_R
+set tap_buffer_reach 30
+
+# Share of each slew limit (percent) that the electrical repair keeps in hand
+# for the routed wires
+set slew_margin      20
+
 # Setup slack kept in hand before the clock tree, in ps
 set place_setup_margin 10
 
@@ -249,4 +263,24 @@ proc load_stage {odb_file {corners slow}} {
   set_layer_rc -layer M9 -resistance $::rc_m9 -capacitance 0
   set_dont_use $::dont_use_cells
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The stages time the functional mode. The shift mode is read over it for the
+# scan enable's buffer tree and for hold repair, and the functional
+# constraints are then read again. A later SDC cannot take back the
+# functional case analysis on scan_en or the false path from scan_in, so
+# these go first.
+proc load_mode {mode} {
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_ports scan_in*]
+    read_sdc $::shift_sdc_file
+  } elseif {$mode eq "func"} {
+    read_sdc $::sdc_file
+  } else {
+    error "unknown mode $mode"
+  }
 }

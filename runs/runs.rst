@@ -4,8 +4,10 @@ Runs
 
 The layout runs below take the block at ``LANES`` = 3, with nine SRAMs, from
 the floorplan towards the GDS. Each run name is used by the records in this
-folder. Runs L3-01 to L3-10 read netlist N1 and runs L3-11 to L3-14 read
-netlist N2 (section 2). Every run used 4 threads.
+folder. Runs L3-01 to L3-10 read netlist N1, runs L3-11 to L3-14 read
+netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
+L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
+runs L3-15 to L3-23 used 3.
 
 1 Results
 =========
@@ -142,15 +144,88 @@ figure was not taken in that run.
      - 0
      - 0
      - 11,782, 62
+   * - L3-15
+     - GDS
+     - +26.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,913, 61
+   * - L3-16
+     - GDS
+     - +24.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - —
+   * - L3-17
+     - GDS
+     - +31.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,902, 61
+   * - L3-18
+     - GDS
+     - +31.5
+     - 0
+     - +6.0
+     - 0
+     - —
+     - —
+   * - L3-19
+     - GDS
+     - +95.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 11,966, 62
+   * - L3-20
+     - GDS
+     - +76.8
+     - 0
+     - −1.2
+     - 0
+     - 0
+     - 11,972, 62
+   * - L3-21
+     - GDS
+     - +21.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,940, 61
+   * - L3-22
+     - GDS
+     - +36.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 11,965, 62
+   * - L3-23
+     - GDS
+     - +29.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,858, 61
 
 2 Netlists
 ==========
 
-Both netlists were synthesized at ``LANES`` = 3 with the project's synthesis
-make variable (``$(call SYNTHESIZE,DIR,3)``). N2 was made from a copy of the
-RTL taken into the run's own folder, because the RTL in the checkout was being
-changed during the runs, and the layout and its equivalence proof must read
-the same sources.
+All four netlists were synthesized at ``LANES`` = 3 with the project's
+synthesis make variable (``$(call SYNTHESIZE,DIR,3)``). N2 was made from a copy
+of the RTL taken into the run's own folder, because the RTL in the checkout was
+being changed during the runs, and the layout and its equivalence proof must
+read the same sources. N3 and N4 were made in clean checkouts of the RTL as
+committed at the time, N4 after the fit engine's logic was shortened.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +248,18 @@ the same sources.
      - 13,299
      - 10,081
      - ``10a4144e028c``
+   * - N3
+     - ``ebda5edb503f``
+     - 39,120
+     - 9,666
+     - 8,536
+     - ``5c1d7fb1d18b``
+   * - N4
+     - ``7c56d70c2494``
+     - 48,631
+     - 13,667
+     - 10,231
+     - ``32cafa5f6855``
 
 3 Equivalence runs
 ==================
@@ -209,6 +296,21 @@ both sides (the make target ``equiv-placed``).
      - RTL ``ed02e58d3277``
      - equivalent
      - 34 s
+   * - EQ-05
+     - placed netlist of L3-17
+     - RTL ``ebda5edb503f``
+     - equivalent
+     - 29 s
+   * - EQ-06
+     - placed netlist of L3-22
+     - RTL ``7c56d70c2494``
+     - equivalent
+     - 26 s
+   * - EQ-07
+     - placed netlist of L3-23
+     - RTL ``ebda5edb503f``
+     - equivalent
+     - 31 s
 
 4 Records
 =========
@@ -236,3 +338,7 @@ The runs that decided something have a record of their own.
    * - ``layout_equivalence.rst``
      - EQ-01 to EQ-04
      - the layout proves against the RTL copy that it was synthesized from
+   * - ``layout_signoff_repairs.rst``
+     - L3-15 to L3-23
+     - a buffer at every port, one hold buffer for each tap input at most
+       30 µm before its flop, slew and hold repaired in the shift mode too
