@@ -920,8 +920,11 @@ Total, on each net                                              14 mV
 ==============================================================  =====
 
 The block's share is therefore 7 mV (1%) on each net. The sign-off check
-feeds the block over its M9 pins, so its figure is the drop inside the
-block, to be read against 7 mV although the check itself passes at 14 mV. The M9 pins
+feeds each net at points on its M9 straps at a 50 um pitch, as the chip's
+bumps would (``scripts/feed_points.py`` prints them from the final DEF), so
+its figure covers the spread from the bumps through the M9 mesh and the drop
+inside the block. It is read against the block's 7 mV although the check
+itself passes at 14 mV. The M9 pins
 run the core's full height and meet the M8 straps every 5.4 um, so the mesh
 carries little current inside the block.
 
