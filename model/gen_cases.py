@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import filecmp
 import sys
 import tempfile
@@ -71,6 +72,74 @@ def y_band_only(builder, first, last):
                 if not first <= pair <= last:
                     y_bins[pair] = (0, 0)
                     y_bins[fm.mirror_bin(pair)] = (0, 0)
+        return output
+    return build
+
+
+def tributary_bins(xi, xq):
+    """Bins X(k) and X(N-k) whose tributaries are the integer pairs XI and XQ."""
+    assert (xi[0] + xq[1]) % 2 == 0 and (xi[1] + xq[0]) % 2 == 0
+    a, c = (xi[0] - xq[1]) // 2, (xi[0] + xq[1]) // 2
+    b, d = (xi[1] + xq[0]) // 2, (xq[0] - xi[1]) // 2
+    assert fm.separate((a, b), (c, d)) == (tuple(xi), tuple(xq))
+    return (a, b), (c, d)
+
+
+def rotated_tributaries(amplitude, phase):
+    """XI real and XQ = XI exp(-j phase), rounded to a valid pair, so XI XQ* turns by phase."""
+    angle = 2 * math.pi * phase / 16384
+    xq_re = round(amplitude * math.cos(angle))
+    xq_im = round(-amplitude * math.sin(angle))
+    xi = (amplitude + ((amplitude + xq_im) & 1), xq_re & 1)
+    return xi, (xq_re, xq_im)
+
+
+def phase_walk_frames(frames, x_steps, y_steps, amplitude=200):
+    """Every pair at one level, the phase of XIQ and YIQ stepping from pair to pair.
+
+    A step list holds (last pair, step) runs, so the phase can walk up to one clamp and
+    back down to the other.
+    """
+    def phases(runs):
+        output, phase, pair = [0], 0, 1
+        for last, steps in runs:
+            while pair <= last:
+                phase += steps[pair % len(steps)]
+                output.append(phase)
+                pair += 1
+        assert len(output) == fm.PAIRS
+        return output
+
+    x_phases, y_phases = phases(x_steps), phases(y_steps)
+    output = []
+    for _ in range(frames):
+        x_bins = [(0, 0)] * fm.BINS
+        y_bins = [(0, 0)] * fm.BINS
+        for pair in range(1, fm.PAIRS):
+            for bins, phase in ((x_bins, x_phases[pair]), (y_bins, y_phases[pair])):
+                bin_k, bin_m = tributary_bins(*rotated_tributaries(amplitude, phase))
+                bins[pair], bins[fm.mirror_bin(pair)] = bin_k, bin_m
+        output.append((x_bins, y_bins))
+    return output
+
+
+def narrow_y(builder, x_levels, y_levels, y_frames=None):
+    """Y carries a few low pairs only, at small levels, beside a full X spectrum.
+
+    With y_frames set, only the first y_frames frames carry Y at all.
+    """
+    def build(frames):
+        output = builder(frames)
+        for index, (x_bins, y_bins) in enumerate(output):
+            y_bins[:] = [(0, 0)] * fm.BINS
+            if y_frames is not None and index >= y_frames:
+                y_levels_now = {}
+            else:
+                y_levels_now = y_levels
+            for bins, levels in ((x_bins, x_levels), (y_bins, y_levels_now)):
+                for pair, (amplitude, phase) in levels.items():
+                    bin_k, bin_m = tributary_bins(*rotated_tributaries(amplitude, phase))
+                    bins[pair], bins[fm.mirror_bin(pair)] = bin_k, bin_m
         return output
     return build
 
@@ -237,6 +306,28 @@ def check_lanes2(results):
     check_exponent_misses_peak(results[1], 102)
 
 
+def check_clamp(results):
+    fits = results[0].fits
+    for item in fits[:2]:
+        reached = [record.unwrapped for record in item.pairs if record.weight]
+        assert reached.count(fm.UNWRAP_MAX) >= 3 and reached.count(fm.UNWRAP_MIN) >= 3
+        assert abs(item.skew) < 32767
+    assert noslope(results[0]) == 0
+    # Without the clamp the unwrapped phase would pass the limits by far
+    free = fm.fit_statistic(results[0].accumulation, 0, 1, unwrap=False)
+    assert free.skew != skews(results[0])[0]
+
+
+def check_narrow(results):
+    fits = results[0].fits
+    assert noslope(results[0]) == 0
+    assert fits[0].denominator > 1 << 40
+    assert fits[1].denominator < 1 << 10 and fits[1].sums[2] & 0xFF
+    assert [record.pair for record in fits[1].pairs if record.weight] == [1, 2]
+    assert fits[2].denominator < 1 << 20
+    assert all(abs(value) < 32767 for value in skews(results[0]))
+
+
 def first_window_figures(results):
     result = results[0]
     return (f"skews {listed(skews(result))}, EXP {listed(exps(result))}, "
@@ -307,6 +398,22 @@ def cases():
              check=check_floor,
              figures=lambda r: (first_window_figures(r) + "; weight sums "
                                 f"{listed(item.sums[0] for item in r[0].fits)}")),
+        Case("clamp", "Unwrapped phases of XIQ and YIQ walk to one clamp and on to the other",
+             [16], [lambda frames: phase_walk_frames(
+                 frames, [(40, [7000, 7600, 6400]), (120, [-7000, -6400, -7600]), (160, [7000]),
+                          (255, [2500, -2500, 200, -200])],
+                 [(40, [-7000]), (120, [7000, 7800, 6200]), (160, [-7000, -6000, -8000]),
+                  (255, [-2500, 2500, -300, 300])])],
+             gain=0x00, check=check_clamp,
+             figures=lambda r: (first_window_figures(r) + "; XIQ pairs at the upper and lower clamp "
+                                f"{sum(p.unwrapped == fm.UNWRAP_MAX for p in r[0].fits[0].pairs)}, "
+                                f"{sum(p.unwrapped == fm.UNWRAP_MIN for p in r[0].fits[0].pairs)}")),
+        Case("narrow", "Y in pairs 1 and 2 of two frames only: denominators of very different size",
+             [16], [narrow_y(skewed(300, -200, 100, 151), {1: (120, 0), 2: (120, 400)}, {1: (3, 0), 2: (3, 460)},
+                              y_frames=2)],
+             check=check_narrow,
+             figures=lambda r: (first_window_figures(r) + "; denominators "
+                                f"{listed(item.denominator for item in r[0].fits)}")),
         Case("lanes1_basic", "LANES = 1: groups 0 and 2 only, windows of 16 and 17",
              [16, 17], [skewed(300, -200, 500, 131), skewed(300, -200, 500, 132)],
              lanes=1, gain=0x11, window_register=16, window_update=17,

@@ -1431,11 +1431,13 @@ module fse_tb;
   endtask
 
   task automatic run_degenerate();
-    int zero_cs, tone_cs, floor_cs;
+    int zero_cs, tone_cs, floor_cs, clamp_cs, narrow_cs;
 
     load_case("zero", zero_cs);
     load_case("tone", tone_cs);
     load_case("floor", floor_cs);
+    load_case("clamp", clamp_cs);
+    load_case("narrow", narrow_cs);
     power_up(RESET_MIN + 0.8, RESET_MIN + 3.9);
     check_reset_values("after power-up");
     fill_mode = FILL_FRAMES;
@@ -1450,6 +1452,14 @@ module fse_tb;
     run_window(floor_cs, 0);
     if (noslope_model == 3'b000)
       fail("floor: no NOSLOPE bit expected by the vectors");
+
+    // unwrapped phase held at both clamps
+    restart_case(clamp_cs, case_cfg[clamp_cs][4]);
+    run_window(clamp_cs, 0);
+
+    // tiny denominators right after a large one
+    restart_case(narrow_cs, case_cfg[narrow_cs][4]);
+    run_window(narrow_cs, 0);
   endtask
 
   // ==========================================================================
@@ -1643,6 +1653,8 @@ module fse_tb;
     logic [31:0] expected;
     real         length;
     string       what;
+    int          cut_reads;
+    real         fall_time;
 
     load_case("skew_small", cs);
     power_up(RESET_MIN + 0.3, RESET_MIN + 2.2);
@@ -1724,6 +1736,31 @@ module fse_tb;
       if (!after.err)
         reg_write(A_WINDOW, 32'd16);
     end
+
+    // A read cut by a core reset after its access returns the value of that access or is
+    // refused. The read-data hold is not reset, and it must not load in the reset either.
+    cut_reads = 0;
+    for (int step = 0; step < 12; step++) begin
+      what = $sformatf("core reset at read step %0d", step);
+      reg_write(A_WINDOW, 32'h1A0 + step);
+      fork
+        apb_xfer(1'b0, A_WINDOW, 32'h0, 1'b0, res);
+        begin
+          @(negedge apb_pclk);
+          #(5.0 * step + 0.7 + 0.13 * step);
+          fall_time = $realtime;
+          core_reset(RESET_MIN + 0.5);
+        end
+      join
+      check_outcome(res, {what, ", the cut read"});
+      if (!res.err && res.rdata !== 32'h1A0 + step)
+        fail($sformatf("%s: WINDOW reads 0x%08h, the access saw 0x%08h", what, res.rdata, 32'h1A0 + step));
+      if (!res.err && res.end_time > fall_time + 4.0 * clk_period)
+        cut_reads++;
+      repeat (6) @(negedge apb_pclk);
+    end
+    if (cut_reads == 0)
+      fail("no read completed normally after a core reset fell in it");
 
     // An access with its setup phase in the first cycle after the reset is refused at once.
     for (int phase = 0; phase < 4; phase++) begin
