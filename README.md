@@ -14,34 +14,41 @@ The picture shows the routed block of run S2: the fit engine in the north
 band, and from west to east lane 0, lane 2 and lane 1, each beside its column
 of three SRAMs.
 
-**Status: not signed off.** The last full sign-off run (S2) ends in SIGNOFF
-FAIL. Every open item is listed in `signoff/pending` with its figure and cause,
-and in the table below.
+**Status: not signed off.** The last full sign-off run (S3) ends in SIGNOFF
+FAIL on two open items, the general mutant bar and the static IR drop with
+the bump feed points. Both stand in `signoff/pending` with their figures and
+causes, and in the table below.
+
+The RTL is frozen at commit af65fd0, with `LANES` = 3. The frozen outline is
+111.942 um wide and 179.010 um tall (20,039 um2).
 
 ## Targets and results
 
-The figures come from sign-off run S2 (`signoff run signoff/fse.toml` on
-commit af65fd0, built from a clean checkout) and the project's own checks on
-the same layout, unless the table names another run. `runs/` records each run.
+The figures come from sign-off run S3 (`signoff run signoff/fse.toml
+--record` on commit eab7125, built from a clean checkout) and the project's
+own checks on the same layout. `runs/` records each run.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Measured (S3) | Status |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | setup slack +99.7 ps (func, SS) | met |
-| Hold at SS and FF, 8 ps uncertainty, func | >= 0 | +17.8 ps SS, +3.9 ps FF | met |
-| Hold in scan shift | >= 0 | -74.0 ps SS, -48.6 ps FF (16 scan-in paths) | open |
-| Slew, capacitance, port buffers | Liberty and SDC | 92 pins over the slew limit, 93 ports without a buffer | open |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | setup slack +36.2 ps (SS), +161.2 ps (FF) | met |
+| Hold at SS and FF, 8 ps uncertainty, func and shift | >= 0 | +28.1 ps SS, +7.2 ps FF | met |
+| Slew, capacitance, port buffers | Liberty and SDC | no violation | met |
 | Fit time, last beat to dly_valid | <= 960 cycles | 889 cycles | met |
-| Cells (planned about 52,000) | <= 104,000 | 48,622 synthesized, 55,857 placed | met |
-| SLVT share | <= 35% | 0.4% | met |
-| Outline, 1.6 tall to 1 wide, 53% starting utilization | | 111.942 x 179.010 um, 53.0% at the floorplan | met |
+| Cells (planned about 52,000) | <= 104,000 | 48,622 synthesized, 55,839 placed | met |
+| SLVT share | <= 35% | 0.3% | met |
+| Outline, 1.6 tall to 1 wide, 53% starting utilization | | 111.942 x 179.010 um, 53.5% at the floorplan | met |
 | Signals on M1 to M7, grid on M8 and M9 | | routing check passes | met |
-| Static IR drop, SRAMs at 2.0 mW | <= 2% | 0.71% fed at the M9 pins; the bump feed points are not yet configured | open |
-| Port registers against the mean clock arrival | <= 30 ps | 16.2 ps | met |
-| Clock slew at register pins, typical | <= 60 ps | 38.6 ps | met |
+| Static IR drop, SRAMs at 2.0 mW, fed on the M9 straps at a 50 um pitch | <= 2% | 3.46% VDD, 4.26% VSS | open |
+| Port registers against the mean clock arrival | <= 30 ps | 25.5 ps | met |
+| Clock slew at register pins, typical | <= 60 ps | 40.9 ps | met |
 | DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | met |
-| Coverage of lines and branches | >= 90% | passes | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 70% and 65% | open |
-| RTL matches the final netlist | proof or random cycles | passes once the loop filter's merged carry rows are listed as retimed (rtl check rerun on the S2 layout) | met |
+| Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 80% (16 of 20) | open |
+| Equivalence and RTL match of the final netlist | proof | pass | met |
+
+The SRAMs have a typical timing view only, so every path through them is an
+estimate, as are power and IR drop, which count each SRAM at its Liberty
+power plus 2.0 mW.
 
 ## Building and testing
 
@@ -50,8 +57,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the model's tests, checks the committed test vectors against a fresh
-run of the model, runs the testbench with its mutants through the sign-off
-command, synthesizes the RTL, places it, holds the placed design to the
+run of the model, runs the testbench with its coverage and mutants through the
+sign-off command, synthesizes the RTL, places it, holds the placed design to the
 floorplan and scan targets, runs the sign-off command's early constraint check
 on the placed DEF, and proves the placed netlist equal to the RTL.
 
