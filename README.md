@@ -10,7 +10,7 @@ nine 128x64 two-port SRAMs. The chip carries two copies.
 
 <img src="doc/fse_layout.png" width="200" alt="Routed layout">
 
-The picture shows the routed block of run S2: the fit engine in the north
+The picture shows the routed block of run S3: the fit engine in the north
 band, and from west to east lane 0, lane 2 and lane 1, each beside its column
 of three SRAMs.
 
