@@ -7,12 +7,15 @@ concrete cases through it and recomputing its budgets. The plan was then
 fixed for each fault, and no requirement was eased. The change to three
 lanes, nine SRAMs and a new floorplan was later reviewed the same way.
 
-The Status column says "passes" only where a committed run shows it. The
-reference model's tests pass (54 tests). The testbench has not yet passed on
-the RTL as it stands, so every row that a testbench run covers is still
-planned. Layout figures come from run L3-14 and are those of the layout
-flow's timer and checks, since the sign-off command has not passed on that
-layout.
+The Status column says "passes" only where a committed run shows it. Run S3
+is the whole sign-off run of commit eab7125 (run record "Sign-off run S3"),
+on the RTL as frozen at commit af65fd0 and its layout. Every testbench run
+passes in S3, on the RTL and in gate-level simulation of the synthesized and
+the routed netlist, and the reference model's tests pass at that commit
+(54 tests). S3 fails the checks ir and mutants. Its checks slack and
+electrical fail only on rows of the list of open items that no longer match a
+failure, and every item of both passes, so the rows below give those items'
+results. The project's own checks ran on the layout of S3 and pass.
 
 --------------------
 1 Review of the plan
@@ -42,7 +45,7 @@ fix and the test or run that covers it.
        Each statistic's factor and sign are stated.
      - model test of small injected skews at two and three lanes,
        ``+test=skews`` (case skew_small)
-     - model test passes, testbench planned
+     - model test passes, ``+test=skews`` passes in run S3
    * - R2
      - An all-zero tap, or a tone that leaves weight on one bin pair, gives
        D = 0. The divider returns all ones and the loop drives the delay
@@ -52,7 +55,7 @@ fix and the test or run that covers it.
        loop increment.
      - model tests of a zero tap, a single tone and the floor,
        ``+test=degenerate`` (cases zero, tone and floor)
-     - model tests pass, testbench planned
+     - model tests pass, ``+test=degenerate`` passes in run S3
    * - R3
      - W = 17 leaves groups 0 and 1 one addition ahead. An exponent taken in
        the last sweep sees frame 16 alone, misses groups 2 and 3, and a
@@ -62,7 +65,7 @@ fix and the test or run that covers it.
        frames W-2 and W-1, and state the uneven addition count.
      - model tests of an odd window at two and three lanes,
        ``+test=windows`` (case odd_peak)
-     - model tests pass, testbench planned
+     - model tests pass, ``+test=windows`` passes in run S3
    * - R4
      - The largest word at 45 degrees with both parts near 2^20. An exponent
        that fits each part in 12 bits allows a magnitude of 5791, and 9537
@@ -72,7 +75,7 @@ fix and the test or run that covers it.
        1.6468 stays at or below 2389.
      - model tests at 45 degrees at two and three lanes, ``+test=windows``
        (case peak45)
-     - model tests pass, testbench planned
+     - model tests pass, ``+test=windows`` passes in run S3
    * - R5
      - Three lanes, W = 1024, steady signal. The two words of a group-0 pair
        are each near the exponent's bound, so their sum needs 13 bits of
@@ -85,8 +88,8 @@ fix and the test or run that covers it.
        words near 2^20 at three lanes). The vectors lanes2_basic and
        lanes1_basic cover the other sizes and need a design built with
        that ``LANES``.
-     - model tests pass, testbench planned, no run at one or two lanes set
-       up
+     - model tests pass, ``+test=windows`` passes in run S3, no run at one
+       or two lanes set up
    * - R6
      - W = 16, the neighbour restarts in frame 3 and a frame start comes at
        beat 40. The new frame's first beat is lost behind gated slots or
@@ -98,7 +101,7 @@ fix and the test or run that covers it.
        the first frame's phase.
      - ``+test=frames`` (short frame, long frame, frame start during the
        readout)
-     - planned
+     - ``+test=frames`` passes in run S3
    * - R7
      - A write completes, then ``rst_n`` alone clears the core end of the
        handshake. After the reset the synchronized request differs from
@@ -112,7 +115,7 @@ fix and the test or run that covers it.
        periods.
      - ``+test=rst_core``, ``+test=rst_apb`` (each reset alone at each step
        of the handshake, and an access in the first cycle after it)
-     - planned
+     - ``+test=rst_core`` and ``+test=rst_apb`` pass in run S3
    * - R8
      - A write opens the register file's clock gate for one cycle, then
        ``rst_n`` pulses while the gate is closed and WINDOW keeps its written
@@ -123,7 +126,8 @@ fix and the test or run that covers it.
      - The synchronized reset is ORed into every clock-gate enable.
      - ``+test=gates`` (each reset with each gate closed), four-state
        reset simulation
-     - planned
+     - ``+test=gates`` passes in run S3, and the four-state reset
+       simulation passes on its RTL and routed netlist
    * - R9
      - Each SRAM clock pin is 25 fF, so a macro adds 50 fF. Hung on an
        existing BUFx4 leaf after the tree, its slew at TT rises from about
@@ -134,7 +138,8 @@ fix and the test or run that covers it.
        balanced with the registers.
      - sign-off checks clocks and electrical, the project's clock report at
        each corner and mode (row A3)
-     - clock report of L3-14 passes, sign-off planned
+     - clocks passes in run S3, every electrical item passes (worst slew
+       241 ps at SS against 320 ps), and the clock report of S3 passes
    * - R10
      - The ASAP7 scan flop's SI arcs do not depend on SE, so with SE at 0
        the path from ``scan_in`` is timed on ``clk`` against a 4.5 ns input
@@ -145,7 +150,7 @@ fix and the test or run that covers it.
        ``scan_en`` is free in ``shift`` and timed at 4.5 ns.
      - early sign-off run, and sign-off checks sdc, constrained and
        exceptions in both modes
-     - planned
+     - sdc, constrained and exceptions pass in run S3
    * - R11
      - Once the loop has converged, a zero increment changes no word, so no
        strobe comes and the ``fit_cycles`` figure never ends.
@@ -153,14 +158,15 @@ fix and the test or run that covers it.
      - ``dly_valid`` follows every completed fit.
      - ``+test=converge`` (case converge) and ``+test=workload``, printing
        ``fit_cycles``
-     - planned
+     - ``+test=converge`` and ``+test=workload`` pass in run S3,
+       ``fit_cycles`` 889
    * - R12
      - WINDOW is written from 1024 to 16 at frame 600. An equality compare
        misses until the counter wraps, and the window runs 1040 frames.
      - minor
      - WINDOW, GAIN, FLOOR and CTRL.LOOP are latched when the window arms.
      - ``+test=windows`` (case window_change)
-     - planned
+     - ``+test=windows`` passes in run S3
    * - S1
      - A skew of +1.5 samples between XI and XQ turns the phase by 48 units a
        bin pair. The raw phase wraps at pair 171, and a fit of wrapped
@@ -170,7 +176,7 @@ fix and the test or run that covers it.
        unwrapped value clamped to 19 bits.
      - model test with a +1.5 sample skew, ``+test=skews`` (cases
        skew_large and anti_phase)
-     - model test passes, testbench planned
+     - model test passes, ``+test=skews`` passes in run S3
    * - S2
      - Both resets overlap while both ends of the handshake copy each other.
        ``req`` and ``ack`` swap through the synchronizers, and the reset that
@@ -182,7 +188,7 @@ fix and the test or run that covers it.
        ``ack`` equals ``req``.
      - ``+test=rst_both`` (both resets in each order, in each cycle of a
        transfer, from a random start state)
-     - planned
+     - ``+test=rst_both`` passes in run S3
    * - S3
      - A window aborts, and the next frame start is presented while
        ``tap_grp`` still holds the aborted window's value. The equalizer
@@ -191,7 +197,7 @@ fix and the test or run that covers it.
      - ``tap_grp`` returns to 0, the first frame start after the abort is
        let pass and the window arms at a later one.
      - ``+test=frames`` (frame start in the cycles after an abort)
-     - planned
+     - ``+test=frames`` passes in run S3
    * - B1
      - Static IR drop with each SRAM at 2.0 mW. The SRAMs draw several times
        the logic's power density, so the drop depends on the strap pitch
@@ -200,7 +206,8 @@ fix and the test or run that covers it.
      - The grid has M8 and M9 straps every 5.4 um over the whole core
        (rows A4 and A5).
      - sign-off check ir, 2% on VDD and on VSS
-     - planned, no IR figure yet
+     - fails in run S3, 3.46% (24.2 mV) on VDD and 4.26% (29.8 mV) on VSS,
+       worst at an SRAM of the east column
    * - B2
      - Hold on the tap inputs at FF with a minimum input delay of 0. The
        clock arrival at the pin registers must be covered by the input wire
@@ -209,8 +216,8 @@ fix and the test or run that covers it.
      - The tree keeps the port registers within 30 ps of the mean arrival,
        and hold is repaired at FF.
      - sign-off check slack, hold at FF and setup at SS
-     - L3-14 meets hold at FF (+4.9 ps) and setup at SS (+85.0 ps) on the
-       flow's timer, sign-off planned
+     - every slack item passes in run S3, hold at FF +7.2 ps and setup at
+       SS +36.2 ps, both on tap inputs
 
 -------------------------------------
 2 Review of the change to three lanes
@@ -244,7 +251,7 @@ and A6 are faults. In the other rows the case held, and the row says why.
      - held
      - none needed
      - floorplan check (outline, columns, regions, halo, pin sides, scan)
-     - floorplan check of L3-14 passes
+     - floorplan check of the layout of run S3 passes
    * - A2
      - Tap to the far lane. Lane 1's receive register lies 68 to 95 um east
        of the tap strip, past the columns of lanes 0 and 2, which block M1
@@ -255,8 +262,9 @@ and A6 are faults. In the other rows the case held, and the row says why.
        18 fF, some 10 ps of wire delay.
      - held
      - none needed
-     - routed timing of L3-14, global route overflow
-     - L3-14 setup +85.0 ps at SS, no overflow, sign-off planned
+     - routed timing, global route overflow
+     - setup passes in run S3 (+36.2 ps at SS), routing passes, and its
+       global route has no overflow
    * - A3
      - Nine SRAM clock leaves. Eighteen clock pins of 25 fF hang in pairs on
        nine BUFx12f leaves of their own, each behind 1 to 8 BUFx2 delay
@@ -269,7 +277,8 @@ and A6 are faults. In the other rows the case held, and the row says why.
      - none needed
      - the project's clock report at each corner and mode, sign-off checks
        clocks and slack
-     - clock report of L3-14 passes, hold at FF +4.9 ps, sign-off planned
+     - clock report of run S3 passes (SRAM clock pins -9.4 to +12.8 ps from
+       the mean at SS), clocks passes, hold at FF +7.2 ps
    * - A4
      - IR with nine SRAMs at 2.0 mW each. They draw 18 mW, 2.9 mA each at
        0.7 V. Over each macro about 36 via stacks from M5 to the M8 mesh
@@ -279,7 +288,8 @@ and A6 are faults. In the other rows the case held, and the row says why.
      - held, by estimate
      - none needed
      - sign-off check ir at the workload's power
-     - planned, no IR figure yet
+     - fails in run S3, 24.2 mV on VDD and 29.8 mV on VSS, worst at the SRAM
+       of statistic 1 of lane 1, with each SRAM at 8.2 mW
    * - A5
      - IR budget between levels. The specification gave the whole 2%
        (14 mV) to the levels of the block's grid, and sign-off feeds
@@ -293,7 +303,7 @@ and A6 are faults. In the other rows the case held, and the row says why.
        notes).
      - sign-off check ir, its ``ir_drop_mv`` figure read against 7 mV on
        each net
-     - open, no IR figure yet
+     - fails in run S3, 24.2 mV on VDD and 29.8 mV on VSS against 7 mV
    * - A6
      - Scan ports in ``shift``. The layout repairs hold with the functional
        constraints alone, where ``scan_in`` has a false path, so no path
@@ -304,11 +314,14 @@ and A6 are faults. In the other rows the case held, and the row says why.
        reaches ``scan_out[15]`` through chain 15's output gate and misses
        setup by 42.6 ps at SS.
      - serious
-     - Repair hold with the ``shift`` constraints as well, and give chain
-       15's output gate a ``scan_en`` branch near its pin. Not yet done.
+     - Repair hold and slew with the ``shift`` constraints as well, after
+       the clock tree, global route and detailed route, and buffer every
+       port (commit 06c1901).
      - sign-off check slack in ``shift`` at SS, TT and FF, and the scan
        shift simulation
-     - open
+     - fixed by commit 06c1901. In run S3 hold in ``shift`` passes at
+       +28.1 ps at SS and +7.2 ps at FF, ``scan_en`` to ``scan_out`` at
+       +261.4 ps at SS, and scan shift passes on all 16 chains
    * - A7
      - Lane pipeline hazard. The new pipeline reads an address at edge 4
        and writes it at edge 8 after the beat's capture, and the address
@@ -319,4 +332,5 @@ and A6 are faults. In the other rows the case held, and the row says why.
      - none needed
      - ``+test=workload`` and every testbench run, whose SRAM model returns
        unknown data on a read of the address written in the same cycle
-     - planned
+     - ``+test=workload`` and every other testbench run pass in run S3,
+       ``fit_cycles`` 889 with the fit engine of commit af65fd0

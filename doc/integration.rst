@@ -22,9 +22,10 @@ bus (with an ``apb_psel`` each) and ``scan_en``, since each copy synchronizes
 its resets and handshake itself. Their supply currents add in the chip's
 grid.
 
-The figures in these notes come from layout run L3-14 unless another source
-is named (run record "Layout to GDS at three lanes, L3-13 and L3-14"). The
-block is not signed off, and section 8 lists what is still open.
+The figures in these notes come from sign-off run S3 and its layout, built
+from the RTL as frozen at commit af65fd0 (run record "Sign-off run S3"),
+unless another source is named. The block is not signed off, and section 8
+lists what is still open.
 
 ----------------
 2 Hand-off views
@@ -93,9 +94,9 @@ Edge   Pins   Layer  Ports and place
 =====  =====  =====  ==================================================================
 West   324    M4     ``tap_*`` inputs and ``tap_grp``, y = 13.1 to 113.6, along the
                      SRAM stack
-East   49     M4     ``dly_*``, y = 114.4 to 175.9, beside the loop filter
-South  118    M5     ``clk``, ``rst_n`` and ``scan_en`` at x = 55.0 to 56.1, the APB
-                     pins at x = 4.4 to 31.8, the scan pairs spread over the width
+East   49     M4     ``dly_*``, y = 114.4 to 177.3, beside the loop filter
+South  118    M5     ``clk``, ``rst_n`` and ``scan_en`` at x = 55.4 to 56.6, the APB
+                     pins at x = 4.5 to 31.8, the scan pairs spread over the width
 =====  =====  =====  ==================================================================
 
 The west edge faces the equalizer's FFT, the east edge the receiver front
@@ -149,17 +150,17 @@ Clock         func        shift       Domain
 ``apb_pclk``  10 ns       10 ns       APB end of the register handshake
 ============  ==========  ==========  ====================================================
 
-Both clock trees start at the south-edge pins. Their insertion delays in
-L3-14, on extracted wires, are given below (run record "Layout to GDS at
-three lanes, L3-13 and L3-14", section 4). The port registers of ``clk`` lie
-within 12.5 ps of its mean arrival at every corner.
+Both clock trees start at the south-edge pins. Their insertion delays in the
+layout of S3, on extracted wires, are given below (specification,
+section 7.6). The port registers of ``clk`` lie within 8.5 ps of its mean
+arrival at every corner.
 
 =======  ===============================  ===================================
 Corner   ``clk`` min / mean / max (ps)    ``apb_pclk`` mean (ps)
 =======  ===============================  ===================================
-SS       266.1 / 278.8 / 293.9            123.8
-TT       192.8 / 202.8 / 214.8            91.9
-FF       151.0 / 160.0 / 170.2            74.0
+SS       268.5 / 283.2 / 311.4            124.8
+TT       194.6 / 206.1 / 224.7            92.0
+FF       152.3 / 163.6 / 177.4            73.6
 =======  ===============================  ===================================
 
 4.2 Resets
@@ -188,12 +189,12 @@ nets need no timing relation to either clock.
 
 The block has full scan in 16 chains, stitched in the layout. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]`` and holds flops of one clock only, so
-no lockup latch is needed. The chains of L3-14 are listed below.
+no lockup latch is needed. The chains of S3 are listed below.
 
 =======  ============  =====================
 Chains   Shift clock   Flops each
 =======  ============  =====================
-0 to 14  ``clk``       881 or 882
+0 to 14  ``clk``       906 or 907
 15       ``apb_pclk``  76
 =======  ============  =====================
 
@@ -210,7 +211,7 @@ shift chain 15 with ``apb_pclk`` and the others with ``clk``.
 
 The block has one supply pair, VDD and VSS, with pins on M9 only. Each net
 has 20 straps of 1.6 um on M9 at a 5.4 um pitch, running the core's full
-height (y = 1.07 to 176.7 um), and the chip's grid connects to them. The
+height (y = 1.07 to 177.94 um), and the chip's grid connects to them. The
 block's grid beneath them is given in the specification, section 9.
 
 The static IR drop may be at most 2% on VDD and on VSS at the typical
@@ -225,12 +226,25 @@ Block grid, from its M9 pins to the cell and SRAM supply pins     7 mV
 Total, on each net                                                14 mV
 ================================================================  =====
 
-The block's figure is judged with each SRAM at 2.0 mW and the logic at the
-power of the testbench's workload run, fed over its M9 pins. The nine SRAMs
-of a copy draw 18 mW (25.7 mA at 0.7 V), and the two copies 36 mW. The
-logic's power and the block's drop have not been measured yet, so the chip's
-grid must be sized for the block's current once the sign-off power figure
-exists.
+The block's figure is judged at the power of the testbench's workload run,
+fed at 8 points on its M9 straps at a 50 um pitch, as the chip's bumps
+would feed it. Sign-off run S3 gives the figures below for one copy at the
+typical corner. The SRAM power is that of the macro's typical Liberty view
+plus 2.0 mW a macro, and it is an estimate.
+
+==================================  ==================================
+Figure                              S3
+==================================  ==================================
+Power of one copy                   97.3 mW, 139 mA at 0.7 V
+of which the nine SRAMs             73.7 mW
+Static IR drop, VDD                 24.2 mV (3.46%)
+Static IR drop, VSS                 29.8 mV (4.26%)
+==================================  ==================================
+
+Both drops exceed the block's 7 mV and the whole 14 mV, with the worst at an
+SRAM of the east column, so the block's grid does not yet meet its share.
+The two copies draw about 195 mW, and the chip's grid must carry 139 mA into
+each.
 
 ----------------
 7 SRAM timing
@@ -257,36 +271,37 @@ The sources of the figures in these notes are given below.
    * - Figure
      - Source
    * - Outline, pins, cell count, utilization
-     - L3-14, run record "Layout to GDS at three lanes, L3-13 and L3-14",
-       section 2
-   * - Slacks and clock insertion
-     - L3-14 on the layout flow's timer with extracted wires, same record,
-       sections 3 and 4
-   * - Chain lengths
-     - the stitch stage of L3-14
+     - the layout of S3 and its floorplan check, run record "Sign-off run
+       S3", section 4
+   * - Slacks, power and IR drop
+     - the sign-off command in S3 with extracted wires, same record,
+       sections 2 and 3
+   * - Clock insertion and chain lengths
+     - the project's clock report and scan-shift check on the layout of S3,
+       same record, section 4
    * - Netlist
-     - N2, run table "Runs", section 2, synthesized from a copy of the RTL
-       taken during the timing work
+     - N4, run table "Runs", section 2, synthesized from the RTL as frozen
+       at commit af65fd0
    * - Views in ``build/views``
-     - ``make views`` on the final database of L3-14
-   * - ``fit_cycles`` of 849
-     - the testbench of the lane pipeline (specification, section 4)
+     - ``make views`` on a final database, not yet built from the layout of
+       S3
+   * - ``fit_cycles`` of 889
+     - the workload run of the testbench in S3 (specification, section 4)
 
 The items below are not signed off or are known to be open.
 
-- The sign-off command has not passed on any layout, so no timing, IR drop,
-  power, DRC or LVS result is signed off.
-- The RTL has moved on since N2 (among others the slot select of each lane,
-  the window control's reset register and the fit engine), and the top-level
-  testbench has not yet passed on the RTL as it stands. The views must be
-  built again from the final RTL before they are used.
-- The placed netlist of L3-14 is proved equal to the RTL copy it was
-  synthesized from, with ``scan_en`` at 0. The routed netlist is not yet
-  proved.
-- ``shift`` is not closed at the scan ports. Hold from the ``scan_in`` pins
-  to the chain heads and setup from ``scan_en`` to ``scan_out[15]`` miss at
-  SS (design review, row A6).
-- The sign-off electrical check wants a buffer at every switching port, and
-  99 ports, the APB address bits among them, still reach logic directly.
-- No IR drop or power figure exists, so the block's share of section 6 is a
-  budget, not a measurement.
+- The sign-off command fails in S3, so no result is signed off. The static
+  IR drop (section 6) and the share of mutants that the testbench catches
+  (80% against 85%) fail. The checks of timing and electrical rules pass in
+  every item and fail only on entries of the list of open items that no
+  longer match a failure, as does the check of the run record.
+- The views must be built from the layout of S3 before they are used.
+- The routed netlist is proved equal to the synthesized netlist and to the
+  RTL with ``scan_en`` at 0 and without ``scan_out``. The scan chains are
+  checked by a shift simulation of the routed netlist.
+- The DRC of the sign-off ran on 44 of the die's 216 windows and treats the
+  SRAMs as black boxes, and its LVS extracts no device, because the kit has
+  no LVS deck.
+- The register skew of ``clk`` is 42.8 ps at SS, above the 20 ps that the
+  tree is built for. No check limits it, and the port registers lie within
+  8.5 ps of the mean.

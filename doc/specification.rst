@@ -68,11 +68,11 @@ measured throughput in section 4.
    * - Solver
      - ``fse_solve``
      - three slopes, sequential
-     - at most 150
+     - 61 cycles
    * - Loop filter
      - ``fse_loop``
      - delay words
-     - pipelined
+     - 5
    * - Registers
      - ``fse_apb``, ``fse_regs``
      - APB3 slave, register file, register handshake
@@ -358,10 +358,10 @@ YIQ         YQ lags YI
 XY          Y lags X
 ==========  ==================================
 
-The solver is sequential and uses no bit-serial multiplier. It finishes
-within 150 cycles after the last pair of its statistic, and the solution of
-statistic s overlaps the readout of statistic s + 1, so only the last
-statistic's solution adds to the fit time.
+The solver is sequential and uses no bit-serial multiplier. It must finish
+within 150 cycles after the last pair of its statistic, and it takes 61. The
+solution of statistic s overlaps the readout of statistic s + 1, so only the
+last statistic's solution adds to the fit time.
 
 The accuracy of the fixed-point estimate was measured with the reference
 model on synthetic windows of 16 frames, with the bins scaled to a peak of
@@ -520,17 +520,18 @@ Part                                                     Cycles
 =======================================================  ===========
 Last beat at the pins to the fit's start (last write)    8
 Readout, one pair a cycle, 3 x 256 pairs                 768
-SRAM read, fit pipeline, solver of statistic 2, loop     73
-filter and strobe
-Total, measured                                          849
+SRAM read and fit pipeline after the last pair, strobe   47
+Solver of statistic 2                                    61
+Loop filter                                              5
+Total, measured                                          889
 =======================================================  ===========
 
-The total leaves 111 cycles of margin below the limit. The figure was
-measured at three lanes on the testbench of the lane pipeline, with the fit
-engine of that time. The top-level testbench prints it in its workload run
-(``+test=workload``), and that run has not yet given the figure on the RTL
-as it stands. The solver alone may take up to 150 cycles, which the margin
-covers.
+From the fit's start to ``dly_valid`` the fit takes 881 cycles. The total was
+measured by the workload run of the top-level testbench (``+test=workload``)
+in sign-off run S3, at three lanes, on the RTL as frozen at commit af65fd0.
+It leaves 71 cycles of margin below the limit. With this pipeline the solver
+could therefore take at most 132 cycles before the limit is reached, which is
+less than the 150 cycles of section 2.8.
 
 --------
 5 Sizing
@@ -571,16 +572,17 @@ Three lanes come nearest to 52,000 cells, so ``LANES`` is 3. The block
 therefore holds nine SRAM macros instead of the six that the requirements
 name for two lanes. The requirements accept nine macros with three lanes.
 The third lane adds a third SRAM column to the floorplan, three SRAM clock
-leaves and 6 mW of SRAM power to the static IR drop (18 mW in all), and it
-needs the pair adder and the guard bit of section 2.4.
+leaves and a third of the SRAM power to the static IR drop (24.6 mW of
+73.7 mW in sign-off run S3, section 9), and it needs the pair adder and the
+guard bit of section 2.4.
 
 The lanes were then pipelined for layout margin (receive registers, the
 two-stage Booth products and the two-cycle add of section 2.3), and the fit
-engine was reworked for timing. The netlist of the last layout run (N2 in
-the run table "Runs", section 2) has 47,476 cells with 13,299 registers.
-After scan, the clock tree, timing repair and routing, the layout of run
-L3-14 holds 54,434 cells with the SRAMs and without taps and fillers, which
-is within 5% of the planned 52,000.
+engine was reworked for timing. The netlist of the frozen RTL (N4 in the run
+table "Runs", section 2) has 48,622 cells with 13,667 registers, as sign-off
+run S3 counts them. After scan, the clock tree, timing repair and routing,
+the layout of S3 holds 55,839 standard cells besides the nine SRAMs, without
+taps and fillers, which is 7% above the planned 52,000.
 
 -----------
 6 Floorplan
@@ -598,20 +600,23 @@ and the aspect ratio a = 1.6, the die width W solves
 
    (W - 2m) (a W - 2m) = (cell area + SRAM area) / 0.53
 
-and is rounded to the site width (0.054 um), and the die height a W is
-rounded to the row height (0.270 um). Each macro is 8.36 um by 33.6 um
-(281 um2), so nine take 2,528 um2. The outline of run L3-14 is given below
-(run record "Layout to GDS at three lanes, L3-13 and L3-14", section 2).
+and is rounded to the site width (0.054 um). The width is then raised by
+whole sites until the east SRAM column closes the core's east edge
+(section 6.3), and the die height a W is rounded to the row height
+(0.270 um). Each macro is 8.36 um by 33.6 um (281 um2), so nine take
+2,528 um2. The outline of sign-off run S3, on which the RTL is frozen, is
+given below.
 
 =======================================  ===============================================
-Figure                                   L3-14
+Figure                                   S3
 =======================================  ===============================================
-Die                                      111.078 x 177.660 um
-Core                                     108.918 x 175.500 um, 19,115 um2
-Cells and SRAMs at the floorplan         7,604 + 2,528 um2, 53.0% of the core
-Cells and SRAMs after routing            11,782 um2, 62% of the core
+Die                                      111.942 x 179.010 um, 20,039 um2
+Core                                     109.782 x 176.850 um, 19,415 um2
+Cells and SRAMs at the floorplan         7,859 + 2,528 um2 with the tap cells, 53.5% of
+                                         the core
+Cells and SRAMs after routing            11,965 um2, 62% of the core
 SRAM stack                               y = 12.96 to 113.76 um
-North band above the stack               62.8 um, 36% of the core's height
+North band above the stack               64.2 um, 36% of the core's height
 =======================================  ===============================================
 
 6.2 Regions
@@ -619,7 +624,7 @@ North band above the stack               62.8 um, 36% of the core's height
 
 Every SRAM column is placed R0, with its pins facing west into its own lane
 region, so each lane's logic lies between the tap and the lane's SRAM
-pins. The regions are listed below from west to east, and then the bands
+pins. The regions of S3 are listed below from west to east, and then the bands
 above and below the SRAM stack.
 
 .. list-table::
@@ -630,17 +635,17 @@ above and below the SRAM stack.
      - Contents
    * - Tap strip, 1.08 to 7.08
      - tap pin registers beside their pins, slots interleaved along the edge
-   * - Lane 0, 7.08 to 32.92
+   * - Lane 0, 7.08 to 33.21
      - receive registers, separation, products and accumulator add of lane 0
-   * - SRAM column, 32.92 to 41.28
+   * - SRAM column, 33.21 to 41.57
      - the three SRAMs of lane 0
-   * - Lane 2, 41.28 to 67.19
+   * - Lane 2, 41.57 to 67.77
      - lane 2, beside lane 0, since the fit adds the words of the two
-   * - SRAM column, 67.19 to 75.55
+   * - SRAM column, 67.77 to 76.13
      - the three SRAMs of lane 2
-   * - Lane 1, 75.55 to 101.61
+   * - Lane 1, 76.13 to 102.47
      - lane 1
-   * - SRAM column, 101.61 to 109.97
+   * - SRAM column, 102.47 to 110.83
      - the three SRAMs of lane 1, closing the core's east edge
    * - North band, above the stack
      - fit engine, solver and loop filter, with the ``dly_*`` pins at its
@@ -684,7 +689,7 @@ Each column keeps the rules below.
   for the read registers and the hold buffers of the SRAM inputs.
 - The east column stands as near to the core's east edge as the pin grid
   allows, and the sliver of rows left there must be narrower than one site
-  (0.028 um in L3-14).
+  (0.028 um in S3).
 
 The signal pins of the macro all lie on its west edge, on M4, and signals
 cross the macros on M5 to M7.
@@ -784,8 +789,8 @@ stitches the chains by location after a first global placement. Each
 so both of its ends lie near its pins on the south edge. The last flop of
 each chain drives ``scan_out`` through an AND gate with ``scan_en``, which
 holds ``scan_out`` at 0 in ``func``. In the RTL ``scan_out`` is tied to 0 and
-``scan_in`` has no load. In L3-14 the 13,299 flops form chains of 881 or 882
-flops on ``clk`` and one of 76 flops on ``apb_pclk``.
+``scan_in`` has no load. In sign-off run S3 the 13,667 flops form chains of
+906 or 907 flops on ``clk`` and one of 76 flops on ``apb_pclk``.
 
 7.6 Clock tree
 ==============
@@ -803,25 +808,26 @@ own. Each SRAM then gets a BUFx12f leaf buffer of its own, placed beside its
 clock pins outside the halo and driving those two pins alone. The leaf hangs
 on the nearest net of the ungated tree that arrives at least 30 ps before
 the registers' mean, and BUFx2 delay cells go in ahead of it until its pins
-arrive within half a cell's delay of the mean. L3-14 needed 1 to 8 delay
-cells a SRAM. The figures of the final layout of L3-14, on extracted wires,
-are given below (run record "Layout to GDS at three lanes, L3-13 and
-L3-14", section 4).
+arrive within half a cell's delay of the mean. The layout of sign-off run S3
+needed 0 to 6 delay cells a SRAM. The project's clock report of that layout,
+on extracted wires, gives the figures below.
 
 =======  =========================  ==========  ===============  ==========  ==============
 Corner   clk insertion, min / mean  clk skew    apb_pclk         Largest     Port registers
          / max (ps)                 (ps)        insertion, mean  register    from the mean
                                                 (ps)             slew (ps)   (ps)
 =======  =========================  ==========  ===============  ==========  ==============
-Slow     266.1 / 278.8 / 293.9      27.9        123.8            59.8        +12.5
-Typical  192.8 / 202.8 / 214.8      22.0        91.9             41.7        +10.2
-Fast     151.0 / 160.0 / 170.2      19.2        74.0             34.8        +8.0
+Slow     268.5 / 283.2 / 311.4      42.8        124.8            55.6        -8.5
+Typical  194.6 / 206.1 / 224.7      30.1        92.0             41.3        +5.7
+Fast     152.3 / 163.6 / 177.4      25.1        73.6             36.2        +4.7
 =======  =========================  ==========  ===============  ==========  ==============
 
-The SRAM clock pins arrive between -8.2 and +18.9 ps of the registers' mean
-at the slow corner, with slews of 46 to 50 ps. The clock report of the layout
+The SRAM clock pins arrive between -9.4 and +12.8 ps of the registers' mean
+at the slow corner, with slews of 46 to 47 ps. The clock report of the layout
 holds every register and SRAM clock pin to 60 ps of slew at the typical
-corner, and all pass.
+corner, and all pass. The register skew exceeds the 20 ps that the tree is
+built for at every corner, and no check limits it (run record "Sign-off run
+S3", section 3).
 
 ----------------
 8 Timing budgets
@@ -875,12 +881,14 @@ the input wire must cover the clock arrival at the pin registers, and any
 hold buffer is paid for out of the 284 ps setup budget at SS. No timing
 exception covers the tap or the fit loops.
 
-On the layout flow's timer, with extracted wires, the routed layout of L3-14
-meets setup at SS with 85.0 ps of slack and hold at FF with 4.9 ps, in
-``func``, with no negative slack anywhere (run record "Layout to GDS at
-three lanes, L3-13 and L3-14", section 3). Every path through an SRAM rests
-on its typical view and is an estimate. Sign-off timing has not passed, and
-``shift`` is not yet closed at the scan ports (design review, row A6).
+In sign-off run S3, with extracted wires, the routed layout meets setup at
+SS with 36.2 ps of slack and hold at FF with 7.2 ps in ``func``. Both worst
+paths run from a tap input through its hold buffer to its pin register. In
+``shift`` hold is met with 28.1 ps at SS and 7.2 ps at FF, and the path from
+``scan_en`` to ``scan_out`` with 261.4 ps at SS. Every timing item of the
+sign-off passes in both modes at every corner (run record "Sign-off run S3",
+section 2.3). Every path through an SRAM rests on its typical view and is an
+estimate.
 
 -----------------------------
 9 Power grid and IR drop
@@ -903,9 +911,10 @@ M9      vertical      mesh of 1.6 um straps at a 5.4 um pitch, 20 for VDD and 20
                       which are the block's supply pins
 ======  ============  =======================================================================
 
-The static drop is judged at the typical corner with each SRAM at 2.0 mW and
-the logic at the power of the workload run. The limit is 2% on VDD and 2% on
-VSS, 14 mV of the 0.7 V typical supply on each net. On the chip the drop of
+The static drop is judged at the typical corner at the power of the workload
+run, in which each SRAM takes what its typical Liberty view gives plus
+2.0 mW. The limit is 2% on VDD and 2% on VSS, 14 mV of the 0.7 V typical
+supply on each net. On the chip the drop of
 the chip's grid, from its bumps to the block's M9 pins, adds to the drop
 inside the block, so the limit is shared between the two levels as below.
 
@@ -928,11 +937,18 @@ itself passes at 14 mV. The M9 pins
 run the core's full height and meet the M8 straps every 5.4 um, so the mesh
 carries little current inside the block.
 
-The nine SRAMs draw 9 x 2.0 mW = 18 mW, 2.9 mA each at 0.7 V over 281 um2,
-about 7.1 uW/um2, which is several times the density of the logic. Over each
-macro about six M5 straps of each net meet about six M8 straps, so each of
-some 36 via stacks carries about 80 uA. With the flow's via resistances
-(11.8, 8.2 and 8.2 ohm a cut from M5 to M8) and four cuts a level, a stack
-drops about 0.6 mV, and the M5 strap between two M8 straps about 0.2 mV. The
-SRAMs therefore take about 1 mV of the 4 mV of their level, by estimate. No
-IR figure has been measured yet.
+Sign-off run S3 measured 24.2 mV (3.46%) on VDD and 29.8 mV (4.26%) on VSS,
+fed at the points above, with the worst drop at the SRAM of statistic 1 of
+lane 1, in the east column. Both exceed the check's 14 mV and the block's
+7 mV, so the grid does not yet meet this section (run record "Sign-off run
+S3", section 2.1). In that run each SRAM drew 8.2 mW, the 6.2 mW of its
+typical view at the workload's activity and the 2.0 mW that sign-off adds,
+73.7 mW for the nine, of 97.3 mW in all.
+
+At 8.2 mW a macro draws 11.7 mA at 0.7 V over 281 um2, about 29 uW/um2,
+which is many times the density of the logic. Over each macro about six M5
+straps of each net meet about six M8 straps, so each of some 36 via stacks
+carries about 330 uA. With the flow's via resistances (11.8, 8.2 and 8.2 ohm
+a cut from M5 to M8) and four cuts a level, a stack drops about 2.3 mV, and
+the M5 strap between two M8 straps about 0.8 mV. The SRAMs therefore take
+about 3.1 mV of the 4 mV of their level, by estimate.

@@ -9,6 +9,15 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
+Runs S1 to S3 are whole sign-off runs, each in a clean checkout of the commit
+named with it. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
+layout built from N4 by the flow of its own commit, which repairs slew and
+hold in both modes and buffers every port.
+
+The RTL is frozen at commit af65fd0, and no RTL file has changed since. The
+frozen outline is that of S3, a die of 111.942 x 179.010 µm (20,039 µm²)
+around a core of 109.782 x 176.850 µm (19,415 µm²).
+
 1 Results
 =========
 
@@ -19,7 +28,10 @@ clock tree the clocks are ideal and hold is not repaired, so no hold figure is
 given. Placement and clock-tree figures rest on estimated wires, global-route
 figures on the global routes, and routed figures on extraction. Area is the
 cell and SRAM area with the utilization of the core. A dash means that the
-figure was not taken in that run.
+figure was not taken in that run. The rows of S1 to S3 give the sign-off
+timing on extracted wires, WNS and TNS in ``func`` and hold over both modes,
+the overflow of their layout's global route and the DRC violations that the
+sign-off judges.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +228,30 @@ figure was not taken in that run.
      - 0
      - 0
      - 9,858, 61
+   * - S1 (a04f3e4)
+     - sign-off
+     - +32.9
+     - 0
+     - −75.1
+     - 0
+     - 0
+     - 9,913, 61
+   * - S2 (af65fd0)
+     - sign-off
+     - +99.7
+     - 0
+     - −74.0
+     - 0
+     - 0
+     - 11,966, 62
+   * - S3 (eab7125)
+     - sign-off
+     - +36.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 11,965, 62
 
 2 Netlists
 ==========
@@ -342,3 +378,11 @@ The runs that decided something have a record of their own.
      - L3-15 to L3-23
      - a buffer at every port, one hold buffer for each tap input at most
        30 µm before its flop, slew and hold repaired in the shift mode too
+   * - ``signoff_s1_s2.rst``
+     - S1, S2
+     - accesses set up in the APB end's reset end with ``pslverr``, the loop
+       filter listed as retimed
+   * - ``signoff_s3.rst``
+     - S3
+     - shift hold, slew and port buffers closed, IR drop at the feed points
+       and the general mutant bar still failing
