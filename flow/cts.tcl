@@ -39,7 +39,6 @@ puts "CTS: [llength $srams] SRAMs taken off the clock nets"
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
-set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis \
   -buf_list  $cts_buffers \
   -root_buf  $cts_root_buffer \
@@ -133,6 +132,7 @@ puts [format "CTS: mean arrival at %d registers of clk %.1f ps" $count $target]
 
 set leaf_master  [$db findMaster $sram_clock_buffer]
 set delay_master [$db findMaster $sram_clock_delay_cell]
+set wire_master  [$db findMaster $sram_clock_wire_cell]
 set index 0
 foreach entry $srams {
   lassign $entry sram net_name
@@ -206,7 +206,8 @@ foreach entry $srams {
     if {$cells > 0} {
       set previous $arrival
     }
-    set cell [odb::dbInst_create $block $delay_master "sram_clock_delay_${index}_$cells"]
+    set master [expr {$cells == 0 ? $wire_master : $delay_master}]
+    set cell [odb::dbInst_create $block $master "sram_clock_delay_${index}_$cells"]
     set cell_net [odb::dbNet_create $block "sram_clock_${index}_$cells"]
     $cell_net setSigType CLOCK
     if {$first ne $leaf} {
@@ -254,6 +255,7 @@ repair_timing -hold -hold_margin $hold_margin
 # buffers took some.
 load_mode shift
 repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 load_mode func
 repair_timing -setup -setup_margin $cts_setup_margin
@@ -273,6 +275,7 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_stage_figures 7_cts {slow fast}
 
 set report $build_dir/7_cts.timing.rpt
 report_clock_skew > $report

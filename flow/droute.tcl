@@ -7,7 +7,6 @@ source $::env(FLOW_HOOKS)
 
 set ::clock_tree_built 1
 load_stage $build_dir/8_groute.odb {slow fast}
-set_wire_rc -clock -layer $cts_wire_layer
 
 # ----------------------------------------------------------------------------
 # Entry check
@@ -40,7 +39,7 @@ puts "Route: $antennas antenna violations"
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
-set rules $platform_dir/rcx_patterns.rules
+set rules $extraction_rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max
 report_worst_slack -min
@@ -69,6 +68,7 @@ load_mode shift
 repair_routed shift
 load_mode func
 repair_routed func
+report_stage_figures 9_route {slow fast}
 
 write_db $build_dir/9_route.odb
 write_def $build_dir/9_route.def

@@ -19,16 +19,12 @@ proc note {text} {
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The parasitics are extracted as the sign-off extracts them, with its cut
-# resistances, written out and read back for both corners. The kit has one RC
-# set, so the slow and the fast corner read the same file. The constraints are
-# read again afterwards, because the port budgets count from the mean clock
-# arrival on these wires.
-foreach {layer ohms} $eco_cut_ohms {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# The parasitics are extracted as the sign-off extracts them, written out
+# and read back for both corners. The kit has one RC set, so the slow and the
+# fast corner read the same file. The constraints are read again afterwards,
+# because the port budgets count from the mean clock arrival on these wires.
 define_process_corner -ext_model_index 0 X
-set rules $platform_dir/rcx_patterns.rules
+set rules $extraction_rules
 
 proc extract_routed {} {
   extract_parasitics -ext_model_file $::rules
@@ -324,6 +320,7 @@ if {$round == 0 && !$tap_sized} {
 # ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
+report_stage_figures 10_eco {slow fast}
 write_db $build_dir/10_eco.odb
 write_def $build_dir/10_eco.def
 

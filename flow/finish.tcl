@@ -59,7 +59,7 @@ set violations [drt::detailed_route_num_drvs]
 set opens [hook_count_opens]
 set antennas [check_antennas]
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 set report $build_dir/final.timing.rpt
 set summary [open $build_dir/final.summary.rpt w]
@@ -80,6 +80,7 @@ puts $summary "router violations $violations"
 puts $summary "wiring faults $opens"
 puts $summary "antenna violations $antennas"
 close $summary
+report_stage_figures final {slow fast}
 
 report_worst_slack -max > $report
 report_worst_slack -min >> $report

@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
 load_stage $build_dir/7_cts.odb {slow fast}
-set_wire_rc -clock -layer $cts_wire_layer
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -28,6 +27,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Shift mode, with the scan enable free
 load_mode shift
 repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 load_mode func
 repair_timing -setup -setup_margin $groute_setup_margin
@@ -50,6 +50,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_stage_figures 8_groute {slow fast}
 
 set report $build_dir/8_groute.timing.rpt
 report_worst_slack -max > $report

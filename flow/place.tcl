@@ -127,6 +127,7 @@ if {$step eq "final"} {
   report_design_area
   report_worst_slack -max
   report_tns
+  report_stage_figures 6_place slow
 
   set report $build_dir/6_place.timing.rpt
   report_worst_slack -max > $report

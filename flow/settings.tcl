@@ -39,6 +39,23 @@ set fast_libs        [corner_libs FF]
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *ASYNC* DFFASRHQN*}
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Every stage estimates and extracts with the resistances of the sign-off
+# extraction. A routing layer takes the extraction rules' resistance at its
+# minimum width (ohm/um), and a cut the value that the sign-off sets (ohm).
+# The platform's script gives the capacitances. Its layer resistances lie up
+# to 2.2 times above the rules' (M1, M2, M3, M4), and its set_layer_rc -via
+# leaves the database's cuts, which the extraction reads, at a thousandth of
+# their value, so both are set again here.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set layer_ohms       {M1 31.287 M2 29.7125 M3 31.287 M4 18.0365 M5 18.9934 M6 11.8795 M7 12.5095 M8 8.44656 M9 8.89465}
+set cut_ohms         {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# Layers whose values estimate unrouted wires, horizontal and vertical
+set signal_wire_layers {M2 M3}
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # The core holds the cells and SRAMs at the starting utilization. The aspect
@@ -152,10 +169,6 @@ set pdn_edge_inset   0.2
 set pdn_cut_m5_m8    {0.078 0.078}
 set pdn_cut_m8_m9    {0.114 0.114}
 
-# Extraction values for M8 and M9, which the platform leaves at zero
-set rc_m8            8.4e-3
-set rc_m9            8.9e-3
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -201,7 +214,7 @@ set place_setup_margin 10
 # when it was tried with M6 and M7 values.
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx12f_ASAP7_75t_L
-set cts_wire_layer   M5
+set cts_wire_layers  {M5}
 
 # Skew bound of the tree, in ps, below the 30 ps that the port registers may
 # lie from the mean arrival, and the slew aimed at on register clock pins at
@@ -210,18 +223,24 @@ set cts_max_skew     20
 set cts_max_slew     60
 
 # Each SRAM's clock pins (25 fF each) get a leaf buffer of their own on the
-# register tree, placed beside them on the pin edge. It hangs on a tree net
+# register tree, placed beside them on the pin edge. A BUFx12f there drove
+# its output to 61 ps of slew at the slow corner, so the leaf is a BUFx16f. It hangs on a tree net
 # that arrives at least the buffer's expected delay (ps) before the mean of
 # the registers, behind as many delay cells as that takes, at least one and
 # up to a limit. The delay cells stand beside the tree net's driver. A leaf
 # that comes later than the tolerance (ps) with one delay cell moves up the
 # tree.
 set sram_clock_pins       {rclk wclk}
-set sram_clock_buffer     BUFx12f_ASAP7_75t_L
+set sram_clock_buffer     BUFx16f_ASAP7_75t_L
 set sram_clock_delay      30
 set sram_clock_delay_cell BUFx2_ASAP7_75t_L
 set sram_clock_chain_max  16
 set sram_clock_tolerance  15
+
+# The chain's last cell drives the wire to the leaf, up to about 100 um, and
+# is sized for it. A BUFx2 there gave the leaf's input up to 117 ps of slew
+# at the slow corner.
+set sram_clock_wire_cell  BUFx6f_ASAP7_75t_L
 
 # Margins of the repair after the tree, in ps. Hold is repaired at both
 # corners, and the SRAM inputs take the 50 ps hold of the macro's view.
@@ -263,17 +282,35 @@ set eco_rounds       3
 # Hold buffers that a tap input's buffer may become, fastest first
 set eco_tap_buffers  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Cut resistances (ohm) for extraction, as the sign-off sets them. The
-# platform's set_layer_rc -via leaves the cuts at a thousandth of these in
-# the database.
-set eco_cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set signal_layers    {M2 M7}
 set clock_layers     {M4 M7}
 set grid_layers      {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Resistances
+# ----------------------------------------------------------------------------
+# Estimates take the values of set_layer_rc in the session's units (kohm),
+# and the extraction reads the database's, in ohm. M8 and M9 carry only the
+# grid and get no capacitance.
+proc set_resistances {} {
+  source $::platform_dir/setRC.tcl
+  foreach {layer ohms} $::layer_ohms {
+    if {$layer in {M8 M9}} {
+      set_layer_rc -layer $layer -resistance [expr {$ohms / 1000.0}] -capacitance 0
+    } else {
+      set_layer_rc -layer $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  foreach {cut ohms} $::cut_ohms {
+    set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  set_wire_rc -signal -layers $::signal_wire_layers
+  set_wire_rc -clock -layers $::cts_wire_layers
+}
 
 # ----------------------------------------------------------------------------
 # Stage start
@@ -297,11 +334,38 @@ proc load_stage {odb_file {corners slow}} {
   read_db $odb_file
   read_sdc $::sdc_file
 
-  source $::platform_dir/setRC.tcl
-  set_layer_rc -layer M8 -resistance $::rc_m8 -capacitance 0
-  set_layer_rc -layer M9 -resistance $::rc_m9 -capacitance 0
+  set_resistances
   set_dont_use $::dont_use_cells
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# ----------------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------------
+# Worst setup at the slow corner and hold at the fast one, as the stage times
+# them, for the comparison with the sign-off. A stage that loaded the slow
+# corner alone gives setup only.
+proc stage_slack {corner delay} {
+  set options [list -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {$corner ne ""} {
+    lappend options -corner $corner
+  }
+  set paths [find_timing_paths {*}$options]
+  if {![llength $paths]} {
+    error "no timed path for $delay at corner '$corner'"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_stage_figures {stage corners} {
+  set channel [open $::build_dir/$stage.figures.rpt w]
+  if {$corners eq "slow"} {
+    puts $channel [format "%-10s setup slow %8.1f ps" $stage [stage_slack "" max]]
+  } else {
+    puts $channel [format "%-10s setup slow %8.1f ps  hold fast %8.1f ps" $stage \
+      [stage_slack slow max] [stage_slack fast min]]
+  }
+  close $channel
 }
 
 # ----------------------------------------------------------------------------

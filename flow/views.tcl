@@ -173,10 +173,8 @@ if {$step eq "block"} {
   # --------------------------------------------------------------------------
   # The kit has one set of extraction rules, so one extraction serves every
   # corner and the three files differ only in their banner.
-  source $platform_dir/setRC.tcl
-  set_layer_rc -layer M8 -resistance $rc_m8 -capacitance 0
-  set_layer_rc -layer M9 -resistance $rc_m9 -capacitance 0
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set_resistances
+  extract_parasitics -ext_model_file $extraction_rules
   write_spef $work_dir/extracted.spef
   set parasitics [read_text $work_dir/extracted.spef]
   foreach corner $corners {

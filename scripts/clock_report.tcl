@@ -36,13 +36,11 @@ foreach lib_file [concat [corner_libs $corner_tag($corner)] $sram_lib] {
 read_db $design_db
 set ::clock_tree_built 1
 read_sdc $mode_sdc
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance $rc_m8 -capacitance 0
-set_layer_rc -layer M9 -resistance $rc_m9 -capacitance 0
+set_resistances
 if {[info exists ::env(CLOCK_ESTIMATE)]} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
 }
 
 set block [ord::get_db_block]
