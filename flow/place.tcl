@@ -66,6 +66,7 @@ if {$step eq "final"} {
   # the slow corner.
   set tap_inputs 0
   set tap_buffers 0
+  set tap_pairs {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || ![string match $tap_port_pattern [$bterm getName]]} {
       continue
@@ -96,6 +97,7 @@ if {$step eq "final"} {
     $buffer setDoNotTouch 1
     [$bterm getNet] setDoNotTouch 1
     $output setDoNotTouch 1
+    lappend tap_pairs [list $buffer $flop]
     incr tap_buffers
   }
   puts "Place: $tap_inputs tap inputs, $tap_buffers behind a $tap_port_buffer"
@@ -114,6 +116,39 @@ if {$step eq "final"} {
   # --------------------------------------------------------------------------
   detailed_placement
   improve_placement
+
+  # Tap buffers nearer than tap_buffer_wire to their flop move north along
+  # the edge, or south at the core's top, and are legalized again. The
+  # legalizer of every later stage pulls such a pair together again, so
+  # both cells are held firm from here on.
+  set core [$block getCoreArea]
+  set wire [ord::microns_to_dbu $tap_buffer_wire]
+  set row [ord::microns_to_dbu $row_height]
+  set moved 0
+  foreach pair $tap_pairs {
+    lassign $pair buffer flop
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [$flop getLocation] flop_x flop_y
+    set short [expr {$wire - abs($buffer_x - $flop_x) - abs($buffer_y - $flop_y)}]
+    if {$short <= 0} {
+      continue
+    }
+    set step [expr {$wire - abs($buffer_x - $flop_x)}]
+    set y [expr {$flop_y + $step}]
+    if {$y + $row > [$core yMax]} {
+      set y [expr {$flop_y - $step}]
+    }
+    $buffer setLocation $buffer_x $y
+    $flop setPlacementStatus FIRM
+    incr moved
+  }
+  detailed_placement
+  foreach pair $tap_pairs {
+    foreach inst $pair {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "Place: $moved tap buffers moved to $tap_buffer_wire um from their flop"
   check_placement
 
   estimate_parasitics -placement

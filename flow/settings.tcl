@@ -198,6 +198,12 @@ set tap_port_pattern tap_*
 set tap_port_buffer  HB4xp67_ASAP7_75t_R
 set tap_buffer_reach 30
 
+# The buffer also stands at least tap_buffer_wire (um) from its flop. The
+# wire, about 2 fF, adds some 8 ps to the buffer at the fast corner, where
+# hold at the tap inputs is thinnest, and some 15 ps at the slow corner,
+# where their setup has over 70 ps to spare.
+set tap_buffer_wire  12
+
 # Share of each slew limit (percent) that the electrical repair keeps in hand
 # for the routed wires
 set slew_margin      20

@@ -81,6 +81,7 @@ def read_settings(path):
         "pdn_pin_layer": value("pdn_pin_layer"),
         "tap_bus_order": split(value("tap_bus_order")),
         "tap_slot_bits": int(value("tap_slot_bits")),
+        "tap_master": value("tap_master"),
         "lef_files": [value("tech_lef")] + split(value("cell_lefs")) + [value("sram_lef")],
     }
     return settings
@@ -328,7 +329,7 @@ def check_settings(report, settings):
     report.result("settings halo", settings["sram_halo"] > 0, "%.3f um around each SRAM" % settings["sram_halo"])
 
 
-def check_outline(report, floorplan, macros):
+def check_outline(report, floorplan, macros, settings):
     die = [microns(floorplan, value) for value in floorplan["die"]]
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -339,16 +340,26 @@ def check_outline(report, floorplan, macros):
 
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Starting utilization counts the synthesized netlist's cells and the
+    # SRAMs. The tap cells, which the floorplan adds, are reported beside it.
     area = 0.0
+    taps = 0.0
     for name, component in floorplan["components"].items():
         if component["master"] not in macros:
             raise InputError("component %s has master %s, which no LEF holds" % (name, component["master"]))
         size = macros[component["master"]]["size"]
-        area += size[0] * size[1]
+        if component["master"] == settings["tap_master"]:
+            taps += size[0] * size[1]
+        else:
+            area += size[0] * size[1]
+    if taps == 0.0:
+        raise InputError("the floorplan holds no tap cell %s" % settings["tap_master"])
     utilization = area / core_area
     report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "%.1f%% at the floorplan (cells, taps and SRAMs %.1f um2 over core %.1f um2), target %d%% +-%d" %
-                  (100 * utilization, area, core_area, round(100 * UTILIZATION), round(100 * UTILIZATION_TOLERANCE)))
+                  "%.1f%% at the floorplan (cells and SRAMs of the netlist %.1f um2 over core %.1f um2), "
+                  "target %d%% +-%d; with the tap cells' %.1f um2 %.1f%%" %
+                  (100 * utilization, area, core_area, round(100 * UTILIZATION), round(100 * UTILIZATION_TOLERANCE),
+                   taps, 100 * (area + taps) / core_area))
 
 
 def check_srams(report, placed, macros, settings):
@@ -792,7 +803,7 @@ def main():
                 raise InputError("%s uses masters that no LEF holds: %s" % (path, " ".join(unknown[:5])))
 
         check_settings(report, settings)
-        check_outline(report, floorplan, macros)
+        check_outline(report, floorplan, macros, settings)
         sram_boxes, pin_edges = check_srams(report, placed, macros, settings)
         check_lanes(report, placed, macros, settings, pin_edges)
         check_halos(report, placed, macros, settings, sram_boxes, pin_edges)
