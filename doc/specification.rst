@@ -968,8 +968,12 @@ above the planned 52,000 (55,839 in S3).
 ===========
 
 The outline is a rectangle 1.6 times as tall as it is wide, sized for 53%
-starting utilization. Utilization counts the standard cells and the SRAMs of
-the synthesized netlist over the core area. With a core margin m of 1.08 um
+starting utilization. Starting utilization is the area of the standard cells
+of the synthesized netlist plus the area of the nine SRAMs, over the core
+area, as the floorplan holds them before any cell is added. It leaves out
+the tap cells, which the floorplan adds, and every cell that later stages
+add (port and repair buffers, the clock tree, scan output gates, spare cells
+and fillers). With a core margin m of 1.08 um
 and the aspect ratio a = 1.6, the die width W solves
 
 ::
@@ -1003,10 +1007,11 @@ North band above the stack         64.2 um, 36% of the        64.2 um, 36% of th
 =================================  =========================  =========================
 
 The starting utilization of run S4 lies 1.4 points above the 53% that the
-outline was sized for. The project's floorplan check judges the figure with
-the tap cells against 53% within 2 points, and it passed on the layout of S4
-at 54.95%, which leaves 0.05 points. A netlist with 9 um2 more of cells
-would fail that check.
+outline was sized for. The project's floorplan check judged the figure with
+the tap cells against 53% within 2 points up to run S4, where it read
+54.95%, although the outline was sized without them. It now judges the
+starting utilization as defined above, 54.4%, against 53% within 2 points,
+and reports the figure with the tap cells beside it.
 
 6.2 Regions
 ===========
