@@ -222,6 +222,7 @@ proc size_tap_buffers {} {
     }
   }
   note [format "ECO: tap inputs, setup goal %.1f ps (paths from elsewhere), hold floor %.1f ps (worst tap input)" $goal $floor]
+  set ::tap_floor $floor
 
   set sized 0
   foreach entry [tap_inputs] {
@@ -256,6 +257,33 @@ proc size_tap_buffers {} {
   return $sized
 }
 
+# A resized buffer's nets are routed anew, and the new wire can differ much
+# from the one that the buffer was sized on (setup +30 ps and hold -9 ps on
+# one tap input in a trial). Tap inputs that end below the hold floor step
+# back to the next slower buffer, and are routed again.
+proc slow_tap_buffers {} {
+  set slowed 0
+  foreach entry [tap_inputs] {
+    lassign $entry port buffer
+    set hold [tap_slack $port min fast]
+    if {$hold >= $::tap_floor} {
+      continue
+    }
+    set master [[$buffer getMaster] getName]
+    set index [lsearch -exact $::eco_tap_buffers $master]
+    if {$index < 0 || $index == [llength $::eco_tap_buffers] - 1} {
+      continue
+    }
+    set slower [lindex $::eco_tap_buffers [expr {$index + 1}]]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $slower]
+    $buffer setDoNotTouch 1
+    incr slowed
+    note [format "ECO: %-18s %s to %s, routed hold %.1f ps below the floor" $port $master $slower $hold]
+  }
+  return $slowed
+}
+
 # ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
@@ -267,6 +295,15 @@ global_route -start_incremental
 set tap_sized [size_tap_buffers]
 if {$tap_sized} {
   route_changes "tap buffers"
+  for {set pass 1} {$pass <= [llength $eco_tap_buffers]} {incr pass} {
+    snapshot
+    global_route -start_incremental
+    if {![slow_tap_buffers]} {
+      global_route -end_incremental
+      break
+    }
+    route_changes "slower tap buffers, pass $pass"
+  }
   set failing [findings "tap sized"]
 } else {
   global_route -end_incremental
