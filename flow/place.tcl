@@ -33,6 +33,14 @@ if {$step eq "final"} {
   global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left $place_pad -pad_right $place_pad
 
+  # --------------------------------------------------------------------------
+  # Spare cells
+  # --------------------------------------------------------------------------
+  # The clusters are laid out from the lane regions, so they go in before the
+  # regions are removed. Their flops join the clock net now, so that the tree
+  # builder balances them as sinks.
+  source [file join [file dirname [info script]] spares.tcl]
+
   # The buffer strips beside the SRAM pins and the lane regions only steer
   # global placement. They go now, so that the legalizer, the clock tree and
   # the repairs can use the room kept there and put buffers among the lanes'

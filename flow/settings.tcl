@@ -193,6 +193,42 @@ set slew_margin      20
 set place_setup_margin 10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of spare cells for metal-only fixes, laid out after the final
+# global placement. Every cluster holds the kinds and counts below and one
+# tie cell of each level. An input is held at its non-controlling level, so
+# a fix that takes one input leaves the gate passing it: high on the NAND2
+# inputs and on the OAI21's B, low on all others, the flops' D, SI and SE
+# included. Outputs stay open.
+set spare_prefix       spare
+set spare_cells {
+  SDFHx1_ASAP7_75t_R   3
+  NAND2x1_ASAP7_75t_R  2
+  NOR2x1_ASAP7_75t_R   2
+  INVx1_ASAP7_75t_R    2
+  BUFx2_ASAP7_75t_R    1
+  AOI22x1_ASAP7_75t_R  1
+  OAI21x1_ASAP7_75t_R  1
+  XOR2x1_ASAP7_75t_R   1
+}
+set spare_tie_low      TIELOx1_ASAP7_75t_R
+set spare_tie_high     TIEHIx1_ASAP7_75t_R
+set spare_high_pins    {NAND2x1_ASAP7_75t_R {A B} OAI21x1_ASAP7_75t_R {B}}
+
+# Largest Manhattan distance (um) from a register to the farthest cell of
+# its nearest cluster, and the part of it that the layout of the clusters
+# keeps for legalization and for the cluster's own extent
+set spare_distance     29
+set spare_margin       4
+
+# Clock of the spare flops. The cluster beside the APB pins serves the APB
+# end, on its own clock.
+set spare_clock        clk
+set spare_apb_clock    apb_pclk
+set spare_apb_pins     apb_*
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # LVT buffers only. Clock wires are set to M5's values instead of the
