@@ -52,13 +52,14 @@ SCAN_CHAINS  ?= $(FLOW_BUILD)/scan_chains.rpt
 SCAN_DIR      = $(CHECK_BUILD)/scan
 SCAN_SOURCES  = tests/scan/fse_scan_tb.sv $(SCAN_NETLIST) $(SIM_OWN_MODELS)
 SCAN_ARGS     = +chains=$(SCAN_DIR)/chains.hex
+SCAN_SPARES  := $(shell sed -n 's/^set spare_prefix  *//p' flow/settings.tcl)
 
 scan-shift: $(FLOW_BUILD)/final.odb $(SIM_CELLS)
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/chains.hex $(SCAN_DIR)/chains.log $(SCAN_DIR)/sim.log
 	@status=0; \
 	$(PYTHON) tests/scan/chain_lengths.py --report $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
-	  --out $(SCAN_DIR)/chains.hex > $(SCAN_DIR)/chains.log 2>&1 || status=1; \
+	  --spare-prefix '$(SCAN_SPARES)' --out $(SCAN_DIR)/chains.hex > $(SCAN_DIR)/chains.log 2>&1 || status=1; \
 	if [ $$status = 0 ]; then \
 	  taskset -c $(CHECK_CPUS) $(call SIMULATE_GATES,fse_scan_tb,$(SCAN_SOURCES),$(SIM_CELLS),$(SCAN_ARGS)) \
 	    > $(SCAN_DIR)/sim.log 2>&1 || status=1; \

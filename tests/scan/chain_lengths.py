@@ -10,7 +10,7 @@ import sys
 CHAINS = 16
 ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+)\s+\S+\s+\S+\s*$")
 HEADER = re.compile(r"^chain\s+clock\s+flops\b")
-SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_(?:L|R|SL))\s+\S+\s*\(")
+SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_(?:L|R|SL))\s+(\S+)\s*\(")
 
 
 def read_report(path):
@@ -34,13 +34,20 @@ def read_report(path):
     return chains
 
 
-def count_scan_flops(path):
+def count_scan_flops(path, spare_prefix):
+    # Spare flops stay off the chains until a fix stitches them in.
     count = 0
+    spares = 0
     with open(path) as netlist:
         for line in netlist:
-            if SCAN_FLOP.match(line):
+            match = SCAN_FLOP.match(line)
+            if not match:
+                continue
+            if match.group(2).lstrip("\\").startswith(spare_prefix + "_"):
+                spares += 1
+            else:
                 count += 1
-    return count
+    return count, spares
 
 
 def main():
@@ -48,11 +55,14 @@ def main():
     parser.add_argument("--report", required=True, help="chain table of the layout flow")
     parser.add_argument("--netlist", required=True, help="netlist whose scan flops are counted")
     parser.add_argument("--out", required=True, help="chain lengths for $readmemh")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     args = parser.parse_args()
 
     try:
+        if not args.spare_prefix:
+            raise ValueError("no spare prefix given")
         chains = read_report(args.report)
-        flops = count_scan_flops(args.netlist)
+        flops, spares = count_scan_flops(args.netlist, args.spare_prefix)
     except (OSError, ValueError) as error:
         print("chain lengths: FAIL %s" % error)
         return 1
@@ -62,7 +72,7 @@ def main():
     for index in range(CHAINS):
         clock, length = chains[index]
         print("chain %2d  %-9s %5d flops" % (index, clock, length))
-    print("chains hold %d flops, the netlist has %d scan flops" % (total, flops))
+    print("chains hold %d flops, the netlist has %d scan flops besides %d spare flops" % (total, flops, spares))
     if total != flops:
         print("chain lengths: FAIL the chains and the netlist disagree")
         return 1
