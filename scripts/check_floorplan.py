@@ -82,7 +82,20 @@ def read_settings(path):
         "tap_bus_order": split(value("tap_bus_order")),
         "tap_slot_bits": int(value("tap_slot_bits")),
         "lef_files": [value("tech_lef")] + split(value("cell_lefs")) + [value("sram_lef")],
+        "spare_prefix": value("spare_prefix"),
+        "spare_cells": split(value("spare_cells")),
+        "spare_tie_low": value("spare_tie_low"),
+        "spare_tie_high": value("spare_tie_high"),
+        "spare_high_pins": split(value("spare_high_pins")),
+        "spare_distance": float(value("spare_distance")),
+        "spare_clocks": [value("spare_clock"), value("spare_apb_clock")],
     }
+    cells = settings["spare_cells"]
+    if len(cells) % 2 or not all(count.isdigit() for count in cells[1::2]):
+        raise InputError("settings %s: spare_cells is not a list of masters and counts" % path)
+    settings["spare_cells"] = dict(zip(cells[0::2], (int(count) for count in cells[1::2])))
+    pins = settings["spare_high_pins"]
+    settings["spare_high_pins"] = {master: split(names) for master, names in zip(pins[0::2], pins[1::2])}
     return settings
 
 
@@ -692,7 +705,7 @@ class Netlist:
 
 def check_chains(report, placed, macros, settings):
     netlist = Netlist(placed, macros)
-    flops = [name for name in placed["components"] if netlist.is_flop(name)]
+    flops = [name for name in placed["components"] if netlist.is_flop(name) and spare_cluster(settings, name) is None]
     plain = [name for name in flops if not netlist.master_name(name).startswith("SDF")]
     report.result("full scan", not plain and bool(flops),
                   "%d flops, %d without scan%s" % (len(flops), len(plain), ": " + " ".join(plain[:5]) if plain else ""))
@@ -771,6 +784,133 @@ def check_chains(report, placed, macros, settings):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def spare_cluster(settings, name):
+    match = re.match(re.escape(settings["spare_prefix"]) + r"_(\d+)_", name.replace("\\", ""))
+    return int(match.group(1)) if match else None
+
+
+def check_spares(report, placed, macros, settings):
+    netlist = Netlist(placed, macros)
+    expected = dict(settings["spare_cells"])
+    for tie in (settings["spare_tie_low"], settings["spare_tie_high"]):
+        expected[tie] = expected.get(tie, 0) + 1
+    per_cluster = sum(expected.values())
+
+    # Composition of each cluster, and clusters numbered from 0 without a gap
+    clusters = defaultdict(list)
+    for name in placed["components"]:
+        cluster = spare_cluster(settings, name)
+        if cluster is not None:
+            clusters[cluster].append(name)
+    wrong = []
+    for cluster in sorted(clusters):
+        counts = defaultdict(int)
+        for name in clusters[cluster]:
+            counts[placed["components"][name]["master"]] += 1
+        if dict(counts) != expected:
+            wrong.append("cluster %d holds %s" % (cluster, " ".join("%s x%d" % item for item in sorted(counts.items()))))
+    missing = [cluster for cluster in range(max(clusters) + 1) if cluster not in clusters] if clusters else []
+    if missing:
+        wrong.append("clusters %s missing" % " ".join(str(cluster) for cluster in missing))
+    total = sum(len(names) for names in clusters.values())
+    area = sum(macros[placed["components"][name]["master"]]["size"][0] *
+               macros[placed["components"][name]["master"]]["size"][1]
+               for names in clusters.values() for name in names)
+    cells = [component for component in placed["components"].values()
+             if component["master"] != settings["sram_master"] and not component["master"].startswith("TAPCELL")]
+    cell_area = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
+                    for component in cells)
+    report.result("spare cells", bool(clusters) and not wrong and total == len(clusters) * per_cluster,
+                  "%d clusters of %d cells as the settings give, %d cells of %.2f um2, %.2f%% of the %d cells "
+                  "and %.2f%% of their area%s" %
+                  (len(clusters), per_cluster, total, area, 100.0 * total / max(len(cells), 1), len(cells),
+                   100.0 * area / max(cell_area, 1e-9), "; " + "; ".join(wrong[:5]) if wrong else ""))
+    if not clusters:
+        report.result("spare distance", False, "no spare clusters")
+        return
+
+    # Tied inputs, open outputs, and flops clocked without a gate
+    level = {}
+    for cluster, names in clusters.items():
+        for name in names:
+            master = placed["components"][name]["master"]
+            if master in (settings["spare_tie_low"], settings["spare_tie_high"]):
+                for pin in signal_pins(netlist.master(name), "OUTPUT"):
+                    net = netlist.pin_net.get((name, pin))
+                    if net is not None:
+                        level[net] = (cluster, "high" if master == settings["spare_tie_high"] else "low")
+    faults = []
+    for cluster, names in clusters.items():
+        for name in names:
+            master = placed["components"][name]["master"]
+            if master in (settings["spare_tie_low"], settings["spare_tie_high"]):
+                continue
+            for pin in signal_pins(netlist.master(name), "OUTPUT"):
+                net = netlist.pin_net.get((name, pin))
+                if net is not None and netlist.net_loads.get(net):
+                    faults.append("%s/%s drives %s" % (name, pin, net))
+            for pin in signal_pins(netlist.master(name), "INPUT"):
+                net = netlist.pin_net.get((name, pin))
+                if netlist.is_flop(name) and pin == "CLK":
+                    clock = spare_clock(netlist, name)
+                    if clock not in settings["spare_clocks"]:
+                        faults.append("%s/CLK reaches %s, not an ungated clock port" % (name, clock))
+                    continue
+                want = "high" if pin in settings["spare_high_pins"].get(master, []) else "low"
+                if level.get(net) != (cluster, want):
+                    faults.append("%s/%s is not tied %s in its cluster" % (name, pin, want))
+    report.result("spare ties", not faults,
+                  "inputs tied in their cluster, outputs open, flops on an ungated clock%s" %
+                  ("; " + "; ".join(faults[:5]) if faults else ""))
+
+    # Each register against the farthest cell of its nearest cluster
+    spans = []
+    for cluster, names in sorted(clusters.items()):
+        centres = []
+        for name in names:
+            box = placed_box(placed, placed["components"][name], macros)
+            centres.append(((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0))
+        spans.append((cluster, min(x for x, _ in centres), min(y for _, y in centres),
+                      max(x for x, _ in centres), max(y for _, y in centres)))
+    worst = (0.0, None, None)
+    registers = 0
+    for name, component in placed["components"].items():
+        if not netlist.is_flop(name) or spare_cluster(settings, name) is not None:
+            continue
+        registers += 1
+        box = placed_box(placed, component, macros)
+        x = (box[0] + box[2]) / 2.0
+        y = (box[1] + box[3]) / 2.0
+        nearest = min((max(abs(x - x1), abs(x - x2)) + max(abs(y - y1), abs(y - y2)), cluster)
+                      for cluster, x1, y1, x2, y2 in spans)
+        if nearest[0] > worst[0]:
+            worst = (nearest[0], name, nearest[1])
+    report.result("spare distance", registers > 0 and worst[0] <= settings["spare_distance"],
+                  "largest distance from a register to the farthest cell of its nearest cluster %.2f um "
+                  "(%s to cluster %s) over %d registers, at most %.1f um" %
+                  (worst[0], str(worst[1]).replace("\\", ""), worst[2], registers, settings["spare_distance"]))
+
+
+def spare_clock(netlist, component):
+    # Clock port behind a CLK pin through buffers and inverters, None behind a gate
+    pin = "CLK"
+    for _ in range(64):
+        driver = netlist.net_driver.get(netlist.pin_net.get((component, pin)))
+        if driver is None:
+            return None
+        if driver[0] == "PIN":
+            return driver[1]
+        component = driver[0]
+        passing = netlist.single_input(component)
+        if passing is None:
+            return None
+        pin = passing[0]
+    return None
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -799,6 +939,7 @@ def main():
         check_pins(report, placed, settings, sram_boxes)
         check_grid(report, placed)
         check_chains(report, placed, macros, settings)
+        check_spares(report, placed, macros, settings)
     except InputError as error:
         print("FAIL input                 %s" % error)
         return 2
