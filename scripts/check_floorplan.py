@@ -823,7 +823,7 @@ def check_spares(report, placed, macros, settings):
     cell_area = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
                     for component in cells)
     report.result("spare cells", bool(clusters) and not wrong and total == len(clusters) * per_cluster,
-                  "%d clusters of %d cells as the settings give, %d cells of %.2f um2, %.2f%% of the %d cells "
+                  "%d clusters, %d cells each in the settings, %d cells of %.2f um2, %.2f%% of the %d cells "
                   "and %.2f%% of their area%s" %
                   (len(clusters), per_cluster, total, area, 100.0 * total / max(len(cells), 1), len(cells),
                    100.0 * area / max(cell_area, 1e-9), "; " + "; ".join(wrong[:5]) if wrong else ""))

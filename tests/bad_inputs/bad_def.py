@@ -188,6 +188,50 @@ def skip_scan_flop(layout, arguments):
         arguments.chain, plain(flop), old_net, new_net, plain(before))
 
 
+def drop_cluster(layout, arguments):
+    # Drops the cells of one spare cluster, their pins from every net and the
+    # nets left without a pin, and corrects both sections' counts.
+    prefix = "%s_%02d_" % (arguments.prefix, arguments.cluster)
+    dropped_lines = set()
+    cells = set()
+    for start, end, words in layout.statements("COMPONENTS"):
+        if plain(words[1]).startswith(prefix):
+            cells.add(words[1])
+            dropped_lines.update(range(start, end + 1))
+    if not cells:
+        raise EditError("no cells of cluster %d" % arguments.cluster)
+
+    pin = re.compile(r"\s*\( (%s) \S+ \)" % "|".join(re.escape(cell) for cell in sorted(cells)))
+    dropped_nets = 0
+    pins = 0
+    for start, end, words in layout.statements("NETS"):
+        connections = sum(1 for index in range(2, len(words) - 1) if words[index] == "(")
+        found = 0
+        edited = {}
+        for index in range(start, end + 1):
+            edited[index], count = pin.subn("", layout.lines[index])
+            found += count
+        if not found:
+            continue
+        pins += found
+        if found == connections:
+            dropped_lines.update(range(start, end + 1))
+            dropped_nets += 1
+        else:
+            for index, line in edited.items():
+                layout.lines[index] = line
+
+    counts = {}
+    for section in ("COMPONENTS", "NETS"):
+        first = layout.sections[section][0]
+        counts[section] = int(layout.lines[first].split()[1])
+    layout.lines[layout.sections["COMPONENTS"][0]] = "COMPONENTS %d ;" % (counts["COMPONENTS"] - len(cells))
+    layout.lines[layout.sections["NETS"][0]] = "NETS %d ;" % (counts["NETS"] - dropped_nets)
+    layout.lines = [line for index, line in enumerate(layout.lines) if index not in dropped_lines]
+    return "cluster %d: %d cells and their %d net pins dropped, with the %d nets left without a pin" % (
+        arguments.cluster, len(cells), pins, dropped_nets)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -220,6 +264,11 @@ def main():
     command.add_argument("--chain", type=int, required=True)
     command.add_argument("--position", type=int, required=True, help="1 for the flop after scan_in")
     command.set_defaults(edit=skip_scan_flop)
+
+    command = commands.add_parser("drop-cluster", help="drop the cells of one spare cluster")
+    command.add_argument("--prefix", required=True, help="name prefix of the spare cells")
+    command.add_argument("--cluster", type=int, required=True)
+    command.set_defaults(edit=drop_cluster)
 
     for command in commands.choices.values():
         command.add_argument("source")
