@@ -43,6 +43,7 @@ FLOW_INPUTS_final        = $(FLOW_BUILD)/10_eco.odb $(FLOW_COMMON) $(PNR_HOOKS) 
 FLOW_INPUTS_gds          = $(FLOW_BUILD)/final.def scripts/merge_gds.py
 FLOW_INPUTS_routed_png   = $(FLOW_BUILD)/final.def flow/settings.tcl flow/picture.tcl
 FLOW_INPUTS_placed_png   = $(FLOW_BUILD)/6_place.def flow/settings.tcl flow/picture.tcl
+FLOW_INPUTS_spares_png   = $(FLOW_BUILD)/6_place.def flow/settings.tcl flow/picture.tcl
 
 $(FLOW_BUILD)/%.md5: FORCE
 	@mkdir -p $(@D)
@@ -64,6 +65,7 @@ $(FLOW_BUILD)/final.md5:        $(FLOW_BUILD)/10_eco.odb
 $(FLOW_BUILD)/gds.md5:          $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/routed_png.md5:   $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/placed_png.md5:   $(FLOW_BUILD)/6_place.odb
+$(FLOW_BUILD)/spares_png.md5:   $(FLOW_BUILD)/6_place.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -126,11 +128,16 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed_png.md5
 	$(FLOW_ENV) FLOW_PICTURE_DEF=$(FLOW_BUILD)/6_place.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(FLOW_BUILD)/placed_png.log 2>&1
 
+$(FLOW_BUILD)/spares.png: $(FLOW_BUILD)/spares_png.md5
+	$(FLOW_ENV) FLOW_PICTURE_DEF=$(FLOW_BUILD)/6_place.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=600 \
+	  FLOW_PICTURE_SPARES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(FLOW_BUILD)/spares_png.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: floorplan pdn scan place cts groute route eco final gds routed-picture placed-picture \
-        check-floorplan clock-report equiv-placed FORCE
+        spares-picture check-floorplan clock-report equiv-placed FORCE
 
 floorplan:      $(FLOW_BUILD)/1_floorplan.odb
 pdn:            $(FLOW_BUILD)/2_pdn.odb
@@ -144,6 +151,7 @@ final:          $(FLOW_BUILD)/final.odb
 gds:            $(FLOW_BUILD)/final.gds
 routed-picture: $(FLOW_BUILD)/routed.png
 placed-picture: $(FLOW_BUILD)/placed.png
+spares-picture: $(FLOW_BUILD)/spares.png
 
 CHECK_FLOORPLAN ?= $(FLOW_BUILD)/1_floorplan.def
 CHECK_PLACED    ?= $(FLOW_BUILD)/6_place.def
