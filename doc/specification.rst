@@ -1104,6 +1104,137 @@ South  118    M5     ``clk``, ``rst_n`` and ``scan_en`` at the middle, the APB p
 The west pins take 100.8 um at a pitch of 0.311 um, against a minimum of
 0.288 um, so the west edge could take about 26 more pins beside the stack.
 
+6.5 Spare cells
+===============
+
+The layout holds clusters of spare cells, so that a small fix after tape-out
+can be made in the metal and via layers alone, without new placement. Each
+cluster holds the cells below, from which one cluster can build a small
+change of state, such as a flag with its set and clear or a two-bit counter.
+All are RVT cells of the flow's cell set, the flavour of the block's flops.
+The scan flop is placed by hand, as the scan swap places the block's flops.
+
+=========  =====  =========================  ================================
+Cell       Count  Inputs held at             Use in a fix
+=========  =====  =========================  ================================
+SDFHx1     3      D, SI and SE low           state bits
+NAND2x1    2      high                       logic, or an inverter
+NOR2x1     2      low                        logic, or an inverter
+INVx1      2      low                        inversion
+BUFx2      1      low                        drive of a longer wire
+AOI22x1    1      low                        with an inverter, a 2:1 mux
+OAI21x1    1      A1 and A2 low, B high      logic
+XOR2x1     1      low                        compare, toggle
+TIELOx1    1                                 holds the low inputs
+TIEHIx1    1                                 holds the high inputs
+=========  =====  =========================  ================================
+
+Every input is held by a tie cell of its own cluster at its non-controlling
+level, so a fix that takes one input of a gate leaves the gate passing it (a
+NAND2 or NOR2 with one input taken is an inverter). Outputs are left open. A
+cluster of 15 cells takes 2.13 um2. The gates, the tie cells and their nets
+are dont_touch. The flops are left free, because a dont_touch flop stops the
+clock tree builder.
+
+6.5.1 Distance to a cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix runs from a register to a cluster and back to a register, so it adds
+two wires of up to the distance L and its spare gates to a path that was
+timed without them. The two wires may take one tenth of the 889 ps cycle at
+the slow corner, 88.9 ps, or 44.4 ps each. Each wire is taken as driven by
+an X1 gate and loaded by one gate input, and as M2 over its whole length,
+since M2 has the higher resistance and capacitance of the two layers that a
+short fix uses. The figures come from the kit's SS Liberty files (0.63 V,
+100 C) and its layer values.
+
+==============================================================  ===================
+Figure                                                          Value
+==============================================================  ===================
+Drive R of NAND2x1, rise delay per load between 23.04 and       6.38 kohm
+46.08 fF at 40 ps input slew (NOR2x1, INVx1 and XOR2x1 alike)
+Input capacitance C of NAND2x1                                  0.92 fF
+M2 wire r and c (M3: 36.3 ohm/um, 0.154 fF/um)                  46.2 ohm/um,
+                                                                0.1845 fF/um
+==============================================================  ===================
+
+With the distributed wire in its Elmore form, one wire of L um takes
+
+::
+
+   t(L) = R (c L + C) + r c L^2 / 2
+        = 6.38 (0.1845 L + 0.92) + 0.0462 x 0.1845 L^2 / 2
+        = 5.87 + 1.177 L + 0.00426 L^2   ps
+
+   t(L) = 44.4 ps  gives  L = 29.6 um
+
+Every register must therefore lie within 29 um of the farthest cell of its
+nearest cluster, measured as the Manhattan distance between cell centres. A
+fix that adds one spare gate (27 ps for a NAND2x1 at SS with a small load)
+and two such wires adds about 116 ps to its path. In the routed layout of
+trial SP1, 98% of the register data pins keep more than that of setup slack
+at SS (95% keep more than 176 ps), which leaves room for routes longer than
+the Manhattan distance. A path with less slack needs a fix that replaces one
+of its own gates.
+
+6.5.2 Layout of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters are laid out after the final global placement, from the lane
+regions, the tap strip, the fit band and the APB pins found in the database.
+Each region is cut into a grid of equal cells with a cluster at the centre
+of each, such that every point of the region lies within 25 um of a centre.
+The 4 um below the limit are kept for legalization and for the extent of a
+cluster, whose cells stand in two rows. Registers that global placement put
+beyond that reach get clusters of their own. The clusters of trial SP1 are
+listed below by region.
+
+==================================================  ========  ==========
+Region                                              Clusters  Clock
+==================================================  ========  ==========
+Lane 0, lane 1 and lane 2                           5 each    ``clk``
+Tap strip                                           3         ``clk``
+Fit band                                            12        ``clk``
+Beside the APB pins on the south edge               1         ``apb_pclk``
+South edge below the SRAM columns, added for reach  2         ``clk``
+==================================================  ========  ==========
+
+The 33 clusters hold 495 cells of 70.25 um2, which is 0.85% of the 58,397
+standard cells of the final layout of trial SP1 and 0.72% of their area of
+9,714 um2. The largest distance from a register to the farthest cell of its
+nearest cluster is 26.27 um after placement and 26.51 um in the final
+layout. The project's floorplan check holds the placed layout to the 29 um,
+to the cells of each cluster and to their ties. In SP1 every stage from
+placement to the final database kept all 495 spare cells with their masters,
+ties and open outputs. The legalization after the clock tree moved 70 of them
+by at most 3.9 um.
+
+6.5.3 Clock and scan of a spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops join the ungated clock net before the tree is built, so the
+tree builder balances them as sinks. In SP1 each one sits on a leaf net of
+the ``clk`` tree, behind no clock gate, and the flops of the APB cluster on
+the ``apb_pclk`` tree. A fix that uses a spare flop therefore needs no clock
+wiring, only its D and its output.
+
+The chains are stitched before the final placement, so the spare flops are
+on no chain, with SI and SE held low. A spare flop used in a fix is then
+neither loaded nor observed in scan test, and faults that only it captures
+go untested. The fix can stitch it in with metal alone. One chain is cut
+between two of its flops near the cluster, the spare flop is put between
+them (QN to SI, as the chains run), and its SE is moved from the tie cell to
+the ``scan_en`` net. That chain then grows by one flop and one inversion, so
+its length in the chain report and the scan patterns are written again.
+
+The spare cells move the clock tree like any change of the placement. The
+register skew at the slow corner was 12.8 ps without spares and 20.5 ps in
+SP1, 0.5 ps above the 20 ps that the tree is built for (section 7.6). Trials
+with 2 or 1 flops a cluster gave 22.8 and 21.8 ps, spare flops off the
+clock gave 17.8 ps, and clusters with no flop at all 22.2 ps. The skew
+therefore follows the placement rather than the spare sinks, and it lies, as
+before, between the early fit engine branch and the late tap slots.
+
 ----------------------------
 7 Clocks, resets and scan
 ----------------------------
@@ -1231,7 +1362,8 @@ so both of its ends lie near its pins on the south edge. The last flop of
 each chain drives ``scan_out`` through an AND gate with ``scan_en``, which
 holds ``scan_out`` at 0 in ``func``. In the RTL ``scan_out`` is tied to 0 and
 ``scan_in`` has no load. In sign-off run S4 the 14,110 flops form chains of
-935 or 936 flops on ``clk`` and one of 76 flops on ``apb_pclk``.
+935 or 936 flops on ``clk`` and one of 76 flops on ``apb_pclk``. The spare
+flops of section 6.5 are on no chain.
 
 7.6 Clock tree
 ==============
