@@ -18,7 +18,9 @@ plan, the ECO stage and the clock tree built for skew.
 
 Runs E0, D1 and E1 tried the ECO stage and the new clock tree, and runs IR-1
 to IR-3 the power grid, each on N4 in a working checkout (run records "ECO
-stage, runs E0, D1 and E1" and "IR drop and power grid"). Runs T4 and T5 are
+stage, runs E0, D1 and E1" and "IR drop and power grid"). Trials SP0 to SP5
+tried the spare cells of release 1.1 on N5 in a working checkout, each with
+4 threads (run record "Spare cells, trials SP0 to SP5"). Runs T4 and T5 are
 sign-off runs of N5 in a working checkout, T4 before and T5 after the
 outline was held at its frozen size. Runs E0 to T5 used 4 threads.
 
@@ -325,6 +327,54 @@ sign-off judges.
      - 0
      - 0
      - 12,153, 63
+   * - SP0
+     - final database, no spare cells
+     - +79.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 12,153, 63
+   * - SP1
+     - GDS, 33 spare clusters
+     - +87.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 12,242, 63
+   * - SP2
+     - final database, 2 spare flops a cluster
+     - +66.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 12,263, 63
+   * - SP3
+     - final database, 1 spare flop a cluster
+     - +81.8
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 12,195, 63
+   * - SP4
+     - final database, spare flops off the clock
+     - +64.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 12,261, 63
+   * - SP5
+     - final database, no spare flops
+     - +48.5
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 12,186, 63
 
 2 Netlists
 ==========
@@ -498,3 +548,7 @@ The runs that decided something have a record of their own.
      - R1
      - release 1.0 rebuilt from a clean clone with the views of S4, not
        signed off at the release bars because of the mutant item
+   * - ``spare_cells.rst``
+     - SP0 to SP5
+     - 33 clusters of tied spare cells within 29 µm of every register, the
+       spare flops on the clock tree, the register skew left open at 20.5 ps
