@@ -128,7 +128,8 @@ kept apart from it.
 
 The sign-off command does not measure a few targets, so the project checks them
 itself. `scripts/check_floorplan.py` holds the layout to the floorplan and scan
-targets, `scripts/clock_report.tcl` measures the clock-tree slew, skew and
+targets and to the reach of the spare cell clusters (specification, section
+6.5), `scripts/clock_report.tcl` measures the clock-tree slew, skew and
 insertion delay at each corner and mode, `tests/scan/` shifts patterns through
 all 16 chains of the routed netlist, `tests/reset/` checks that no control
 output is unknown after reset in a four-state simulation,
