@@ -191,7 +191,7 @@ foreach count [dict values $spare_cells] {
   incr cluster_cells $count
 }
 array set high_pins $spare_high_pins
-set row_height [ord::microns_to_dbu $row_height]
+set row_pitch [ord::microns_to_dbu $row_height]
 
 set report [open $build_dir/spares.rpt w]
 puts $report [format "%-7s %-10s %-9s %8s %8s" cluster region clock x y]
@@ -217,8 +217,8 @@ for {set cluster 0} {$cluster < [llength $points]} {incr cluster} {
   set left [expr {[ord::microns_to_dbu $x] - $width / 4}]
   set base [row_at $block [ord::microns_to_dbu $y]]
   set row_y [[$base getBBox] yMin]
-  if {$row_y + 2 * $row_height > [$core yMax]} {
-    set row_y [expr {$row_y - $row_height}]
+  if {$row_y + 2 * $row_pitch > [$core yMax]} {
+    set row_y [expr {$row_y - $row_pitch}]
   }
   set place_x $left
   set place_y $row_y
@@ -228,7 +228,7 @@ for {set cluster 0} {$cluster < [llength $points]} {incr cluster} {
     set inst [odb::dbInst_create $block $master "${name}_$suffix"]
     if {$place_x + [$master getWidth] > $left + $width / 2 && $place_y == $row_y} {
       set place_x $left
-      set place_y [expr {$row_y + $row_height}]
+      set place_y [expr {$row_y + $row_pitch}]
     }
     set place_x [expr {max([$core xMin], min($place_x, [$core xMax] - [$master getWidth]))}]
     $inst setOrient [[row_at $block $place_y] getOrient]
