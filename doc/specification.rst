@@ -1151,7 +1151,8 @@ the slow corner, 88.9 ps, or 44.4 ps each. Each wire is taken as driven by
 an X1 gate and loaded by one gate input, and as M2 over its whole length,
 since M2 has the higher resistance and capacitance of the two layers that a
 short fix uses. The figures come from the kit's SS Liberty files (0.63 V,
-100 C) and its layer values.
+100 C), the sign-off extraction's resistance and the platform's
+capacitance (section 8).
 
 ==============================================================  ===================
 Figure                                                          Value
@@ -1159,7 +1160,7 @@ Figure                                                          Value
 Drive R of NAND2x1, rise delay per load between 23.04 and       6.38 kohm
 46.08 fF at 40 ps input slew (NOR2x1, INVx1 and XOR2x1 alike)
 Input capacitance C of NAND2x1                                  0.92 fF
-M2 wire r and c (M3: 36.3 ohm/um, 0.154 fF/um)                  46.2 ohm/um,
+M2 wire r and c (M3: 31.3 ohm/um, 0.154 fF/um)                  29.7 ohm/um,
                                                                 0.1845 fF/um
 ==============================================================  ===================
 
@@ -1168,12 +1169,14 @@ With the distributed wire in its Elmore form, one wire of L um takes
 ::
 
    t(L) = R (c L + C) + r c L^2 / 2
-        = 6.38 (0.1845 L + 0.92) + 0.0462 x 0.1845 L^2 / 2
-        = 5.87 + 1.177 L + 0.00426 L^2   ps
+        = 6.38 (0.1845 L + 0.92) + 0.0297 x 0.1845 L^2 / 2
+        = 5.87 + 1.177 L + 0.00274 L^2   ps
 
-   t(L) = 44.4 ps  gives  L = 29.6 um
+   t(L) = 44.4 ps  gives  L = 30.6 um
 
-Every register must therefore lie within 29 um of the farthest cell of its
+The limit is set at 29 um, which also holds with the platform's higher M2
+resistance of 46.2 ohm/um (29.6 um). Every register must therefore lie
+within 29 um of the farthest cell of its
 nearest cluster, measured as the Manhattan distance between cell centres. A
 fix that adds one spare gate (27 ps for a NAND2x1 at SS with a small load)
 and two such wires adds about 116 ps to its path. In the routed layout of
