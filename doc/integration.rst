@@ -128,6 +128,25 @@ VDD and VSS have pins on M9 only. Each net has 20 straps of 1.6 µm at a 5.4
 µm pitch, from y = 1.071 to 177.939 µm, with the first VSS strap at x = 2.98
 µm and the first VDD strap at x = 5.68 µm.
 
+2.4 Spare cells
+===============
+
+From release 1.1 the block holds 33 clusters of spare cells, so that a
+small fix after tape-out needs new masks for the metal and via layers of
+the block only. Every register lies within 29 µm of a cluster (the
+specification, section 6.5, gives the kinds and the reach). The cells are
+named ``spare_NN_KIND_M`` by cluster, their inputs are tied within the
+cluster and their outputs are open. The spare flops already sit on an
+ungated leaf of the ``clk`` tree (those of the cluster beside the APB pins
+on ``apb_pclk``), so a fix wires only their data and outputs. They are on no
+scan chain. A fix that must be tested in scan cuts one chain near the
+cluster and takes the spare flop into it, which makes that chain one flop
+longer.
+
+A metal fix leaves the outline, the pins and the abstract as they are. The
+block's netlist, parasitics, timing models and GDS change and are handed
+over again, and the chip's timing and LVS must read the new ones.
+
 --------------------
 3 Clocks and resets
 --------------------

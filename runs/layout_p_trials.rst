@@ -184,3 +184,22 @@ endpoints of each stage, read from its database, show why.
   estimate itself lies within 6 ps. On the final layout of S4 it read
   +46.9 ps with the platform's values, +51.1 ps with the new ones, against
   +77.4 ps extracted.
+
+6 Tap buffers after the ECO's routing
+=====================================
+
+Trials I1 and I2 built the layout of P6 with the spare cells of trial SP1
+added (run record "Spare cells"). In I1 the ECO stage sized 46 tap buffers
+against a hold floor of 10.4 ps, the worst tap input before sizing, and the
+block's hold at FF ended at 5.5 ps on ``tap_yk_i[12]``. Its buffer had gone
+from HB4xp67 to HB2xp67 with an expected setup of +69.0 ps and hold of
++14.7 ps, and the same swap on the routed database of I1 repeats those
+figures. Once the stage had routed the buffer's nets anew, the path read
++99.2 ps and +5.5 ps, so the new wire, not the timer, moved it.
+
+The stage now reads every tap input again after that routing, and a tap
+input below the floor steps back to the next slower buffer and is routed
+again, until none is below it. In I2 three buffers stepped back
+(``tap_yk_i[12]`` to HB3xp67, ``tap_yk_i[33]`` and ``tap_ym_i[39]`` to
+HB4xp67) in one pass, and the block ended at +39.0 ps of setup and +8.4 ps
+of hold, with every tap input at 10.4 ps or more.

@@ -24,6 +24,12 @@ tried the spare cells of release 1.1 on N5 in a working checkout, each with
 sign-off runs of N5 in a working checkout, T4 before and T5 after the
 outline was held at its frozen size. Runs E0 to T5 used 4 threads.
 
+Trials P1 to P6, I1 and I2 built the layout of release 1.1 from N5 in a
+working checkout with 4 threads, P1 to P6 without and I1 and I2 with the
+spare cells (run record "Parasitics, clock slew and tap hold, trials P1 to
+P6"). Their rows give the router's own timing of the final database in
+``func``, and SO-P6 the sign-off timing of P6's layout.
+
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
 that of S3, a die of 111.942 x 179.010 µm (20,039 µm²) around a core of
@@ -375,6 +381,78 @@ sign-off judges.
      - 0
      - 0
      - 12,186, 63
+   * - P1
+     - final database, sign-off resistances, clock-path slew limit
+     - +76.4
+     - 0
+     - +6.0
+     - 0
+     - —
+     - —
+   * - P2
+     - final database, BUFx6f wire driver on SRAM chains
+     - +68.3
+     - 0
+     - +6.1
+     - 0
+     - —
+     - —
+   * - P3
+     - final database, BUFx16f SRAM leaves, shift setup repair
+     - +50.4
+     - 0
+     - +5.7
+     - 0
+     - —
+     - —
+   * - P4
+     - final database, tap leaves one level up (dropped)
+     - +82.4
+     - 0
+     - -41.8
+     - 0
+     - —
+     - —
+   * - P5
+     - final database, 12 um tap wire
+     - +51.4
+     - 0
+     - +6.1
+     - 0
+     - —
+     - —
+   * - P6
+     - final database, tap pairs held firm
+     - +40.8
+     - 0
+     - +9.1
+     - 0
+     - —
+     - —
+   * - SO-P6
+     - sign-off timing and clocks of P6
+     - +36.9
+     - 0
+     - +9.2
+     - 0
+     - —
+     - —
+   * - I1
+     - final database, P6 with spare clusters
+     - +39.1
+     - 0
+     - +5.5
+     - 0
+     - —
+     - —
+   * - I2
+     - final database, tap buffers stepped back after routing
+     - +39.0
+     - 0
+     - +8.4
+     - 0
+     - —
+     - —
 
 2 Netlists
 ==========
@@ -552,3 +630,8 @@ The runs that decided something have a record of their own.
      - SP0 to SP5
      - 33 clusters of tied spare cells within 29 µm of every register, the
        spare flops on the clock tree, the register skew left open at 20.5 ps
+   * - ``layout_p_trials.rst``
+     - P1 to P6, SO-P6, I1, I2
+     - every stage on the sign-off's resistances, the clock trees held to
+       60 ps of slew at every corner, a wire and firm placement for the tap
+       inputs' hold, tap buffers stepped back after the ECO's routing
