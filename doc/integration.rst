@@ -9,7 +9,7 @@ Burgundy-FSE integration notes
 Burgundy-FSE (top module ``fse``) is a flat ASAP7 hard macro that estimates
 the front-end skews of one optical channel and drives the four
 fractional-delay filters of the receiver front end. The chip carries two
-copies, one per optical channel. Each holds 57,773 cells as placed, nine
+copies, one per optical channel. Each holds 58,611 cells as placed, nine
 two-port SRAMs (``fakeregfile_128x64``) and a power grid up to M9. The
 function and formats are given in the specification, and the ports,
 registers and resets in the interface document. Both documents go to the chip team with the
@@ -21,15 +21,16 @@ end. The copies may share ``clk``, ``apb_pclk``, the resets, the APB bus (with
 an ``apb_psel`` each) and ``scan_en``, because each copy synchronizes its
 resets and its register handshake itself.
 
-The figures in these notes come from the layout of sign-off run S4, the
-whole sign-off run of commit e85530c, whose RTL is as frozen again at commit
-3c06f63 after the loop protection was added. The views are those that
-``make views`` built from that layout in the same run, and the abstract and
-timing models committed in ``views/`` equal them (run record "Views check on
-runs S3 and S4"). Figures of earlier runs are named with their run. The
-block is not signed off. S4 ended in SIGNOFF OPEN, with 27 checks passed and
-the general mutant score open (83.3% against 85%), and the release notes list
-what is open.
+The figures in these notes come from the layout of sign-off run S5, the
+whole sign-off run of commit 66e2096 (release 1.1), whose RTL is as frozen
+again at commit 3c06f63. The views are those that ``make views`` built from
+that layout in the same run, and the abstract and timing models committed in
+``views/`` equal them. Figures of earlier runs are named with their run.
+Release 1.1 keeps the outline, pins and abstract of release 1.0 (run S4),
+and its netlist, parasitics, timing models and GDS are new. The block is not
+signed off. S5 ended in SIGNOFF OPEN, with 27 checks passed and the general
+mutant score open (83.3% against 85%), and the release notes list what is
+open.
 
 ------------
 2 Placement
@@ -166,21 +167,24 @@ Clock         func      shift      Domain
 ============  ========  =========  =====================================================
 
 The clock report (``make clock-report``) gives the insertion delays below on
-the layout of S4, from each clock pin to the registers, late and with the 5%
+the layout of S5, from each clock pin to the registers, late and with the 5%
 derate, with the pin driven by a ``BUFx4_ASAP7_75t_L`` as the constraints
 state. The two modes give the same figures.
 
 =======  ===================================  ===================================
 Corner   ``clk`` min / mean / max (ps)        ``apb_pclk`` min / mean / max (ps)
 =======  ===================================  ===================================
-SS       262.1 / 267.6 / 274.9                119.0 / 120.5 / 121.4
-TT       188.7 / 194.4 / 202.2                87.9 / 88.7 / 89.7
-FF       147.8 / 153.9 / 161.6                69.8 / 70.8 / 72.0
+SS       281.7 / 290.2 / 303.3                145.3 / 146.9 / 148.5
+TT       207.4 / 214.3 / 223.1                109.2 / 109.9 / 110.9
+FF       164.6 / 171.5 / 178.4                87.7 / 88.4 / 89.0
 =======  ===================================  ===================================
 
-The registers behind the tap and delay-word pins lie within 7.8 ps of the
+The registers behind the tap and delay-word pins lie within 13.1 ps of the
 mean arrival of ``clk`` at every corner, and the SRAM clock pins within
-16.8 ps of it. The timing models carry the same tree as clock tree path arcs
+7.0 ps of it. Every pin of both trees has at most 53.8 ps of slew at SS.
+The ``clk`` insertion is about 23 ps longer than in release 1.0 (267.6 ps
+mean at SS in S4), because the tree is now held to 60 ps of slew at every
+pin. The timing models carry the same tree as clock tree path arcs
 from the pin, without the driving cell.
 
 3.2 Resets
@@ -217,7 +221,8 @@ through a buffer tree and must settle more than one functional period before
 a ``clk`` edge at SS (section 5.1). The block has full
 scan in 16 chains, stitched in the layout. Chain i runs from ``scan_in[i]``
 to ``scan_out[i]`` and holds flops of one clock only, so no lockup latch is
-needed. The chains of S4 are listed below.
+needed. The chains of S4 and S5 are listed below. The 99 spare flops are on
+no chain (section 2.4).
 
 ================================  ============  ==========
 Chains                            Shift clock   Flops each
@@ -267,27 +272,28 @@ the chip applies its own. The models leave out the items below.
 - The bounds on the paths between the two clocks inside the block are not in
   the models, since no such path reaches a pin.
 
-The figures below are those of the models with 20 ps on every input and 3 fF
-on every output, in ps, from the views of S4. Every setup, hold and
-clock-to-output figure of every port agreed with the block's own timing on
-the same layout and parasitics within 1.2 ps (run record "Views check on
-runs S3 and S4").
+The figures below are those of the models with 20 ps on every input, the
+inputs at the clock edge at the block's pin and 3 fF on every output, in
+ps, from the views of S5 as the views check reads them. Every setup, hold
+and clock-to-output figure of every port agreed with the block's own timing
+on the same layout and parasitics within 0.9 ps in S5 (1.2 ps in S4, run
+record "Views check on runs S3 and S4").
 
 ========================================  ======  ======  =====
 Figure                                        SS      TT     FF
 ========================================  ======  ======  =====
-``tap_xk_i[0]`` setup                      -76.3   -69.7  -66.2
-``tap_xk_i[0]`` hold                       159.2   123.4  105.4
-``tap_grp[0]`` clock-to-output, late       389.1   279.5  216.6
-``tap_grp[0]`` clock-to-output, early      335.2   243.9  189.3
-``dly_xi[0]`` clock-to-output, late        417.1   296.4  228.4
-``dly_xi[0]`` clock-to-output, early       349.3   251.3  195.0
-``apb_psel`` setup                         544.5   358.5  254.3
-``apb_psel`` hold                            8.0    16.2   17.6
-``apb_prdata[0]`` clock-to-output, late    457.9   314.5  231.4
-``apb_prdata[0]`` clock-to-output, early   319.3   227.1  172.1
-``scan_en`` setup to ``clk``              1530.7  1028.0  746.9
-``scan_en`` hold to ``clk``                 58.8    54.3   55.3
+``tap_xk_i[0]`` setup                      -98.9   -84.9  -78.0
+``tap_xk_i[0]`` hold                       183.9   142.5  121.4
+``tap_grp[0]`` clock-to-output, late       458.5   324.9  248.4
+``tap_grp[0]`` clock-to-output, early      392.9   283.1  218.2
+``dly_xi[0]`` clock-to-output, late        462.5   330.6  255.6
+``dly_xi[0]`` clock-to-output, early       389.5   281.5  219.3
+``apb_psel`` setup                         458.0   293.7  204.5
+``apb_psel`` hold                           17.2    20.5   25.1
+``apb_prdata[0]`` clock-to-output, late    542.7   385.1  292.7
+``apb_prdata[0]`` clock-to-output, early   400.5   279.6  209.2
+``scan_en`` setup to ``clk``              1351.7   926.8  692.1
+``scan_en`` hold to ``clk``                216.5   160.1  130.4
 ========================================  ======  ======  =====
 
 5.2 Constraints
@@ -364,7 +370,7 @@ Nets        VDD where i + j is even, VSS where it is odd, 22 pads a net
 
 Columns 1 to 3 stand over the three SRAM columns, which draw three quarters
 of the block's current, and column 0 feeds the tap strip and lane 0. The
-current of each contact in sign-off run S4 is given below, with each SRAM at
+current of each contact in sign-off run S5 is given below, with each SRAM at
 its typical Liberty power plus 2.0 mW, as ``scripts/feed_points.py
 --currents`` sums it from the current reports of the run's IR check. A pad
 over an SRAM column carries the most.
@@ -372,8 +378,8 @@ over an SRAM column carries the most.
 ======  ==============  =============  ============
 Net     All 22 pads     Mean per pad   Most in one
 ======  ==============  =============  ============
-VDD     139.2 mA        6.3 mA         14.7 mA
-VSS     139.3 mA        6.3 mA         13.0 mA
+VDD     140.1 mA        6.4 mA         14.8 mA
+VSS     140.2 mA        6.4 mA         13.1 mA
 ======  ==============  =============  ============
 
 A different plan must be checked again with ``scripts/feed_points.py`` and
@@ -392,26 +398,27 @@ package, bumps, Pad layer and V9 contacts, comes on top of the block's
 figure, and the chip's grid must be sized for the sum.
 
 The figures of one copy at the typical corner, at the power of the
-testbench's workload run, are given below from sign-off run S4. The run
+testbench's workload run, are given below from sign-off run S5. The run
 record "IR drop and power grid" gives the runs that led to the grid. The SRAM power rests on the macro's typical view and
 is an estimate. The sign-off counts each SRAM at its Liberty power plus
 2.0 mW, 8.2 mW a macro, which is above the 2.0 mW that the requirements
 state, so the drop figures are upper bounds for 2.0 mW a macro.
 
 ==============================================  ==========================
-Figure                                          S4
+Figure                                          S5
 ==============================================  ==========================
-Power, each SRAM at Liberty plus 2.0 mW         97.4 mW, 139.2 mA at 0.7 V
+Power, each SRAM at Liberty plus 2.0 mW         98.1 mW, 140.1 mA at 0.7 V
 of which the nine SRAMs                         73.7 mW
-Power, each SRAM at exactly 2.0 mW              41.8 mW, 59.7 mA at 0.7 V
-Static IR drop, VDD                             3.62 mV (0.52%)
-Static IR drop, VSS                             3.80 mV (0.54%)
+Power, each SRAM at exactly 2.0 mW              42.4 mW, 60.6 mA at 0.7 V
+Static IR drop, VDD                             3.64 mV (0.52%)
+Static IR drop, VSS                             3.27 mV (0.47%)
 ==============================================  ==========================
 
 The figure at exactly 2.0 mW a macro is the run's power with the nine SRAMs'
 73.7 mW replaced by 18.0 mW. It was computed from the run's figures, and no
 power or IR drop run was made at that count. The two copies draw about
-195 mW at the sign-off's count and 84 mW at 2.0 mW a macro.
+196 mW at the sign-off's count and 85 mW at 2.0 mW a macro. Release 1.0
+(run S4) drew 97.4 mW and dropped 3.62 mV on VDD and 3.80 mV on VSS.
 
 ------------
 7 Estimates

@@ -3,46 +3,104 @@ Burgundy-FSE release notes
 ==========================
 
 --------------
-1 Release 1.0
+1 Release 1.1
 --------------
 
-Release 1.0 hands Burgundy-FSE to chip integration as a hard macro, placed
-twice on the chip, one copy per optical channel. It consists of the views
-that ``make views`` builds from the final layout, the committed abstract and
-timing models among them, together with the specification, the interface
-document and the reference model. The integration notes give the placement,
-clocks, modes, timing models, contact plan and estimates on which the
-release rests, and section 8 of those notes lists the files and what builds
-each.
+Release 1.1 hands Burgundy-FSE to chip integration again as a hard macro,
+placed twice on the chip, one copy per optical channel. It is the layout of
+release 1.0 built once more on the same RTL (frozen at commit 3c06f63, with
+``LANES`` = 3), the same outline of 111.942 x 179.010 um and the same pins,
+so the abstract ``fse.lef`` is the same file. The netlist, GDS, parasitics,
+resolved constraints and timing models are new. Release 1.0 stays buildable
+from its commit 29887e7.
 
-**Release 1.0 is not signed off.** Sign-off run S4 ends in SIGNOFF OPEN, and
-the release bars of the sign-off command allow no open item (section 3). The
-one open item of the command is the general mutant bar, whose five
-survivors change no output of the block (section 4).
+**Release 1.1 is not signed off.** Sign-off run S5 ends in SIGNOFF OPEN on
+the same single item as release 1.0, the general mutant bar, and the
+release bars of the sign-off command allow no open item (section 4).
 
-The design is the RTL as frozen at commit 3c06f63, with ``LANES`` = 3, nine
-SRAMs and the loop protection of the specification, sections 2.9 and 2.10.
-The layout is held to the frozen outline of 111.942 x 179.010 um.
+The changes are listed below with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - 33 clusters of 15 spare cells, within 29 um of every register
+       (specification, section 6.5; integration notes, section 2.4)
+     - Release 1.0 had none, so a fix after tape-out would have needed new
+       placement and every mask. A small fix now needs new metal and via
+       masks only.
+   * - Every layout stage estimates and extracts with the sign-off's layer
+       and cut resistances (specification, section 8)
+     - The stages read M1 to M4 up to 2.2 times more resistive than the
+       sign-off, and the extractions of routing, of the final stage and of
+       the hand-off parasitics read the cuts at a thousandth of the
+       sign-off's value. The SPEF files of release 1.1 carry the sign-off's
+       cut resistances.
+   * - Both clock trees held to 60 ps of slew at every pin, corner and mode
+       (``set_max_transition -clock_path`` in the constraints; specification,
+       section 7.6)
+     - Release 1.0 had 62 pins over 60 ps at SS, at most 69.6 ps, where the
+       tree was meant to meet 60 ps. The clock insertion at SS rose from
+       267.6 to 290.2 ps (mean), and the timing models' arcs moved with it.
+   * - A 12 um wire between each tap input's buffer and its pin register,
+       and the ECO stage's tap buffer sizing checked again after routing
+       (specification, section 8)
+     - Hold at FF was 3.4 ps on a tap input whose buffer was already the
+       slowest. Every tap input now keeps more than the block's worst hold
+       of 8.9 ps in ``func``.
+   * - The starting utilization defined as the synthesized cells and SRAMs
+       over the core, without the tap cells (specification, section 6.1)
+     - The floorplan check judged the figure with the taps, 54.95% against
+       its limit of 55%, although the outline was sized without them. It
+       now judges 54.4%.
+
+The figures of the two releases are compared below, from sign-off runs S4
+and S5. Clock slew and skew come from the project's clock report.
+
+============================================  ========================  ========================
+Figure                                        Release 1.0 (S4)          Release 1.1 (S5)
+============================================  ========================  ========================
+Placed cells                                  57,773                    58,611, 495 of them spare
+Setup slack, func, SS                         +79.0 ps                  +46.9 ps
+Hold slack, FF, func / shift                  +3.4 ps / +3.4 ps         +8.9 ps / +5.2 ps
+Largest clock-tree slew at SS                 69.6 ps                   53.8 ps
+Register clock skew at SS                     12.8 ps                   21.6 ps
+Static IR drop, VDD / VSS                     0.52% / 0.54%             0.52% / 0.47%
+Power at the workload, TT                     97.4 mW                   98.1 mW
+Wire length                                   297,827 um                304,764 um
+============================================  ========================  ========================
+
+Setup fell because the stages now repair to their margins on estimates that
+match the sign-off, and because of the tap inputs' wire. The register skew
+rose above the tree's aim of 20 ps, which no limit binds (section 5).
 
 ----------------
 2 Hand-off files
 ----------------
 
-``make release-notes`` writes the checksum table below from a views build
-into ``doc/release_checksums.rst``, which this document includes. The table
-comes from the views of run S4, built in a clean clone of commit e85530c.
-The release commit 29887e7 changes documents and a model test only, and
-its views build in run R1 gave the same files (section 3).
+``make release-notes`` writes the checksum table of a views build into
+``doc/release_checksums.rst``, which this document includes. The table of
+release 1.1 comes from the views of run S5, built in a clean clone of
+commit 66e2096. The release commit of 1.1 changes documents and run records
+only, and its release run R2 is recorded in "Release run R2".
 
 .. include:: release_checksums.rst
+
+The views of release 1.0 came from run S4, built in a clean clone of commit
+e85530c, and its release run R1 (commit 29887e7) gave the same files. Their
+checksums are kept as ``make release-notes`` wrote them then.
+
+.. include:: release_checksums_1_0.rst
 
 ------------------
 3 Sign-off verdict
 ------------------
 
-The verdicts of the last whole sign-off run and of the release bars are
-given below. Both ran in clean clones with ``make signoff`` at the pinned
-thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
+The verdicts of the last whole sign-off runs and of the release bars are
+given below. Every run was made in a clean clone with ``make signoff`` at
+the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
 
 .. list-table::
    :header-rows: 1
@@ -51,30 +109,33 @@ thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
    * - Run
      - Command
      - Verdict
-   * - S4, commit e85530c
+   * - S5, commit 66e2096 (1.1)
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
        applicable: lock, frozen, antenna, levels, faults, record
-   * - R1, commit 29887e7
+   * - S4, commit e85530c (1.0)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
+       applicable: lock, frozen, antenna, levels, faults, record
+   * - R1, commit 29887e7 (1.0)
      - ``make signoff``
      - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
        applicable: lock, frozen, antenna, levels, faults
-   * - R1, commit 29887e7
+   * - R1, commit 29887e7 (1.0)
      - ``signoff run signoff/fse.toml --release``
      - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
        applicable: lock, frozen, antenna, levels, faults
 
-Every own check of ``make signoff`` passes on the layouts of S4 and R1:
+Every own check of ``make signoff`` passes on the layouts of S4, R1 and S5:
 check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
-bench-checks and views-check. R1 rebuilt every view with the checksum of
-section 2, and its record check repeats the figures of S4 (run records
-"Sign-off run S4" and "Release run R1").
+bench-checks and views-check (run records "Sign-off run S4", "Release run
+R1" and "Sign-off run S5").
 
 --------------
 4 Open items
 --------------
 
-The items below are open in release 1.0. The first stands in
+The items below are open in release 1.1. The first stands in
 ``signoff/pending``, and the others are margins or limits of the design that
 no check of the command fails on.
 
@@ -84,7 +145,7 @@ no check of the command fails on.
 
    * - Item
      - Limit
-     - S4
+     - S5
      - Cause
    * - Mutants caught, general bar
      - 26 of 30
@@ -94,7 +155,15 @@ no check of the command fails on.
        clock inverted, and a read of another of the 11 equal copies of the
        solver's byte-shift register. The command's proof leaves them
        undecided and its testbench may not reach inside the block, so
-       ``make bench-checks`` stands in.
+       ``make bench-checks`` stands in. S5 tried the item again and read the
+       same.
+   * - Register clock skew at SS
+     - 20 ps, the tree's aim
+     - 21.6 ps
+     - The spread runs from the fit engine to the tap slots and follows the
+       placement around the tap strip, which the spare cells and the firm
+       tap pairs moved. No limit of the specification or of the sign-off
+       binds it, and the port registers lie within 14.3 ps of the mean.
    * - I/Q loops at long windows
      - none
      - wrong slopes pass
@@ -107,20 +176,15 @@ no check of the command fails on.
      - not protected
      - With fewer than about 16 weighted pairs, such as a few tones, the
        roughness sum has too few terms to reject a wrong slope.
-   * - Hold at FF
-     - 0 ps
-     - +3.4 ps
-     - The tap inputs arrive early, and their hold buffers are already the
-       slowest that the flow and the sign-off read.
-   * - Register clock slew at SS
-     - 60 ps, the tree's aim
-     - 62.0 ps
-     - The clock report and the sign-off judge clock slew at the typical
-       corner only (41.5 ps).
-   * - Utilization at the floorplan
-     - 53% +- 2%
-     - 54.95% with tap cells
-     - The loop protection's cells fill the frozen outline.
+   * - Spare cells
+     - none
+     - not exercised
+     - No metal fix was made with them. The reach of 29 um rests on the
+       calculation of the specification, section 6.5, and a spare flop used
+       in a fix is on no scan chain unless the fix stitches it in.
+
+The items of release 1.0 on hold at FF (3.4 ps), clock slew at SS
+(62.0 ps) and the utilization figure (54.95% with taps) are closed in 1.1.
 
 -------------------------------
 5 Estimates and partial checks
@@ -132,7 +196,7 @@ stay so in the release unless the kit changes.
 - The SRAM has a typical Liberty view only, so every path through an SRAM at
   SS and FF, and the SRAM part of the power and IR drop, is an estimate.
   The sign-off counts each SRAM at its Liberty power plus 2.0 mW, above the
-  2.0 mW of the requirements, so the IR drop of 0.52% on VDD and 0.54% on
+  2.0 mW of the requirements, so the IR drop of 0.52% on VDD and 0.47% on
   VSS is an upper bound, and it holds for the contact plan of the
   integration notes, section 6.1.
 - The platform has no SRAM layout, so the GDS holds nine empty SRAM cells,

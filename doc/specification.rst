@@ -958,7 +958,8 @@ for the coherence test, the LOOPEN register and the weight floor (sections
 with 14,110 registers, as sign-off run S4 counts them. After scan, the clock
 tree, timing repair, routing and the ECO stage, the layout of S4 holds 57,773
 standard cells besides the nine SRAMs, without taps and fillers, which is 11%
-above the planned 52,000 (55,839 in S3).
+above the planned 52,000 (55,839 in S3). The layout of sign-off run S5, on
+the same netlist, holds 58,611, of which 495 are spare cells (section 6.5).
 
 -----------
 6 Floorplan
@@ -1005,6 +1006,9 @@ SRAM stack                         y = 12.96 to 113.76 um     y = 12.96 to 113.7
 North band above the stack         64.2 um, 36% of the        64.2 um, 36% of the
                                    core's height              core's height
 =================================  =========================  =========================
+
+Sign-off run S5 (release 1.1) has the floorplan of S4. After routing its
+cells and SRAMs take 12,267 um2 (63%), the spare cells included.
 
 The starting utilization of run S4 lies 1.4 points above the 53% that the
 outline was sized for. The project's floorplan check judged the figure with
@@ -1194,8 +1198,8 @@ Each region is cut into a grid of equal cells with a cluster at the centre
 of each, such that every point of the region lies within 25 um of a centre.
 The 4 um below the limit are kept for legalization and for the extent of a
 cluster, whose cells stand in two rows. Registers that global placement put
-beyond that reach get clusters of their own. The clusters of trial SP1 are
-listed below by region.
+beyond that reach get clusters of their own. The clusters of sign-off run
+S5, the same as those of trial SP1, are listed below by region.
 
 ==================================================  ========  ==========
 Region                                              Clusters  Clock
@@ -1207,11 +1211,12 @@ Beside the APB pins on the south edge               1         ``apb_pclk``
 South edge below the SRAM columns, added for reach  2         ``clk``
 ==================================================  ========  ==========
 
-The 33 clusters hold 495 cells of 70.25 um2, which is 0.85% of the 58,397
-standard cells of the final layout of trial SP1 and 0.72% of their area of
-9,714 um2. The largest distance from a register to the farthest cell of its
-nearest cluster is 26.27 um after placement and 26.51 um in the final
-layout. The project's floorplan check holds the placed layout to the 29 um,
+The 33 clusters hold 495 cells of 70.25 um2, which is 0.84% of the 58,611
+standard cells of the final layout of S5 and 0.72% of their area of
+9,739 um2. The largest distance from a register to the farthest cell of its
+nearest cluster is 26.43 um after placement in S5 (26.27 um in SP1, and
+26.51 um in SP1's final layout). The project's floorplan check holds the
+placed layout to the 29 um,
 to the cells of each cluster and to their ties. In SP1 every stage from
 placement to the final database kept all 495 spare cells with their masters,
 ties and open outputs. The legalization after the clock tree moved 70 of them
@@ -1369,7 +1374,7 @@ stitches the chains by location after a first global placement. Each
 so both of its ends lie near its pins on the south edge. The last flop of
 each chain drives ``scan_out`` through an AND gate with ``scan_en``, which
 holds ``scan_out`` at 0 in ``func``. In the RTL ``scan_out`` is tied to 0 and
-``scan_in`` has no load. In sign-off run S4 the 14,110 flops form chains of
+``scan_in`` has no load. In sign-off runs S4 and S5 the 14,110 flops form chains of
 935 or 936 flops on ``clk`` and one of 76 flops on ``apb_pclk``. The spare
 flops of section 6.5 are on no chain.
 
@@ -1378,43 +1383,58 @@ flops of section 6.5 are on no chain.
 
 The ``clk`` and ``apb_pclk`` trees are built from the south-edge clock pins
 in LVT buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f, with a BUFx12f root), for
-a skew of at most 20 ps and a slew of at most 60 ps at the register clock
-pins at the slow corner. The port registers must lie within 30 ps of the mean
-arrival of the registers.
+a skew of at most 20 ps at the register clock pins at the slow corner. The
+constraints hold every pin of both trees (buffers, clock gates, delay cells
+and the clock pins of registers and SRAMs) to 60 ps of slew at every corner
+in both modes (``set_max_transition 60 -clock_path``), and the tree is built
+to meet that at the slow corner. The port registers must lie within 30 ps of
+the mean arrival of the registers.
 
 The nine SRAMs take ``clk`` without a clock gate, and each has two clock
 pins (read and write) of 25 fF each. Their pins are taken off the clock net
 before the tree is built, so that the tree builder makes no macro tree of its
-own. Each SRAM then gets a BUFx12f leaf buffer of its own, placed beside its
+own. Each SRAM then gets a BUFx16f leaf buffer of its own, placed beside its
 clock pins outside the halo and driving those two pins alone. The leaf hangs
 on the nearest net of the ungated tree that arrives at least 30 ps before
-the registers' mean, behind a chain of BUFx2 delay cells placed beside that
-net's driver. The chain has at least one cell, so the tree net carries one
-small input and none of the wire to the SRAM, and cells are added until the
-SRAM pins arrive within half a cell's delay of the mean. The layout of
-sign-off run S4 needed 1 to 6 delay cells a SRAM, 27 in all. The project's
-clock report of that layout (``make clock-report``), on extracted wires,
-gives the figures below.
+the registers' mean, behind a chain of delay cells placed beside that net's
+driver. The chain has at least one cell, so the tree net carries one small
+input and none of the wire to the SRAM. Its last cell, a BUFx6f, drives the
+wire to the leaf, which is up to about 100 um long, and BUFx2 cells ahead of
+it are added until the SRAM pins arrive within half a cell's delay of the
+mean. The layout of sign-off run S5 needed 2 to 8 cells a SRAM, 40 in all.
+A BUFx2 on that wire and a BUFx12f leaf, as in release 1.0, gave up to
+117 ps and 61 ps of slew at the slow corner (run record "Parasitics, clock
+slew and tap hold, trials P1 to P6", section 2).
+
+The project's clock report of the layout of S5 (``make clock-report``), on
+extracted wires, gives the figures below in ``func``. Its slews hold in
+``shift`` as well, where the same tree is timed at 100 MHz.
 
 =======  =========================  ==========  ===============  ==========  ==============
 Corner   clk insertion, min / mean  clk skew    apb_pclk         Largest     Port registers
-         / max (ps)                 (ps)        insertion, mean  register    from the mean
-                                                (ps)             slew (ps)   (ps)
+         / max (ps)                 (ps)        insertion, mean  slew, any   from the mean
+                                                (ps)             tree pin    (ps)
+                                                                 (ps)
 =======  =========================  ==========  ===============  ==========  ==============
-Slow     262.1 / 267.6 / 274.9      12.8        120.5            62.0        +7.2
-Typical  188.7 / 194.4 / 202.2      13.6        88.7             43.2        +7.8
-Fast     147.8 / 153.9 / 161.6      13.8        70.8             34.8        +7.7
+Slow     281.7 / 290.2 / 303.3      21.6        146.9            53.8        +13.1
+Typical  207.4 / 214.3 / 223.1      15.7        109.9            41.8        +8.8
+Fast     164.6 / 171.5 / 178.4      13.8        88.4             38.3        +6.5
 =======  =========================  ==========  ===============  ==========  ==============
 
-The SRAM clock pins arrive between -11.9 and +8.6 ps of the registers' mean
-at the slow corner, with slews of 46.2 to 46.7 ps, and between -16.8 and
-+0.3 ps at the fast corner. The clock report holds every register and SRAM
-clock pin to 60 ps of slew at the typical corner, and all pass. At the slow
-corner it gives figures only, and there the largest register slew is
-62.0 ps (at ``u_fit.byte_lengths[5]`` in the fit engine), 2.0 ps above the
-60 ps that the tree is built for. How many registers lie above 60 ps there
-was not counted. The register skew meets the 20 ps at the slow corner with
-7.2 ps to spare.
+Every one of the 15,445 tree pins of each mode and corner lies under 60 ps.
+The largest slew at the slow corner is 53.8 ps, at a register of the solver
+(``u_fit.u_solve.n_nonzero[4]``). The SRAM clock pins arrive between -5.7 and
++7.0 ps of the registers' mean at the slow corner, with slews of 37.8 to
+38.8 ps, and between -5.3 and +4.8 ps at the fast corner.
+
+The register skew at the slow corner is 21.6 ps, 1.6 ps above the 20 ps
+that the tree is built for. No limit of this specification or of the
+sign-off binds it, and the port registers stay within 13.1 ps of the mean.
+The earliest registers are those of the fit engine and the latest those of
+the tap slots, as in run E1 below. The spare flops (section 6.5) and the tap
+inputs' buffers, which stand firm from placement on (section 8), move the
+placement around the tap strip, and the skew follows the placement (run
+record "Spare cells, trials SP0 to SP5").
 
 The tree was rebuilt for skew in run E1, on the netlist of the first freeze,
 which met the 20 ps at the slow corner with 0.1 ps to spare (19.9 ps). There
@@ -1423,8 +1443,7 @@ root through its own clock gate and spans the fit band with nets of up to
 190 µm on M6 and M7. Routed, that branch arrived about 17 ps earlier than the
 tree builder estimated, against 10 to 12 ps for the other branches, and the
 latest registers were those of the tap slots (run record "Register clock
-skew, from run S3 to run E1"). The branches of run S4 were not broken down in
-this way.
+skew, from run S3 to run E1").
 
 ----------------
 8 Timing budgets
@@ -1478,19 +1497,44 @@ the input wire must cover the clock arrival at the pin registers, and any
 hold buffer is paid for out of the 284 ps setup budget at SS. No timing
 exception covers the tap or the fit loops.
 
-In sign-off run S4, with extracted wires, the routed layout meets setup at
-SS with 79.0 ps of slack and hold at FF with 3.4 ps in ``func``. Both worst
-paths run from a tap input through its hold buffer to its pin register
-(``tap_frame_start`` for setup, ``tap_xm_i[23]`` for hold). The ECO stage
-after detailed routing gave the hold buffer of ``tap_frame_start`` a smaller
-size, for a setup slack near that of the worst path elsewhere. In ``shift``
-hold is met with 29.7 ps at SS and 3.4 ps at FF, and the path from
-``scan_en`` to ``scan_out`` with 267.9 ps at SS. Every timing item of the
-sign-off passes in both modes at every corner. SLVT cells make up 0.3% of
-the 57,773 cells. Sign-off run S3, on the netlist of the first freeze,
-without the ECO stage and with the earlier clock tree, met setup with
-36.2 ps and hold with 7.2 ps (run record "Sign-off run S3", section 2.3).
-Every path through an SRAM rests on its typical view and is an estimate.
+Each tap input has one buffer between its pin and its pin register, the
+slowest hold buffer (HB4xp67), which no repair may change before the ECO
+stage. From release 1.1 the buffer stands at least 12 um from its register,
+and both cells are held firm from placement on, because every legalizer
+pulled such a pair together again. In the Liberty at FF the buffer takes
+about 4.2 ps more per fF of load, so the wire of about 2 fF adds some 8 ps
+of hold at FF, for some 15 ps of setup at SS. Moving the pin registers'
+clock one buffer level earlier was tried instead, and failed on the tree's
+structure (run record "Parasitics, clock slew and tap hold, trials P1 to
+P6", section 3). The ECO stage sizes a tap buffer down where its setup
+falls short of the paths from elsewhere, as long as its hold stays at least
+at that of the worst tap input before sizing, and checks that again after
+routing the resized buffer's nets.
+
+Every layout stage estimates and extracts with the sign-off's resistances.
+Each routing layer takes the extraction rules' resistance at its minimum
+width (M1 to M7: 31.3, 29.7, 31.3, 18.0, 19.0, 11.9 and 12.5 ohm/um), each
+cut the value that the sign-off sets (V1 to V3 17.2 ohm, V4 and V5 11.8,
+V6 and V7 8.2, V8 and V9 6.3), and the platform gives the capacitances.
+Unrouted signal wires are estimated at the mean of M2 and M3, and clock
+wires at M5's values.
+
+In sign-off run S5, with extracted wires, the routed layout meets setup at
+SS with 46.9 ps of slack in ``func``, on a tap input
+(``tap_yk_i[30]``) through its buffer and wire. Hold at FF is met with
+8.9 ps in ``func``, from ``apb_paddr[7]`` to its register, and with 5.2 ps in
+``shift``, from ``scan_en`` to a scan enable pin in lane 2, and no tap input
+limits it. The path from ``scan_en`` to ``scan_out`` meets its bound with
+555.5 ps at SS. Every timing item of the sign-off passes in both modes at
+every corner. SLVT cells make up 0.4% of the 58,611 cells.
+
+Release 1.0 (sign-off run S4) met setup with 79.0 ps and hold with 3.4 ps,
+both on tap inputs. Its stages estimated M1 to M4 as up to 2.2 times more
+resistive than the sign-off extracts them, so the repairs left more setup
+slack over, and its tap inputs had no wire to their pin registers. Sign-off
+run S3, on the netlist of the first freeze, met setup with 36.2 ps and hold
+with 7.2 ps (run record "Sign-off run S3", section 2.3). Every path through
+an SRAM rests on its typical view and is an estimate.
 
 ------------------------
 9 Power grid and IR drop
@@ -1566,7 +1610,8 @@ straps at a 50 um pitch, so the east SRAM column lay 25 um from the nearest
 feed, and about 20 mV of its drop lay in the M9 and M8 spread. IR-1 to IR-3
 read the netlist of the first freeze. Sign-off run S4 took the RTL as frozen
 again at commit 3c06f63 through the whole flow with the grid of section 9.1,
-fed at the contact plan.
+fed at the contact plan, and S5 the same netlist with the layout of release
+1.1.
 
 =====  ===================================  ==================  =======  ===============  ===============
 Run    Layout                               Feed                Power    VDD              VSS
@@ -1576,10 +1621,13 @@ IR-1   S3                                   contact plan        97.3 mW  7.56 mV
 IR-2   rebuilt, SRAM straps and stacks      contact plan        97.6 mW  6.05 mV (0.86%)  5.35 mV (0.76%)
 IR-3   rebuilt, grid of section 9.1         contact plan        97.6 mW  3.46 mV (0.49%)  3.23 mV (0.46%)
 S4     S4, grid of section 9.1              contact plan        97.4 mW  3.62 mV (0.52%)  3.80 mV (0.54%)
+S5     S5, grid of section 9.1              contact plan        98.1 mW  3.64 mV (0.52%)  3.27 mV (0.47%)
 =====  ===================================  ==================  =======  ===============  ===============
 
-In run S4 the worst drop lies at the root buffer of the ``clk`` tree
-(``clkbuf_0_clk`` at 57.2, 91.0 um, in lane 2's region) on VDD and at a cell
-beside it on VSS. The worst SRAM drops 3.0 mV on VDD and 2.5 mV on VSS, as
+In run S5 the worst drop on VDD lies at a leaf buffer of the ``clk`` tree
+(``clkbuf_leaf_0_clk`` at 52.9, 98.0 um, in lane 2's region) and on VSS at
+another (79.1, 72.4 um, in lane 1's region). In run S4 it lay at the root
+buffer of the ``clk`` tree (``clkbuf_0_clk`` at 57.2, 91.0 um) on VDD and at
+a cell beside it on VSS. The worst SRAM drops 3.0 mV on VDD and 2.5 mV on VSS, as
 in IR-3. The block thus uses about a quarter of the 14 mV, and at the chip
 the two drops add.

@@ -9,12 +9,14 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S4 are whole sign-off runs, each in a clean checkout of the commit
-named with it, and R1 is the release run of release 1.0. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
+Runs S1 to S5 are whole sign-off runs, each in a clean checkout of the commit
+named with it, and R1 and R2 are the release runs of releases 1.0 and 1.1. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
 hold in both modes and buffers every port. S4 took a layout built from N5 by
 the flow of its own commit, with the grid closed against the chip's contact
-plan, the ECO stage and the clock tree built for skew.
+plan, the ECO stage and the clock tree built for skew. S5 took a layout
+built from N5 by the flow of release 1.1, with spare cells, the sign-off's
+resistances in every stage and the clock trees held to 60 ps of slew.
 
 Runs E0, D1 and E1 tried the ECO stage and the new clock tree, and runs IR-1
 to IR-3 the power grid, each on N4 in a working checkout (run records "ECO
@@ -453,6 +455,14 @@ sign-off judges.
      - 0
      - —
      - —
+   * - S5 (66e2096)
+     - sign-off
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
 
 2 Netlists
 ==========
@@ -635,3 +645,7 @@ The runs that decided something have a record of their own.
      - every stage on the sign-off's resistances, the clock trees held to
        60 ps of slew at every corner, a wire and firm placement for the tap
        inputs' hold, tap buffers stepped back after the ECO's routing
+   * - ``signoff_s5.rst``
+     - S5
+     - release 1.1, every check passed but the mutant item, with setup,
+       hold, clock slew, skew, IR drop, power and wire length against S4

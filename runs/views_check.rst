@@ -234,7 +234,28 @@ TT      -0.2, apb_pwdata[3]   +0.1, apb_paddr[2]    +0.7, dly_yq[11]      -0.2, 
 FF      -0.1, apb_paddr[2]    +0.1, apb_paddr[3]    +0.5, apb_prdata[0]   -0.1, apb_prdata[11]
 ======  ====================  ====================  ====================  ====================
 
-6 Not checked
+6 Run S5
+========
+
+Sign-off run S5 (``make signoff SIGNOFF_ARGS=--record`` in a clean checkout
+of commit 66e2096, release 1.1) built the views from its own layout and ran
+``make views-check`` on them. The check passed at every corner with 950
+figures a corner, worst differences below.
+
+::
+
+   slow:     setup -0.1 ps at apb_paddr[2], hold +0.1 ps at apb_paddr[2], max +0.9 ps at apb_prdata[16], min -0.3 ps at dly_valid
+   typical:  setup -0.2 ps at apb_penable, hold +0.1 ps at apb_paddr[5], max +0.8 ps at apb_prdata[17], min -0.3 ps at tap_grp[1]
+   fast:     setup -0.1 ps at apb_pwdata[13], hold +0.1 ps at apb_paddr[4], max +0.4 ps at apb_prdata[2], min -0.2 ps at scan_out[14]
+
+The sign-off's ``rebuilt`` check found the committed abstract and models
+equal to those of the build. The abstract is the same file as in S4. The
+models differ from those of S4, because the clock insertion at SS rose by
+about 23 ps and the tap inputs have their new wire: at SS the setup of
+``tap_xk_i[0]`` reads -98.9 ps (-76.3 in S4), its hold 183.9 ps (159.2),
+and the late clock-to-output of ``tap_grp[0]`` 458.5 ps (389.1).
+
+7 Not checked
 =============
 
 - The figures were compared at one input slew (20 ps) and one load (3 fF)
