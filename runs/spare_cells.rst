@@ -250,3 +250,14 @@ timing models have not seen the spares. The views in ``views/`` are those
 of release 1.0. No metal fix was made with the spare cells, so the 29 µm
 reach rests on the calculation of the specification and on the slack of
 SP1, not on a routed fix. SP2 to SP5 were read at the slow corner only.
+
+7 In release 1.1
+================
+
+The clusters went into release 1.1 together with the flow changes of the
+run record "Parasitics, clock slew and tap hold, trials P1 to P6". Sign-off
+run S5 built them from a clean checkout and passed every check with them
+but the mutant item, which does not depend on the layout. It laid out the
+same 33 clusters by region as SP1, with the largest register distance at
+26.43 µm after placement, and its register skew at SS was 21.6 ps (run
+record "Sign-off run S5"). The views in ``views/`` are now those of S5.
