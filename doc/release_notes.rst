@@ -16,7 +16,8 @@ from its commit 29887e7.
 
 **Release 1.1 is not signed off.** Sign-off run S5 ends in SIGNOFF OPEN on
 the same single item as release 1.0, the general mutant bar, and the
-release bars of the sign-off command allow no open item (section 4).
+release bars of the sign-off command allow no open item, so release run R2
+ends in SIGNOFF FAIL on that item (sections 3 and 4).
 
 The changes are listed below with their reasons.
 
@@ -113,6 +114,14 @@ the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
        applicable: lock, frozen, antenna, levels, faults, record
+   * - R2, commit b8d0cab (1.1)
+     - ``make signoff``
+     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
+       applicable: lock, frozen, antenna, levels, faults
+   * - R2, commit b8d0cab (1.1)
+     - ``signoff run signoff/fse.toml --release``
+     - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
+       applicable: lock, frozen, antenna, levels, faults
    * - S4, commit e85530c (1.0)
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
@@ -126,10 +135,12 @@ the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
      - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
        applicable: lock, frozen, antenna, levels, faults
 
-Every own check of ``make signoff`` passes on the layouts of S4, R1 and S5:
-check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
+Every own check of ``make signoff`` passes on the layouts of S4, R1, S5
+and R2: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
 bench-checks and views-check (run records "Sign-off run S4", "Release run
-R1" and "Sign-off run S5").
+R1", "Sign-off run S5" and "Release run R2"). R2 rebuilt every view of
+release 1.1 with the checksums of section 2, and its record check repeats
+the figures of S5.
 
 --------------
 4 Open items

@@ -463,6 +463,14 @@ sign-off judges.
      - 0
      - 0
      - 12,267, 63
+   * - R2 (b8d0cab)
+     - release bars
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
 
 2 Netlists
 ==========
@@ -649,3 +657,7 @@ The runs that decided something have a record of their own.
      - S5
      - release 1.1, every check passed but the mutant item, with setup,
        hold, clock slew, skew, IR drop, power and wire length against S4
+   * - ``release_r2.rst``
+     - R2
+     - release 1.1 rebuilt from a clean clone with the views of S5, not
+       signed off at the release bars because of the mutant item

@@ -22,7 +22,9 @@ command cannot decide them on this design and its testbench may not reach
 inside the block, so the item stands in `signoff/pending` as a fault of the
 command, and `make bench-checks` stands in with checks on internal signals
 (section "Own checks"). Every own check passes on the layout of S5. The
-release notes (`doc/release_notes.rst`) give the hand-off files of releases
+release run R2 rebuilt release 1.1 from a clean clone of its release commit
+b8d0cab with the same views and figures, and ends in SIGNOFF FAIL at the
+release bars on that one item. The release notes (`doc/release_notes.rst`) give the hand-off files of releases
 1.1 and 1.0 with their checksums, the verdicts and every open item.
 
 Release 1.1 rebuilds the layout of release 1.0 from the same RTL, outline
