@@ -43,11 +43,12 @@ PNR_VIEWS_HOOK := tools/views_timing.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call SYNTHESIZE,OUT_DIR,LANES) writes OUT_DIR/fse.v, the reference, the
-# stages and the equivalence job
+# $(call SYNTHESIZE,OUT_DIR,LANES[,FILE_LIST]) writes OUT_DIR/fse.v, the
+# reference, the stages and the equivalence job, from the RTL that FILE_LIST
+# names (default rtl/files.f)
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_INPUTS  := $(SYNTH_SCRIPT) tools/eqcheck/fse.yaml
-SYNTHESIZE     = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2)
+SYNTHESIZE     = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
 
 # ----------------------------------------------------------------------------
 # Equivalence
