@@ -156,12 +156,15 @@ spares-picture: $(FLOW_BUILD)/spares.png
 CHECK_FLOORPLAN ?= $(FLOW_BUILD)/1_floorplan.def
 CHECK_PLACED    ?= $(FLOW_BUILD)/6_place.def
 CHECK_SETTINGS  ?= flow/settings.tcl
+CHECK_ROUTED    ?=
 
+# CHECK_ROUTED names the routed DEF of a metal-only change of the placed
+# layout, whose chains and spare cells are then checked.
 check-floorplan: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(PYTHON) scripts/check_floorplan.py \
 	  --floorplan $(CHECK_FLOORPLAN) \
 	  --placed    $(CHECK_PLACED) \
-	  --settings  $(CHECK_SETTINGS)
+	  --settings  $(CHECK_SETTINGS) $(if $(CHECK_ROUTED),--routed $(CHECK_ROUTED))
 
 # ----------------------------------------------------------------------------
 # Clock tree on the final layout

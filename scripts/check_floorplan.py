@@ -714,12 +714,17 @@ class Netlist:
         return found
 
 
-def check_chains(report, placed, macros, settings):
+def check_chains(report, placed, macros, settings, routed=False):
     netlist = Netlist(placed, macros)
-    flops = [name for name in placed["components"] if netlist.is_flop(name) and spare_cluster(settings, name) is None]
+    used = spares_in_use(netlist, settings) if routed else set()
+    flops = [name for name in placed["components"] if netlist.is_flop(name) and
+             (spare_cluster(settings, name) is None or name in used)]
     plain = [name for name in flops if not netlist.master_name(name).startswith("SDF")]
+    spare_flops = [name for name in flops if name in used]
     report.result("full scan", not plain and bool(flops),
-                  "%d flops, %d without scan%s" % (len(flops), len(plain), ": " + " ".join(plain[:5]) if plain else ""))
+                  "%d flops%s, %d without scan%s" %
+                  (len(flops), " (%d spares in use)" % len(spare_flops) if routed else "", len(plain),
+                   ": " + " ".join(plain[:5]) if plain else ""))
 
     group_clock = {}
     for clock, first, last, _ in settings["scan_groups"]:
@@ -789,9 +794,17 @@ def check_chains(report, placed, macros, settings):
     missing = [name for name in flops if name not in in_chain]
     if missing:
         problems.append("%d scan flops in no chain, such as %s" % (len(missing), " ".join(missing[:3])))
+    stitched = ""
+    if routed:
+        per_chain = defaultdict(int)
+        for name in spare_flops:
+            if name in in_chain:
+                per_chain[in_chain[name]] += 1
+        stitched = ", spare flops in use (chain:flops) %s" % (
+            " ".join("%d:%d" % item for item in sorted(per_chain.items())) or "none")
     report.result("scan chains", not problems and len(summaries) == SCAN_CHAINS,
-                  "%d chains (chain:clock/flops) %s%s" %
-                  (len(summaries), " ".join(summaries), "; " + "; ".join(problems[:5]) if problems else ""))
+                  "%d chains (chain:clock/flops) %s%s%s" %
+                  (len(summaries), " ".join(summaries), stitched, "; " + "; ".join(problems[:5]) if problems else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -802,8 +815,27 @@ def spare_cluster(settings, name):
     return int(match.group(1)) if match else None
 
 
-def check_spares(report, placed, macros, settings):
+def spares_in_use(netlist, settings):
+    # A spare is in use once its output drives a load.
+    ties = (settings["spare_tie_low"], settings["spare_tie_high"])
+    used = set()
+    for name in netlist.design["components"]:
+        if spare_cluster(settings, name) is None or netlist.master_name(name) in ties:
+            continue
+        for pin in signal_pins(netlist.master(name), "OUTPUT"):
+            net = netlist.pin_net.get((name, pin))
+            if net is not None and netlist.net_loads.get(net):
+                used.add(name)
+    return used
+
+
+def short_master(name):
+    return re.sub(r"_ASAP7_75t_\w+$", "", name)
+
+
+def check_spares(report, placed, macros, settings, routed=False):
     netlist = Netlist(placed, macros)
+    used = spares_in_use(netlist, settings) if routed else set()
     expected = dict(settings["spare_cells"])
     for tie in (settings["spare_tie_low"], settings["spare_tie_high"]):
         expected[tie] = expected.get(tie, 0) + 1
@@ -829,8 +861,10 @@ def check_spares(report, placed, macros, settings):
     area = sum(macros[placed["components"][name]["master"]]["size"][0] *
                macros[placed["components"][name]["master"]]["size"][1]
                for names in clusters.values() for name in names)
+    # Fillers of a routed layout are not counted.
     cells = [component for component in placed["components"].values()
-             if component["master"] != settings["sram_master"] and not component["master"].startswith("TAPCELL")]
+             if component["master"] != settings["sram_master"] and not component["master"].startswith("TAPCELL")
+             and macros[component["master"]]["class"] != "CORE SPACER"]
     cell_area = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
                     for component in cells)
     report.result("spare cells", bool(clusters) and not wrong and total == len(clusters) * per_cluster,
@@ -853,10 +887,19 @@ def check_spares(report, placed, macros, settings):
                     if net is not None:
                         level[net] = (cluster, "high" if master == settings["spare_tie_high"] else "low")
     faults = []
+    used_faults = []
     for cluster, names in clusters.items():
         for name in names:
             master = placed["components"][name]["master"]
             if master in (settings["spare_tie_low"], settings["spare_tie_high"]):
+                continue
+            if name in used:
+                if netlist.is_flop(name):
+                    clock = spare_clock(netlist, name)
+                    if clock not in settings["spare_clocks"]:
+                        used_faults.append("%s/CLK reaches %s, not an ungated clock port" % (name, clock))
+                    if netlist.source(name, "SE") != ("PIN", "scan_en"):
+                        used_faults.append("%s/SE is not driven from scan_en" % name)
                 continue
             for pin in signal_pins(netlist.master(name), "OUTPUT"):
                 net = netlist.pin_net.get((name, pin))
@@ -873,8 +916,21 @@ def check_spares(report, placed, macros, settings):
                 if level.get(net) != (cluster, want):
                     faults.append("%s/%s is not tied %s in its cluster" % (name, pin, want))
     report.result("spare ties", not faults,
-                  "inputs tied in their cluster, outputs open, flops on an ungated clock%s" %
-                  ("; " + "; ".join(faults[:5]) if faults else ""))
+                  "%sinputs tied in their cluster, outputs open, flops on an ungated clock%s" %
+                  ("cells not in use with " if routed else "", "; " + "; ".join(faults[:5]) if faults else ""))
+    if routed:
+        by_master = defaultdict(int)
+        by_cluster = defaultdict(lambda: defaultdict(int))
+        for name in used:
+            master = short_master(placed["components"][name]["master"])
+            by_master[master] += 1
+            by_cluster[spare_cluster(settings, name)][master] += 1
+        report.result("spares in use", not used_faults,
+                      "%d of %d cells (%s), by cluster %s, flops on an ungated clock with SE from scan_en%s" %
+                      (len(used), total, ", ".join("%s %d" % item for item in sorted(by_master.items())) or "none",
+                       "; ".join("%d %s" % (cluster, " ".join("%s %d" % item for item in sorted(masters.items())))
+                                 for cluster, masters in sorted(by_cluster.items())) or "none",
+                       "; " + "; ".join(used_faults[:5]) if used_faults else ""))
 
     # Each register against the farthest cell of its nearest cluster
     spans = []
@@ -929,6 +985,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--routed", help="routed DEF of an ECO on this placement, for the scan and spare checks")
     arguments = parser.parse_args()
 
     report = Report()
@@ -937,7 +994,12 @@ def main():
         layers, macros = read_lef(settings["lef_files"])
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
-        for design, path in ((floorplan, arguments.floorplan), (placed, arguments.placed)):
+        designs = [(floorplan, arguments.floorplan), (placed, arguments.placed)]
+        routed = None
+        if arguments.routed:
+            routed = read_def(arguments.routed)
+            designs.append((routed, arguments.routed))
+        for design, path in designs:
             unknown = sorted({component["master"] for component in design["components"].values()} - set(macros))
             if unknown:
                 raise InputError("%s uses masters that no LEF holds: %s" % (path, " ".join(unknown[:5])))
@@ -949,8 +1011,11 @@ def main():
         check_halos(report, placed, macros, settings, sram_boxes, pin_edges)
         check_pins(report, placed, settings, sram_boxes)
         check_grid(report, placed)
-        check_chains(report, placed, macros, settings)
-        check_spares(report, placed, macros, settings)
+
+        # An ECO's spares in use are judged on its routed DEF.
+        scan_layout = placed if routed is None else routed
+        check_chains(report, scan_layout, macros, settings, routed is not None)
+        check_spares(report, scan_layout, macros, settings, routed is not None)
     except InputError as error:
         print("FAIL input                 %s" % error)
         return 2

@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from chains import EditError, skipped_flop
+from chains import EditError, chain_spare, skipped_flop
 
 SRAM_MASTER = "fakeregfile_128x64"
 TAP_MASTER = re.compile(r"^TAPCELL")
@@ -70,6 +70,35 @@ class Layout:
             if plain(words[1]) == plain(name):
                 return start, words
         raise EditError("no component %s" % name)
+
+    def connections(self):
+        # Master and pin nets of each component, and the lines of each net
+        cells = {}
+        nets = {}
+        for start, end, words in self.statements("COMPONENTS"):
+            cells[words[1]] = (words[2], {})
+        for start, end, words in self.statements("NETS"):
+            name = words[1]
+            nets[name] = (start, end)
+            index = 2
+            while index + 3 < len(words) and words[index] == "(":
+                if words[index + 1] != "PIN":
+                    cells[words[index + 1]][1][words[index + 2]] = name
+                index += 4
+        return cells, nets
+
+    def move_pin(self, nets, component, pin, old_net, new_net):
+        pattern = re.compile(r"\s*\( %s %s \)" % (re.escape(component), re.escape(pin)))
+        start, end = nets[old_net]
+        found = 0
+        for index in range(start, end + 1):
+            self.lines[index], count = pattern.subn("", self.lines[index])
+            found += count
+        if found != 1:
+            raise EditError("%s of %s found %d times on net %s" % (pin, component, found, old_net))
+        start, _ = nets[new_net]
+        self.lines[start] = re.sub(r"^(\s*- \S+)", lambda match: "%s ( %s %s )" % (match.group(1), component, pin),
+                                   self.lines[start], count=1)
 
     def set_component(self, index, x, y, orient):
         line = self.lines[index]
@@ -159,33 +188,32 @@ def thin(layout, arguments):
 
 
 def skip_scan_flop(layout, arguments):
-    cells = {}
-    nets = {}
-    for start, end, words in layout.statements("COMPONENTS"):
-        cells[words[1]] = (words[2], {})
-    for start, end, words in layout.statements("NETS"):
-        name = words[1]
-        nets[name] = (start, end)
-        index = 2
-        while index + 3 < len(words) and words[index] == "(":
-            if words[index + 1] != "PIN":
-                cells[words[index + 1]][1][words[index + 2]] = name
-            index += 4
+    cells, nets = layout.connections()
     flop, old_net, new_net, before = skipped_flop(cells, arguments.chain, arguments.position)
-
-    pin = re.compile(r"\s*\( %s SI \)" % re.escape(flop))
-    start, end = nets[old_net]
-    found = 0
-    for index in range(start, end + 1):
-        layout.lines[index], count = pin.subn("", layout.lines[index])
-        found += count
-    if found != 1:
-        raise EditError("SI of %s found %d times on net %s" % (flop, found, old_net))
-    start, _ = nets[new_net]
-    layout.lines[start] = re.sub(r"^(\s*- \S+)", lambda match: "%s ( %s SI )" % (match.group(1), flop),
-                                 layout.lines[start], count=1)
+    layout.move_pin(nets, flop, "SI", old_net, new_net)
     return "chain %d: SI of %s moved from net %s to net %s, the SI net of %s, which drops out of the chain" % (
         arguments.chain, plain(flop), old_net, new_net, plain(before))
+
+
+def unstitch_spare(layout, arguments):
+    # The chain bypasses its first spare flop, whose SI goes back to its
+    # cluster's low tie. The flop still drives its own loads, so it stays in use.
+    cells, nets = layout.connections()
+    flop, after = chain_spare(cells, arguments.chain, arguments.prefix)
+    cluster = re.match(re.escape(arguments.prefix) + r"_\d+_", plain(flop)).group(0)
+    ties = [name for name, (master, _) in cells.items()
+            if plain(name).startswith(cluster) and master.startswith("TIELO")]
+    if len(ties) != 1 or "L" not in cells[ties[0]][1]:
+        raise EditError("no single low tie with a net in cluster %s" % cluster.rstrip("_"))
+    tie_net = cells[ties[0]][1]["L"]
+    chain_net = cells[flop][1]["SI"]
+    link_net = cells[after][1]["SI"]
+    if link_net != cells[flop][1].get("QN"):
+        raise EditError("%s reaches %s through a buffer, which would be left open" % (plain(flop), plain(after)))
+    layout.move_pin(nets, after, "SI", link_net, chain_net)
+    layout.move_pin(nets, flop, "SI", chain_net, tie_net)
+    return "chain %d: SI of %s moved from net %s to net %s, the SI net of %s, whose SI goes to tie net %s" % (
+        arguments.chain, plain(after), link_net, chain_net, plain(flop), tie_net)
 
 
 def drop_cluster(layout, arguments):
@@ -264,6 +292,11 @@ def main():
     command.add_argument("--chain", type=int, required=True)
     command.add_argument("--position", type=int, required=True, help="1 for the flop after scan_in")
     command.set_defaults(edit=skip_scan_flop)
+
+    command = commands.add_parser("unstitch-spare", help="take a chain's first spare flop off the chain")
+    command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--prefix", required=True, help="name prefix of the spare cells")
+    command.set_defaults(edit=unstitch_spare)
 
     command = commands.add_parser("drop-cluster", help="drop the cells of one spare cluster")
     command.add_argument("--prefix", required=True, help="name prefix of the spare cells")

@@ -8,6 +8,7 @@ BAD_DEF      = $(PYTHON) $(BAD_SCRIPTS)/bad_def.py
 BAD_NETLIST  = $(PYTHON) $(BAD_SCRIPTS)/bad_netlist.py
 BAD_SRAM    := g_lane[0].u_accum.g_stat[1].u_sram.u_macro
 BAD_SPARES  := $(shell sed -n 's/^set spare_prefix  *//p' flow/settings.tcl)
+BAD_ECO     ?= build/eco1/flow
 
 .PHONY: bad-inputs bad-checks
 
@@ -34,6 +35,11 @@ $(BAD_DIR)/chain_broken_def/6_place.def: $(FLOW_BUILD)/6_place.odb $(BAD_SCRIPTS
 $(BAD_DIR)/spares_dropped/6_place.def: $(FLOW_BUILD)/6_place.odb $(BAD_SCRIPTS)/bad_def.py
 	@mkdir -p $(@D)
 	$(BAD_DEF) drop-cluster --prefix $(BAD_SPARES) --cluster 12 $(FLOW_BUILD)/6_place.def $@ > $(@D)/edit.log
+
+# The ECO's routed layout, with chain 2 bypassing its first spare flop
+$(BAD_DIR)/spare_unstitched/final.def: $(BAD_ECO)/final.odb $(BAD_SCRIPTS)/bad_def.py $(BAD_SCRIPTS)/chains.py
+	@mkdir -p $(@D)
+	$(BAD_DEF) unstitch-spare --chain 2 --prefix $(BAD_SPARES) $(BAD_ECO)/final.def $@ > $(@D)/edit.log
 
 $(BAD_DIR)/cells_removed/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.odb $(BAD_SCRIPTS)/bad_def.py
 	@mkdir -p $(@D)
@@ -102,7 +108,7 @@ $(BAD_DIR)/reset_cut/final.v: $(FLOW_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 # Each case names its bad input and the check with the variables that point
 # the check at it. The check's outputs go to the case's folder.
-BAD_CASES := sram_turned cell_in_halo pin_west chain_broken_def spares_dropped cells_removed \
+BAD_CASES := sram_turned cell_in_halo pin_west chain_broken_def spares_dropped spare_unstitched cells_removed \
              utilization_setting def_cut clock_slew clock_pin_root clock_db_cut slvt_swapped slvt_cut \
              slvt_def_cut scan_flop_skipped scan_report_cut reset_tied_off reset_cut
 
@@ -111,6 +117,7 @@ BAD_INPUT_cell_in_halo        := 6_place.def
 BAD_INPUT_pin_west            := 6_place.def
 BAD_INPUT_chain_broken_def    := 6_place.def
 BAD_INPUT_spares_dropped      := 6_place.def
+BAD_INPUT_spare_unstitched    := final.def
 BAD_INPUT_cells_removed       := 1_floorplan.def
 BAD_INPUT_utilization_setting := settings.tcl
 BAD_INPUT_def_cut             := 6_place.def
@@ -132,6 +139,7 @@ BAD_RUN_cell_in_halo        = check-floorplan CHECK_PLACED=$(call bad_input,cell
 BAD_RUN_pin_west            = check-floorplan CHECK_PLACED=$(call bad_input,pin_west)
 BAD_RUN_chain_broken_def    = check-floorplan CHECK_PLACED=$(call bad_input,chain_broken_def)
 BAD_RUN_spares_dropped      = check-floorplan CHECK_PLACED=$(call bad_input,spares_dropped)
+BAD_RUN_spare_unstitched    = check-floorplan CHECK_ROUTED=$(call bad_input,spare_unstitched)
 BAD_RUN_cells_removed       = check-floorplan CHECK_FLOORPLAN=$(call bad_input,cells_removed)
 BAD_RUN_utilization_setting = check-floorplan CHECK_SETTINGS=$(call bad_input,utilization_setting)
 BAD_RUN_def_cut             = check-floorplan CHECK_PLACED=$(call bad_input,def_cut)

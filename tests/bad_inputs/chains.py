@@ -75,3 +75,20 @@ def skipped_flop(cells, chain, position):
     members = chain_members(cells, "scan_in[%d]" % chain, position)
     flop, before = members[-1], members[-2]
     return flop, cells[flop][1]["SI"], cells[before][1]["SI"], before
+
+
+def chain_spare(cells, chain, prefix):
+    # First spare flop along a chain, and the flop after it
+    loads = net_loads(cells)
+    net = "scan_in[%d]" % chain
+    previous = None
+    while True:
+        found = scan_loads(net, cells, loads)
+        if len(found) != 1:
+            raise EditError("chain %d: %d SI pins after %s" % (chain, len(found), previous or net))
+        if previous is not None and previous.lstrip("\\").startswith(prefix + "_"):
+            return previous, found[0]
+        previous = found[0]
+        net = cells[previous][1].get("QN")
+        if net is None:
+            raise EditError("%s has no QN net" % previous)

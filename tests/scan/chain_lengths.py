@@ -11,6 +11,7 @@ CHAINS = 16
 ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+)\s+\S+\s+\S+\s*$")
 HEADER = re.compile(r"^chain\s+clock\s+flops\b")
 SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_(?:L|R|SL))\s+(\S+)\s*\(")
+SCAN_ENABLE = re.compile(r"\.SE\s*\(\s*(\S+?)\s*\)")
 
 
 def read_report(path):
@@ -34,20 +35,45 @@ def read_report(path):
     return chains
 
 
-def count_scan_flops(path, spare_prefix):
-    # Spare flops stay off the chains until a fix stitches them in.
-    count = 0
-    spares = 0
+def scan_flops(path):
+    # Name and SE net of each scan flop, whose pins may run over several lines
     with open(path) as netlist:
+        name = None
+        text = ""
         for line in netlist:
-            match = SCAN_FLOP.match(line)
-            if not match:
-                continue
-            if match.group(2).lstrip("\\").startswith(spare_prefix + "_"):
-                spares += 1
-            else:
-                count += 1
-    return count, spares
+            if name is None:
+                match = SCAN_FLOP.match(line)
+                if not match:
+                    continue
+                name = match.group(2).lstrip("\\")
+                text = ""
+            text += line
+            if ";" in line:
+                enable = SCAN_ENABLE.search(text)
+                yield name, enable.group(1).lstrip("\\") if enable else None
+                name = None
+    if name is not None:
+        raise ValueError("%s ends inside the cell %s" % (path, name))
+
+
+def count_scan_flops(path, spare_prefix):
+    # A spare flop belongs on a chain once a fix has taken its SE off the
+    # cluster's tie cells. The others stay off the chains.
+    count = 0
+    stitched = 0
+    spares = 0
+    cluster = re.compile(re.escape(spare_prefix) + r"_(\d+)_")
+    for name, enable in scan_flops(path):
+        if not name.startswith(spare_prefix + "_"):
+            count += 1
+            continue
+        match = cluster.match(name)
+        ties = ["%s_%s_%s" % (spare_prefix, match.group(1), level) for level in ("low", "high")] if match else []
+        if enable in ties:
+            spares += 1
+        else:
+            stitched += 1
+    return count, stitched, spares
 
 
 def main():
@@ -62,7 +88,7 @@ def main():
         if not args.spare_prefix:
             raise ValueError("no spare prefix given")
         chains = read_report(args.report)
-        flops, spares = count_scan_flops(args.netlist, args.spare_prefix)
+        flops, stitched, spares = count_scan_flops(args.netlist, args.spare_prefix)
     except (OSError, ValueError) as error:
         print("chain lengths: FAIL %s" % error)
         return 1
@@ -72,8 +98,12 @@ def main():
     for index in range(CHAINS):
         clock, length = chains[index]
         print("chain %2d  %-9s %5d flops" % (index, clock, length))
-    print("chains hold %d flops, the netlist has %d scan flops besides %d spare flops" % (total, flops, spares))
-    if total != flops:
+    if stitched:
+        print("chains hold %d flops, the netlist has %d scan flops and %d stitched spare flops "
+              "besides %d spare flops on ties" % (total, flops, stitched, spares))
+    else:
+        print("chains hold %d flops, the netlist has %d scan flops besides %d spare flops" % (total, flops, spares))
+    if total != flops + stitched:
         print("chain lengths: FAIL the chains and the netlist disagree")
         return 1
 
