@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include signoff.mk
 -include tests/bad_inputs/bad_inputs.mk
+include eco/eco1.mk
 
 LANES    ?= 3
 PYTHON   ?= python3
@@ -48,10 +49,16 @@ coverage:
 # Every run of design.json on the RTL, with the internal checks bound into the
 # testbench. The sign-off command judges the testbench at the ports alone, so
 # these checks of clock gates, SRAM clocks and the APB reset run here.
-BENCH_RUNS   := $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0][len('+test='):] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# BENCH_DESIGN, BENCH_FILES, BENCH_TB and BENCH_ARGS point the checks at
+# another copy of the sources, such as an ECO's.
+BENCH_DESIGN ?= design.json
+BENCH_FILES  ?= rtl/files.f
+BENCH_TB     ?= tb
+BENCH_ARGS   ?=
+BENCH_RUNS    = $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0][len('+test='):] for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-CHECKS_DIR   := build/bench-checks
-CHECKS_BENCH  = tb/fse_tb.sv tb/fse_checks.sv $(SIM_OWN_MODELS)
+CHECKS_DIR   ?= build/bench-checks
+CHECKS_BENCH  = $(BENCH_TB)/fse_tb.sv $(BENCH_TB)/fse_checks.sv $(SIM_OWN_MODELS)
 
 bench-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -59,7 +66,7 @@ bench-checks:
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(CHECKS_DIR)/$$run.log; \
-	  taskset -c $(FLOW_CPUS) $(call SIMULATE_RTL,fse_tb,$(CHECKS_BENCH),rtl/files.f,+test=$$run +period_ns=$(BENCH_PERIOD)) \
+	  taskset -c $(FLOW_CPUS) $(call SIMULATE_RTL,fse_tb,$(CHECKS_BENCH),$(BENCH_FILES),+test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)) \
 	    > $$log 2>&1 || status=1; \
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS $$run: $$(grep '^internal checks' $$log)"; \
@@ -96,7 +103,7 @@ early: $(FLOW_BUILD)/6_place.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model cases-check mutants bench-checks check-floorplan early equiv-placed
+ci: model cases-check mutants bench-checks check-floorplan early equiv-placed eco1-ci
 
 test: ci
 

@@ -221,13 +221,28 @@ release-notes: $(VIEWS_ALL)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout is built to GDS and its views, which the sign-off command
-# compares with the committed ones, then the sign-off command and every own
-# check run, each to the end. The target passes only on SIGNOFF PASS with
-# every own check passed, and build/checks/signoff.rpt lists each result.
-SIGNOFF_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check
+# make signoff builds release 1.1 to GDS and its views, then ECO 1 on it, and
+# signs off both layouts. For each, the sign-off command and every own check
+# run to the end, and build/checks/signoff.rpt and build/eco1/checks/
+# signoff.rpt list the results. The target passes only on SIGNOFF PASS for
+# both with every own check passed.
+SIGNOFF_CHECKS ?= check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check
+SIGNOFF_KEEP   ?=
 
-signoff: final gds views
+.PHONY: signoff-fse signoff-run
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-fse: final gds views
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run
+
+# The sign-off command on SIGNOFF_CONFIG, then each of SIGNOFF_CHECKS.
+# SIGNOFF_KEEP names built files that the checks take as they are.
+signoff-run:
 	@mkdir -p $(CHECK_BUILD) $(dir $(SIGNOFF_OUT))
 	@echo "signoff run $(SIGNOFF_CONFIG), log in $(CHECK_BUILD)/signoff_run.log"
 	@status=0; \
@@ -237,7 +252,7 @@ signoff: final gds views
 	if [ "$$verdict" != "SIGNOFF PASS" ]; then status=1; fi; \
 	echo "$${verdict:-no verdict}  signoff run $(SIGNOFF_CONFIG)" > $(CHECK_BUILD)/signoff.rpt; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
+	  if $(MAKE) --no-print-directory $(SIGNOFF_KEEP) -f $(firstword $(MAKEFILE_LIST)) $$check \
 	      > $(CHECK_BUILD)/$$check.log 2>&1; then \
 	    echo "PASS  $$check" >> $(CHECK_BUILD)/signoff.rpt; \
 	  else \

@@ -30,12 +30,20 @@ if {[llength $picture_layers]} {
 # Units in colours of their own. Names keep the netlist's escaped brackets,
 # so the lane patterns skip two characters before the lane index. A picture
 # of the spare cells shows the clusters and the SRAMs alone, so that the
-# clusters stand out.
+# clusters stand out, and the cells that FLOW_PICTURE_MARK lists, such as
+# those that an ECO uses, in a second colour.
 if {[info exists ::env(FLOW_PICTURE_SPARES)] && $::env(FLOW_PICTURE_SPARES)} {
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   select -type Inst -name ${spare_prefix}_* -highlight 0
+  if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
+    set mark [open $::env(FLOW_PICTURE_MARK)]
+    foreach name [split [string trim [read $mark]] \n] {
+      select -type Inst -name $name -highlight 1
+    }
+    close $mark
+  }
 } else {
   set groups {{u_tap.*} {g_lane??0*} {g_lane??1*} {g_lane??2*} {u_fit.*} {u_regs.* u_apb.* u_ctrl.*}}
   set colour 0

@@ -1,0 +1,145 @@
+# ============================================================================
+# fse_eco1.toml  Sign-off configuration of ECO 1 on release 1.1
+# ============================================================================
+
+include = ["signoff/fse.limits.toml", "signoff/fse_contacts.toml"]
+design  = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/fse.v"
+def   = "build/eco1/flow/final.def"
+gds   = "build/eco1/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen release 1.1
+# ----------------------------------------------------------------------------
+# The ECO may change the wires and vias of the signal layers, M1 to M7 and
+# V1 to V6. Placement, base layers, ports, pins, outline, the clock tree and
+# the grid layers listed below keep the state of the 1.1 database that make
+# builds.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "ECO 1 is made in metal and vias with the spare cells of release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fse_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Committed views of release 1.2, written by make eco1-views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/eco1/fse.lef"
+built     = "build/eco1/views/fse.lef"
+
+[[rebuilt]]
+committed = "views/eco1/fse_slow.lib"
+built     = "build/eco1/views/fse_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/fse_typical.lib"
+built     = "build/eco1/views/fse_typical.lib"
+
+[[rebuilt]]
+committed = "views/eco1/fse_fast.lib"
+built     = "build/eco1/views/fse_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Scan, added by the layout flow and by the ECO
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement, and the ECO's spare flops join them"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack"]
+reason = "toggle request and acknowledge of the register handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst.rst_n_meta", "u_core_rst_apb.rst_n_meta"]
+reason = "core reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_rst.rst_n_meta", "u_apb_rst_core.rst_n_meta"]
+reason = "APB reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+to     = ["u_apb.rdata"]
+reason = "read data held by the core end and taken only when the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "address, data and direction held by the APB end until the acknowledge returns, taken when the synchronized request toggles"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addresses only, and no register field above bit 20"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_fit.u_loop.*"]
+reason    = "synthesis merges the loop filter's carry-save rows, so they have no one-to-one partner; the synthesized netlist is proved equal to the RTL with registers free (make eco1-equiv)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
