@@ -526,6 +526,14 @@ balanced traffic without a carrier offset that it was given, up to
 W = 1024. The conditions under which each loop acts, by window length, are
 given in the specification, section 2.10.
 
+Release 1.2 adds a minimum count of roughness terms to the test
+(specification, section 2.9.1). No register, field, reset value or port
+changes, so firmware written for release 1.1 runs unchanged. A statistic
+with fewer than 18 weighted pairs that release 1.1 passed with a slope now
+reads INCOHERENT and NOSLOPE and moves no word. In the reference model this
+changed no window of the signals with a full band, and it took the slope from every
+three-tone window that release 1.1 passed.
+
 The test has three limits that firmware must allow for.
 
 - R and S0 cannot be read. STATUS shows only whether a statistic passed, so
@@ -536,9 +544,14 @@ The test has three limits that firmware must allow for.
   carrier offset of 20 bins passed in all 20 I/Q windows of W = 1024 that
   the model ran, each with a wrong slope, and the largest would have moved
   the words by 1,244 units at the reset gains.
-- A statistic with fewer than about 16 weighted pairs, such as a few tones,
-  is not protected. With two weighted pairs the roughness is 0 whatever
-  their phases.
+- A statistic with few weighted pairs gives the roughness few terms to
+  judge. From release 1.2 a statistic whose roughness received fewer than
+  16 terms (fewer than 18 weighted pairs) is INCOHERENT where it would
+  otherwise give a slope, so a few tones or a band of up to 17 bins hold
+  the words. STATUS.INCOHERENT does not say whether the roughness or the
+  count set it. A band of 18 to 48 bins passes both, and in the reference
+  model it gave slopes up to 1,997 units (about two samples) off, from the
+  spread of a slope over a short band (specification, section 2.9.1).
 
 A wrong slope that passes is not bounded by the test. At the reset GAIN the
 step of each statistic is at most 32768 / 16 = 2048 units, and a word adds
@@ -549,7 +562,8 @@ Firmware should use the registers as follows.
 
 - Keep COHERE at its reset value. A higher LIMIT passes weaker statistics
   but lets balanced traffic through sooner. A LIMIT of 8192 or more turns
-  the test off and is meant only for a known coherent signal.
+  the test off, the count of terms included, and is meant only for a known
+  coherent signal.
 - Keep LOOPEN at its reset value of 0x4 (the XY loop alone) unless the
   channel's traffic is known to carry the spectral asymmetry or I/Q
   correlation that the I/Q loops need, with a band coherence of 0.6 or more

@@ -439,6 +439,15 @@ STATUS.NOSLOPE and STATUS.INCOHERENT are loaded in the cycle of
 A statistic that is INCOHERENT also has its NOSLOPE bit set (specification,
 section 2.9).
 
+INCOHERENT of statistic s is set when its roughness sum exceeds LIMIT x S0,
+or when the sum received fewer than 16 terms while S0 reaches FLOOR, D is
+not 0 and LIMIT is below 8192 (specification, section 2.9). The second cause
+is new in release 1.2. STATUS does not show which cause set the bit, so
+software cannot tell a sparse statistic from a rough one. The count never
+marks a statistic below FLOOR or with D = 0, so an all-zero tap and a single
+tone read NOSLOPE without INCOHERENT, as in release 1.1. A LIMIT of 8192 or
+more turns off both causes.
+
 The increment from the slope of statistic s is used only when the latched
 CTRL.LOOP is 1 and the latched LOOPEN[s] is 1. LOOPEN resets to the XY loop
 alone, and software sets bits 0 and 1 only for traffic with the spectral

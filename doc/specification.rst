@@ -398,7 +398,8 @@ single-kind sweeps use seeds 0 to 4 and skews from -4096 to +4096/1024
 sample in steps of 128. The combined sweeps use seeds 0 to 59, each with
 I/Q skews drawn within 1/4 sample and an X/Y skew within 4 samples. The
 small-skew sweep uses seeds 300 to 339 with +10 and -10/1024 sample of each
-kind (240 runs at each lane count). None of the 4620 windows gave NOSLOPE.
+kind (240 runs at each lane count). None of the 4620 windows gave NOSLOPE,
+also with the count of terms of release 1.2 (section 2.9.1).
 
 The two no-floor columns give the same sweeps with every weight other than 0
 counted (``model/accuracy_figures.py --weight-min 1``), as the fit worked
@@ -448,25 +449,33 @@ unwrapping step d of section 2.6, with phase_0 = 0. From the third such pair
 on it adds ``w_n * |d_n|`` to the roughness sum R, which is cleared at the
 start of each statistic. Any other pair adds nothing and is not counted.
 
+The test also counts the terms that R received, and a statistic with fewer
+than T = 16 of them is INCOHERENT too, where it would otherwise give a slope
+(section 2.9.1).
+
 ::
 
    step_n = wrap14(phase_n - phase_(n-1))        phase_0 = 0
    d_n    = wrap14(step_n - step_(n-1))          n >= 3
    R      = sum over n >= 3 of w_n |d_n|
+   terms  = max(0, n - 2)                        n weighted pairs
 
-   INCOHERENT = R > LIMIT * S0                   LIMIT = COHERE[13:0]
+   SPARSE     = (terms < 16) and (S0 >= FLOOR) and (D != 0) and (LIMIT < 8192)
+   INCOHERENT = (R > LIMIT * S0) or SPARSE       LIMIT = COHERE[13:0]
    NOSLOPE    = (S0 < FLOOR) or (D = 0) or INCOHERENT
 
 R and LIMIT x S0 are exact unsigned integers. ``|d_n|`` is at most 8192, and
 at most 254 pairs add a term of at most 4095 x 8192, so R < 2^33. LIMIT is below
 2^14 and S0 below 2^20, so LIMIT x S0 < 2^34. Every term of R is at most
 8192 w_n and the first two weighted pairs add to S0 alone, so R <= 8192 x S0
-always, and a LIMIT of 8192 or more turns the test off. INCOHERENT is formed
-for every statistic, whatever S0 and D are. A statistic that is INCOHERENT
-gives NOSLOPE, a skew of 0 and a loop increment of 0 (sections 2.8 and 2.11).
-STATUS shows INCOHERENT apart from NOSLOPE, so that software can tell a weak
-statistic from an incoherent one. R and S0 themselves cannot be read, so
-software cannot see how close a statistic came to LIMIT.
+always, and a LIMIT of 8192 or more turns the test off, the count included.
+The comparison of R is made for every statistic, whatever S0 and D are. A
+statistic that is INCOHERENT gives NOSLOPE, a skew of 0 and a loop increment
+of 0 (sections 2.8 and 2.11). STATUS shows INCOHERENT apart from NOSLOPE, so
+that software can tell a weak statistic from an incoherent one. STATUS does
+not show whether R or the count set INCOHERENT, so software cannot tell a
+sparse statistic from a rough one. R, S0 and the count cannot be read, so
+software cannot see how close a statistic came to LIMIT or to T.
 
 R / S0 is a weighted mean of the second difference of the phase. A phase
 that follows a line with independent errors of standard deviation sigma
@@ -487,7 +496,10 @@ to independent circular X and Y fields. A window counts as wrong when its
 skew is more than 256 units from the injected one. Each cell gives the
 windows that pass the test at LIMIT = 1536, those of them with a wrong
 slope, and the windows run, summed over XIQ and YIQ in the I/Q rows. The
-figures were taken with the weight floor of section 2.5.
+figures were taken with the weight floor of section 2.5 and, from release
+1.2, with the count of section 2.9.1. The count changes no cell of the
+table, because every window of these signals has 157 terms or more in each
+statistic.
 
 .. list-table::
    :header-rows: 1
@@ -644,13 +656,127 @@ phases. The floor of section 2.5 is a fixed weight and does not remove
 them, and the light noisy pairs walk the unwrapped phase by whole turns
 while adding little to R.
 
-The test needs enough weighted pairs. With two of them R is 0 whatever
-their phases, and with three it holds one term. A signal of three
-narrow-band tones in random bins from 1 to 255 (circular, polarized, random
-Jones matrix, not in the table) passes the XY test at W = 16 in 155 of 200
-windows, 34 of them with a wrong slope of up to 6,461 units off, and in 6
-of 10 windows at W = 1024 with one wrong. Tone inputs, and any statistic with
-fewer than about 16 weighted pairs, are outside what the test protects.
+2.9.1 Count of terms
+~~~~~~~~~~~~~~~~~~~~
+
+R needs enough terms to judge a phase. With two weighted pairs R is 0
+whatever their phases, and with three it holds one term. In release 1.1 a
+signal of three narrow-band tones in random bins from 1 to 255 (circular,
+polarized, random Jones matrix) passed the XY test at W = 16 in 155 of 200
+windows, 34 of them with a wrong slope of up to 6,461 units off. Once
+software sets CTRL.LOOP, such a window steps the delay words by up to 2,048
+units at the reset gains.
+
+Release 1.2 therefore counts, for each statistic, the weighted pairs from
+the third on, which are exactly the pairs that add a term to R. The count is
+cleared by the first pair of each statistic and advanced by each pair that
+adds a term, both at one pipeline stage, so that no term is lost when pairs
+0 to 2 are weighted. Its result is held from the statistic's last pair until
+the solver forms INCOHERENT, about 70 cycles later, while the next statistic
+is already being counted, so every statistic is judged on its own terms. A
+count of 4 bits and an overflow flag decide whether T = 16 terms were
+reached.
+
+The count marks only a statistic that would otherwise give a slope. A
+statistic below FLOOR keeps NOSLOPE alone, so that a weak statistic still
+reads apart from an incoherent one. An all-zero tap (S0 = 0) and a single
+tone (D = 0) read NOSLOPE without INCOHERENT, as in release 1.1. A LIMIT of
+8192 or more turns the count off with the comparison of R. The directed
+testbench cases of the solver that need slopes from 2 to 10 weighted pairs
+run with it off for that reason.
+
+T was chosen with the reference model (``model/coherence_figures.py
+--sparse``) on two kinds of sparse signal, each circular and polarized
+with a random Jones matrix. A tone signal has K single bins at random from
+1 to 255, and a narrow band has B adjacent bins at a random place. Each
+signal ran seeds 0 to 199 at W = 16, with skews drawn as for the table
+above. The table below gives, for each signal and the stated statistic, the
+fewest and most terms of a window, then the windows that pass at the reset
+LIMIT and those of them with a wrong slope, first for the comparison of R
+alone (release 1.1) and then with the count (release 1.2), and the largest
+error among the wrong ones.
+
+==========  ====  =======  ==============  =============  ===========  =============
+Signal      Stat  Terms    R alone         Largest error  With count   Largest error
+==========  ====  =======  ==============  =============  ===========  =============
+K = 3       XY    1        155/34          6461           0/0          0
+K = 4       XY    2        127/19          4628           0/0          0
+K = 6       XY    4        126/11          3321           0/0          0
+K = 8       XY    6        129/5           3007           0/0          0
+K = 12      XY    10       151/1           2477           0/0          0
+K = 16      XY    14       180/1           2655           0/0          0
+K = 17      XY    15       183/1           2676           0/0          0
+K = 18      XY    16       189/1           2722           189/1        2722
+K = 19      XY    16 - 17  187/0           0              187/0        0
+K = 20      XY    18       193/0           0              193/0        0
+B = 4       YIQ   2        198/173         32970          0/0          0
+B = 8       XIQ   6        198/99          15520          0/0          0
+B = 16      YIQ   14       197/26          2537           0/0          0
+B = 17      YIQ   15       197/26          2580           0/0          0
+B = 18      YIQ   16       197/19          1997           197/19       1997
+B = 20      YIQ   17 - 18  197/12          1867           197/12       1867
+B = 32      YIQ   29 - 30  197/6           539            197/6        539
+B = 48      YIQ   45 - 46  198/2           628            198/2        628
+B = 64      YIQ   61 - 62  198/0           0              198/0        0
+==========  ====  =======  ==============  =============  ===========  =============
+
+The tone rows give the XY statistic, which passes most often with a wrong
+slope. Their I/Q statistics pass with at most 4 wrong windows of 200, all
+at 6 terms or fewer. From K = 19 no tone window of any statistic passed
+with a wrong slope, and with K = 18 one XY window of 189 did, at 16 terms.
+T = 16 removes every other wrong tone slope, and it needs no more than the
+4-bit count. The narrow-band rows give the statistic with the most wrong
+windows. Every narrow-band statistic with 15 terms or fewer reads
+INCOHERENT. A wider band keeps a few wrong slopes, because its phase does
+follow a line (R / S0 stays small) and the error is the spread of a slope
+over a short band, which the floating-point fit of the same window shares.
+That spread falls with the band width, and no count that a few bits hold
+would remove it. Bands of a few tens of bins remain outside what the test
+protects.
+
+The count changes no window of the coherence table above, whose fewest
+terms are 157 (band on one side of the carrier) and 191 or more in every
+other signal. A run of ``model/coherence_figures.py -j 4`` (5 min 15 s on
+four processes, against 1 min 25 s for the ``--sparse`` table above) lists
+every window that the comparison of R alone passes and the count marks
+INCOHERENT. All 869 of them are tone windows, all with one term. The table
+below counts them by statistic and window length, together with those of
+them that had a wrong slope.
+
+======  ================  ================  ================  =====================
+W       XIQ               YIQ               XY                Largest XY error
+======  ================  ================  ================  =====================
+16      200 (3 wrong)     199 (1 wrong)     155 (34 wrong)    6461
+32      60                60 (2 wrong)      49 (11 wrong)     4760
+64      30                30                21 (3 wrong)      7425
+128     15                15                9 (2 wrong)       2939
+1024    10                10                6 (1 wrong)       4479
+======  ================  ================  ================  =====================
+
+The windows run were 200, 60, 30, 15 and 10 at W = 16 to 1024, for each
+statistic. Every one of these windows now reads INCOHERENT and NOSLOPE and
+leaves the delay words as they were.
+
+2.9.2 Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 differs from release 1.1 only in the count of section 2.9.1.
+No register, field, reset value or port changes. The outcome of a
+statistic in each release is given below.
+
+=========================================================  ===================  ===================
+Statistic                                                  Release 1.1          Release 1.2
+=========================================================  ===================  ===================
+R > LIMIT x S0, LIMIT below 8192                           INCOHERENT, NOSLOPE  INCOHERENT, NOSLOPE
+R passes, S0 >= FLOOR, D != 0, fewer than 16 terms         slope                INCOHERENT, NOSLOPE
+R passes, S0 >= FLOOR, D != 0, 16 terms or more            slope                slope
+R passes, S0 < FLOOR or D = 0                              NOSLOPE              NOSLOPE
+LIMIT of 8192 or more, S0 >= FLOOR, D != 0                 slope                slope
+=========================================================  ===================  ===================
+
+A statistic that turns INCOHERENT under the count reads a skew of 0 and
+adds no loop increment, as any INCOHERENT statistic does. Software sees
+only STATUS.INCOHERENT, and cannot tell whether R or the count set it.
 
 2.10 Signal conditions
 ======================
