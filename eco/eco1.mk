@@ -130,7 +130,7 @@ eco1-views: eco1-gds
 # ----------------------------------------------------------------------------
 # Own checks on the ECO's layout
 # ----------------------------------------------------------------------------
-ECO1_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check
+ECO1_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check eco1-equiv
 ECO1_CHECK_VARS = \
   FLOW_BUILD=$(ECO1_FLOW) CHECK_BUILD=$(ECO1_DIR)/checks \
   CHECK_FLOORPLAN=$(FLOW_BUILD)/1_floorplan.def CHECK_PLACED=$(FLOW_BUILD)/6_place.def \
