@@ -86,7 +86,13 @@ $(ECO1_DIR)/synth/inputs.md5: $(ECO1_DIR)/files.f FORCE
 $(ECO1_DIR)/synth/fse.v: $(ECO1_DIR)/synth/inputs.md5
 	$(call SYNTHESIZE,$(ECO1_DIR)/synth,$(LANES),$(ECO1_DIR)/files.f)
 
-eco1-synth: $(ECO1_DIR)/synth/fse.v
+# The reference of the sign-off's equivalence check keeps the RTL's register
+# names without the tags that synthesis appends, as the ECO's flops carry
+# them on their QN nets.
+$(ECO1_DIR)/synth/fse_names.v: $(ECO1_DIR)/synth/fse.v scripts/register_names.py
+	$(PYTHON) scripts/register_names.py $< $@
+
+eco1-synth: $(ECO1_DIR)/synth/fse.v $(ECO1_DIR)/synth/fse_names.v
 
 eco1-equiv: $(ECO1_DIR)/synth/fse.v
 	$(call PROVE,$(ECO1_DIR)/synth)

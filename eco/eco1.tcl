@@ -78,8 +78,8 @@ proc fix_net {name} {
   return $::nets($name)
 }
 
-# The value nets of the flops, named after their registers in the
-# synthesized patched netlist
+# The value nets of the flops take the names of their registers, which the
+# synthesized patched netlist must hold
 set reference_file [open $::env(ECO_REFERENCE)]
 set reference [read $reference_file]
 close $reference_file
@@ -88,13 +88,12 @@ foreach {name master_name pins} $eco_cells {
     continue
   }
   set register [dict get $eco_registers $name]
-  set pattern "\\\\([string map {. \\. [ \\[ ] \\]} $register]\\$\\S+)\\s"
-  if {![regexp $pattern $reference -> instance]} {
+  if {[string first "\\$register\$" $reference] < 0} {
     error "ECO 1: register $register is not in $::env(ECO_REFERENCE)"
   }
   set value [dict get $pins QN]
-  set nets($value) [odb::dbNet_create $block $instance]
-  note "ECO 1: register $register, value net $instance"
+  set nets($value) [odb::dbNet_create $block $register]
+  note "ECO 1: register $register on the QN net of $name"
 }
 unset reference
 

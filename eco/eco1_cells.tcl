@@ -74,9 +74,8 @@ set eco_cells {
 # Registers of the patched RTL
 # ----------------------------------------------------------------------------
 # The RTL register that each flop carries. The flop keeps its spare cell's
-# name, so its QN net, which gives the register's value, takes the name of
-# that register in the synthesized patched netlist, by which equivalence
-# pairs them.
+# name, so its QN net, which gives the register's value, takes the
+# register's name, by which the equivalence checks pair them.
 set eco_registers {
   count0  {u_fit.u_rsum.term_count[0]}
   count1  {u_fit.u_rsum.term_count[1]}

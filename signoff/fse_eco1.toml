@@ -6,7 +6,7 @@ include = ["signoff/fse.limits.toml", "signoff/fse_contacts.toml"]
 design  = "build/eco1/design.json"
 
 [files]
-synth = "build/eco1/synth/fse.v"
+synth = "build/eco1/synth/fse_names.v"
 def   = "build/eco1/flow/final.def"
 gds   = "build/eco1/flow/final.gds"
 
@@ -136,10 +136,6 @@ reason = "word addresses only, and no register field above bit 20"
 [[retimed]]
 registers = ["u_fit.u_loop.*"]
 reason    = "synthesis merges the loop filter's carry-save rows, so they have no one-to-one partner; the synthesized netlist is proved equal to the RTL with registers free (make eco1-equiv)"
-
-[[retimed]]
-registers = ["u_fit.u_rsum.term_count*", "u_fit.u_rsum.term_over", "u_fit.u_rsum.terms_enough"]
-reason    = "the spare flops that carry the term count keep their cell names and hold each register's complement; equiv pairs them with the resynthesized netlist through their QN nets, which carry the register names of that netlist, and make eco1-equiv proves that netlist equal to the RTL"
 
 # ----------------------------------------------------------------------------
 # Power
