@@ -36,13 +36,21 @@ if {[info exists ::env(FLOW_PICTURE_SPARES)] && $::env(FLOW_PICTURE_SPARES)} {
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
-  select -type Inst -name ${spare_prefix}_* -highlight 0
+  set marked {}
   if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
     set mark [open $::env(FLOW_PICTURE_MARK)]
-    foreach name [split [string trim [read $mark]] \n] {
-      select -type Inst -name $name -highlight 1
-    }
+    set marked [split [string trim [read $mark]] \n]
     close $mark
+  }
+  if {[llength $marked]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[string match ${spare_prefix}_* $name]} {
+        select -type Inst -name $name -highlight [expr {$name in $marked ? 3 : 0}]
+      }
+    }
+  } else {
+    select -type Inst -name ${spare_prefix}_* -highlight 0
   }
 } else {
   set groups {{u_tap.*} {g_lane??0*} {g_lane??1*} {g_lane??2*} {u_fit.*} {u_regs.* u_apb.* u_ctrl.*}}
