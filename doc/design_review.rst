@@ -456,3 +456,89 @@ with its severity, the fix and what covers it.
      - The bound is stated (specification, section 2.9).
      - none
      - fixed in the documents
+
+-----------------
+4 Review of ECO 1
+-----------------
+
+The plan of ECO 1 (specification, section 2.9.1) was reviewed by reading
+the plan, the specification of the fit engine and the coherence test, the
+register map and the fit engine's RTL. Rows E1 to E5 come from that review.
+Run S6 is the whole sign-off run of both configurations, release 1.1 and
+ECO 1, in a clean clone of commit d86829e (run record "ECO 1 in metal,
+trials X1 to X4 and S6"). The testbench runs below are those of the patched
+sources, run by the sign-off command in the configuration of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The count is cleared with R, about 70 cycles before the solver forms
+       INCOHERENT. On an X-only polarized signal XIQ would be judged on
+       YIQ's count of 0, and after XY the read pointer wraps with invalid
+       pair-0 tags, which would clear a count on the free clock in every
+       window.
+     - serious
+     - The count's result is held in a flop of its own from the
+       statistic's last pair to the solver's result, the clear is
+       qualified by the valid flag, and the held result is merged where the
+       solver takes R's comparison.
+     - case x_only in ``+test=coherence`` (X alone in two windows in a row,
+       then Y in 8 pairs, then both), ``equiv`` and ``rtl`` of the ECO's
+       layout
+     - passes in run S6
+   * - E2
+     - A count written in the gated fit clock is proved as enable-held,
+       while the spare flops on the free clock take their next state in
+       every cycle, so register-by-register equivalence fails.
+     - serious
+     - The patch writes the count, its overflow and the held result on the
+       ungated ``clk`` with explicit holds. The flops store the complement
+       of each register and carry its name on their QN net.
+     - ``equiv`` and ``rtl`` of the configuration of ECO 1
+     - both prove the layout in run S6
+   * - E3
+     - A term is marked at stage f and R's clear acts at stage h. With pairs
+       0 to 2 weighted, pair 2's term would be lost, so 18 weighted pairs
+       would count 15.
+     - minor
+     - The count is cleared and advanced at one stage, from the registered
+       flags of stage f.
+     - case terms_threshold in ``+test=degenerate`` (13 to 17 terms, pairs
+       0 to 2 weighted in two windows, 15 and 16 terms at the threshold),
+       model tests
+     - passes in run S6
+   * - E4
+     - An all-zero tap gives S0 = 0 and a count of 0, and STATUS.INCOHERENT
+       would read 7 where release 1.1 gives 0. A single tone has S0 at or
+       above FLOOR and D = 0, and would read INCOHERENT too.
+     - minor
+     - The count applies only where the solver would give a slope: S0 at or
+       above FLOOR and D not zero.
+     - cases zero and tone in ``+test=degenerate`` with their STATUS
+       values, model tests
+     - passes in run S6
+   * - E5
+     - The directed cases narrow, solver_tie and solver_saturate expect
+       slopes from 2 to 10 weighted pairs, and would read NOSLOPE under the
+       count, leaving the solver's small-D, tie and saturation logic
+       unobserved.
+     - minor
+     - These cases run with COHERE.LIMIT of 8192 or more, which turns the
+       count off, and terms_threshold covers the count itself.
+     - the three cases in ``+test=degenerate``, the mutant item of the
+       configuration of ECO 1
+     - the cases pass in run S6. The mutant item catches 25 of 30, the same
+       five survivors as release 1.1, none in the solver's small-D, tie or
+       saturation logic
+
+Row D3 of section 3, three tones with one term of R, is fixed by ECO 1 in
+release 1.2: every such window of the model reads INCOHERENT (specification,
+section 2.9.1), and case sparse_tones in ``+test=coherence`` shows it.

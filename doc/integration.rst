@@ -21,16 +21,20 @@ end. The copies may share ``clk``, ``apb_pclk``, the resets, the APB bus (with
 an ``apb_psel`` each) and ``scan_en``, because each copy synchronizes its
 resets and its register handshake itself.
 
-The figures in these notes come from the layout of sign-off run S5, the
-whole sign-off run of commit 66e2096 (release 1.1), whose RTL is as frozen
-again at commit 3c06f63. The views are those that ``make views`` built from
-that layout in the same run, and the abstract and timing models committed in
-``views/`` equal them. Figures of earlier runs are named with their run.
-Release 1.1 keeps the outline, pins and abstract of release 1.0 (run S4),
-and its netlist, parasitics, timing models and GDS are new. The block is not
-signed off. S5 ended in SIGNOFF OPEN, with 27 checks passed and the general
-mutant score open (83.3% against 85%), and the release notes list what is
-open.
+Release 1.2 is the layout of release 1.1 with ECO 1, the minimum count of
+roughness terms (specification, section 2.9.1), made in the metal and via
+layers M1 to M7 and V1 to V6 with 35 of its spare cells. No cell was added,
+removed or moved, and the outline, pins, abstract, clock tree and grid are
+those of release 1.1. The netlist, parasitics, timing models and GDS of
+release 1.2 are new, and the chip's timing and LVS must read them. Release
+1.2's views come from sign-off run S6, the whole sign-off run of both
+configurations in a clean clone of commit d86829e, in which ``make
+eco1-views`` built them from the ECO's layout. The abstract and timing
+models committed in ``views/eco1/`` equal them. The figures of these notes
+come from the layout of release 1.1 in S5 and S6, which gave the same
+layout, where ECO 1 leaves them as they were, and the release notes compare
+both releases. Figures of earlier runs are named with their run. The block
+is not signed off, and the release notes list what is open.
 
 ------------
 2 Placement
@@ -148,6 +152,12 @@ A metal fix leaves the outline, the pins and the abstract as they are. The
 block's netlist, parasitics, timing models and GDS change and are handed
 over again, and the chip's timing and LVS must read the new ones.
 
+ECO 1 of release 1.2 took 35 cells of seven clusters (spare_04, 18, 19, 20,
+22, 23 and 26): 6 flops, 4 XOR2x1, 5 OAI21x1, 6 NAND2x1, 2 NOR2x1, 10 INVx1
+and 2 AOI22x1. The other 460 spare cells are free, with their inputs tied,
+and the file ``build/eco1/flow/used_spares.txt`` of a release build names
+the used ones. The six flops joined scan chains 1, 2, 3 and 6 (section 4).
+
 --------------------
 3 Clocks and resets
 --------------------
@@ -221,14 +231,18 @@ through a buffer tree and must settle more than one functional period before
 a ``clk`` edge at SS (section 5.1). The block has full
 scan in 16 chains, stitched in the layout. Chain i runs from ``scan_in[i]``
 to ``scan_out[i]`` and holds flops of one clock only, so no lockup latch is
-needed. The chains of S4 and S5 are listed below. The 99 spare flops are on
-no chain (section 2.4).
+needed. The chains of release 1.2 (run S6) are listed below. ECO 1 stitched
+six spare flops into chains 1, 2, 3 and 6, which held 936, 935, 936 and 936
+flops in releases 1.0 and 1.1. The other 93 spare flops are on no chain
+(section 2.4).
 
 ================================  ============  ==========
 Chains                            Shift clock   Flops each
 ================================  ============  ==========
-0, 2, 5, 7, 10, 12                ``clk``       935
-1, 3, 4, 6, 8, 9, 11, 13, 14      ``clk``       936
+0, 5, 7, 10, 12                   ``clk``       935
+4, 8, 9, 11, 13, 14               ``clk``       936
+1, 3, 6                           ``clk``       937
+2                                 ``clk``       938
 15                                ``apb_pclk``  76
 ================================  ============  ==========
 
@@ -501,6 +515,15 @@ The release build runs ``make views`` and ``make views-check`` on the final
 layout. ``make release-notes`` then writes ``doc/release_checksums.rst``, the
 SHA-256 of every view and of the layout database, which the release notes
 include.
+
+The files of release 1.2 are the same list, built from the layout of ECO 1.
+``make eco1-views`` builds them into ``build/eco1/views``, ``make
+eco1-views-update`` copies the abstract and the timing models into
+``views/eco1/``, which the configuration of ECO 1 compares with the build,
+and ``make eco1-release-notes`` writes their checksums. The reference model
+of release 1.2 is ``model/fse_model.py`` with the patch of ECO 1, which
+``make eco1-src`` applies in ``build/eco1/src``; the committed model is that
+of release 1.1.
 
 -------------------------------------
 9 Skew loops and signal conditions

@@ -1374,6 +1374,28 @@ clock gave 17.8 ps, and clusters with no flop at all 22.2 ps. The skew
 therefore follows the placement rather than the spare sinks, and it lies, as
 before, between the early fit engine branch and the late tap slots.
 
+6.5.4 ECO 1
+~~~~~~~~~~~
+
+Release 1.2 is the layout of release 1.1 with the count of terms of section
+2.9.1 made in the metal and via layers M1 to M7 and V1 to V6, with spare
+cells alone. No cell is added, removed or moved, and the grid layers V7, M8,
+V8 and M9 keep their shapes. The count and its held result take 6 spare
+flops and 29 spare gates (4 XOR2x1, 5 OAI21x1, 6 NAND2x1, 2 NOR2x1, 10
+INVx1 and 2 AOI22x1) from seven clusters, five of the fit band, one of lane
+0's region and the one beside the solver. The merge takes the place of the
+solver's own comparison of R at the two gates that form NOSLOPE, INCOHERENT
+and the zero skew, and the loop of the comparison keeps its register.
+
+Each flop stores the complement of its RTL register's next state, so that
+its QN, the only output of the flop, carries the register's value under
+the register's name. The count runs one pipeline stage after the stage that
+marks a term, from registered flags, because the next state of the term
+flag arrives about 720 ps into the cycle at SS and left no room for the
+count's carry chain across the clusters. The six flops joined scan chains
+1, 2, 3 and 6 as section 6.5.3 describes, and section 7.5 gives the chains
+of release 1.2.
+
 ----------------------------
 7 Clocks, resets and scan
 ----------------------------
@@ -1502,7 +1524,9 @@ each chain drives ``scan_out`` through an AND gate with ``scan_en``, which
 holds ``scan_out`` at 0 in ``func``. In the RTL ``scan_out`` is tied to 0 and
 ``scan_in`` has no load. In sign-off runs S4 and S5 the 14,110 flops form chains of
 935 or 936 flops on ``clk`` and one of 76 flops on ``apb_pclk``. The spare
-flops of section 6.5 are on no chain.
+flops of section 6.5 are on no chain. In release 1.2 the six spare flops of
+ECO 1 joined chains 1, 2, 3 and 6 (section 6.5.4), which then hold 937,
+938, 937 and 937 flops, 14,116 flops in all.
 
 7.6 Clock tree
 ==============

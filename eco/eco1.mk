@@ -11,7 +11,7 @@ ECO1_CONFIG := signoff/fse_eco1.toml
 ECO1_STAGE  := eco/eco1.tcl eco/eco1_cells.tcl
 
 .PHONY: eco1-src eco1-synth eco1-equiv eco1 eco1-gds eco1-views eco1-picture eco1-bench eco1-mutants \
-        eco1-model eco1-cases-check eco1-frozen-rtl eco1-ci signoff-eco1 eco1-check eco1-views-update
+        eco1-model eco1-cases-check eco1-frozen-rtl eco1-ci signoff-eco1 eco1-check eco1-views-update eco1-release-notes
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -159,6 +159,11 @@ signoff-eco1: eco1-src eco1-synth eco1-views
 # One own check on the ECO's layout, for example make eco1-check CHECK=scan-shift
 eco1-check:
 	@$(ECO1_MAKE) $(ECO1_KEEP) $(ECO1_CHECK_VARS) $(CHECK)
+
+# Checksums of the views of release 1.2, for the release notes
+eco1-release-notes: eco1-views
+	$(ECO1_MAKE) -o $(ECO1_FLOW)/final.gds VIEWS_DIR=$(ECO1_DIR)/views VIEWS_DB=$(ECO1_FLOW)/final.odb \
+	  VIEWS_GDS=$(ECO1_FLOW)/final.gds release-notes
 
 # The abstract and timing models of release 1.2 are committed in views/eco1.
 eco1-views-update: eco1-views

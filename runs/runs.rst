@@ -32,6 +32,13 @@ spare cells (run record "Parasitics, clock slew and tap hold, trials P1 to
 P6"). Their rows give the router's own timing of the final database in
 ``func``, and SO-P6 the sign-off timing of P6's layout.
 
+Trials X1 to X4 ran ECO 1 on the routed database of release 1.1, rebuilt in
+a working checkout from N5 with the flow of release 1.1, each with 4 threads
+(run record "ECO 1 in metal, trials X1 to X4 and S6"). Their rows give the
+ECO stage's own timing on extracted wires. N6 is the patched RTL of ECO 1,
+synthesized as the reference of its equivalence checks, and no layout is
+built from it.
+
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
 that of S3, a die of 111.942 x 179.010 µm (20,039 µm²) around a core of
@@ -472,17 +479,52 @@ sign-off judges.
      - 0
      - 12,267, 63
 
+   * - X1
+     - ECO 1 routed, count at stage e
+     - -83.4
+     - —
+     - +3.4
+     - 0
+     - 0
+     - —
+   * - X2
+     - ECO 1 routed, count at stage f, one scan link buffered
+     - +49.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - —
+   * - X3
+     - ECO 1 routed, QN nets named after the registers
+     - +49.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - —
+   * - X4
+     - ECO 1 routed, flops storing the complement
+     - +49.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - —
+
 2 Netlists
 ==========
 
-All five netlists were synthesized at ``LANES`` = 3 with the project's
+All six netlists were synthesized at ``LANES`` = 3 with the project's
 synthesis make variable (``$(call SYNTHESIZE,DIR,3)``). N2 was made from a copy
 of the RTL taken into the run's own folder, because the RTL in the checkout was
 being changed during the runs, and the layout and its equivalence proof must
 read the same sources. N3 and N4 were made in clean checkouts of the RTL as
 committed at the time, N4 after the fit engine's logic was shortened. N5
 is the RTL of commit 3c06f63, with the loop protection, and S4 made it again
-in a clean checkout with the same checksum.
+in a clean checkout with the same checksum. N6 is the RTL of N5 with the
+patch of ECO 1 (``make eco1-synth``), synthesized from the patched copy in
+``build/eco1/src``.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +565,12 @@ in a clean checkout with the same checksum.
      - 14,110
      - 10,513
      - ``f2aa16a0ea2d``
+   * - N6
+     - ``29f7a339e820``
+     - 50,828
+     - 14,116
+     - 10,516
+     - ``f3e45a2e46f4``
 
 3 Equivalence runs
 ==================
