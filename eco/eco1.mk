@@ -106,10 +106,14 @@ $(ECO1_FLOW)/eco1.md5: $(FLOW_BUILD)/final.odb $(ECO1_DIR)/synth/fse.v FORCE
 	  $(FLOW_COMMON) $(PNR_HOOKS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Sub-makes that point the flow's folder at the ECO's take its database as
+# built, so the rule stands only where the two folders differ.
+ifneq ($(FLOW_BUILD),$(ECO1_FLOW))
 $(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/eco1.md5
 	$(FLOW_ENV) ECO_BUILD=$(ECO1_FLOW) ECO_REFERENCE=$(ECO1_DIR)/synth/fse.v \
 	  taskset -c $(FLOW_CPUS) $(PNR) -threads $(FLOW_THREADS) \
 	  -log $(ECO1_FLOW)/eco1.log eco/eco1.tcl > /dev/null
+endif
 
 eco1: $(ECO1_FLOW)/final.odb
 
@@ -122,12 +126,12 @@ eco1-gds: eco1
 	$(ECO1_MAKE) FLOW_BUILD=$(ECO1_FLOW) $(ECO1_FLOW)/final.gds
 
 # The spare cells over the SRAMs, the used ones in a second colour
-$(ECO1_FLOW)/spares.png: $(ECO1_FLOW)/final.odb flow/picture.tcl flow/settings.tcl
+$(ECO1_FLOW)/eco1_spares.png: $(ECO1_FLOW)/final.odb flow/picture.tcl flow/settings.tcl
 	$(FLOW_ENV) FLOW_PICTURE_DEF=$(ECO1_FLOW)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=600 \
 	  FLOW_PICTURE_SPARES=1 FLOW_PICTURE_MARK=$(ECO1_FLOW)/used_spares.txt QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(ECO1_FLOW)/spares_png.log 2>&1
+	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(ECO1_FLOW)/eco1_spares_png.log 2>&1
 
-eco1-picture: $(ECO1_FLOW)/spares.png
+eco1-picture: $(ECO1_FLOW)/eco1_spares.png
 
 eco1-views: eco1-gds
 	$(ECO1_MAKE) -o $(ECO1_FLOW)/final.gds VIEWS_DIR=$(ECO1_DIR)/views VIEWS_DB=$(ECO1_FLOW)/final.odb \

@@ -141,5 +141,7 @@ reason    = "synthesis merges the loop filter's carry-save rows, so they have no
 # Power
 # ----------------------------------------------------------------------------
 
+# The bench's runs of the patched sources carry the folder of their vectors,
+# which names them
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
