@@ -464,9 +464,9 @@ with its severity, the fix and what covers it.
 The plan of ECO 1 (specification, section 2.9.1) was reviewed by reading
 the plan, the specification of the fit engine and the coherence test, the
 register map and the fit engine's RTL. Rows E1 to E5 come from that review.
-Run S6 is the whole sign-off run of both configurations, release 1.1 and
-ECO 1, in a clean clone of commit d86829e (run record "ECO 1 in metal,
-trials X1 to X4 and S6"). The testbench runs below are those of the patched
+Run S7 is the whole sign-off run of both configurations, release 1.1 and
+ECO 1, in a clean clone of commit 16c5122 (run record "ECO 1 in metal,
+trials X1 to X5, runs S6 and S7"). The testbench runs below are those of the patched
 sources, run by the sign-off command in the configuration of ECO 1.
 
 .. list-table::
@@ -493,7 +493,7 @@ sources, run by the sign-off command in the configuration of ECO 1.
      - case x_only in ``+test=coherence`` (X alone in two windows in a row,
        then Y in 8 pairs, then both), ``equiv`` and ``rtl`` of the ECO's
        layout
-     - passes in run S6
+     - passes in run S7
    * - E2
      - A count written in the gated fit clock is proved as enable-held,
        while the spare flops on the free clock take their next state in
@@ -503,7 +503,7 @@ sources, run by the sign-off command in the configuration of ECO 1.
        ungated ``clk`` with explicit holds. The flops store the complement
        of each register and carry its name on their QN net.
      - ``equiv`` and ``rtl`` of the configuration of ECO 1
-     - both prove the layout in run S6
+     - both prove the layout in run S7
    * - E3
      - A term is marked at stage f and R's clear acts at stage h. With pairs
        0 to 2 weighted, pair 2's term would be lost, so 18 weighted pairs
@@ -514,7 +514,7 @@ sources, run by the sign-off command in the configuration of ECO 1.
      - case terms_threshold in ``+test=degenerate`` (13 to 17 terms, pairs
        0 to 2 weighted in two windows, 15 and 16 terms at the threshold),
        model tests
-     - passes in run S6
+     - passes in run S7
    * - E4
      - An all-zero tap gives S0 = 0 and a count of 0, and STATUS.INCOHERENT
        would read 7 where release 1.1 gives 0. A single tone has S0 at or
@@ -524,7 +524,7 @@ sources, run by the sign-off command in the configuration of ECO 1.
        above FLOOR and D not zero.
      - cases zero and tone in ``+test=degenerate`` with their STATUS
        values, model tests
-     - passes in run S6
+     - passes in run S7
    * - E5
      - The directed cases narrow, solver_tie and solver_saturate expect
        slopes from 2 to 10 weighted pairs, and would read NOSLOPE under the
@@ -535,7 +535,7 @@ sources, run by the sign-off command in the configuration of ECO 1.
        count off, and terms_threshold covers the count itself.
      - the three cases in ``+test=degenerate``, the mutant item of the
        configuration of ECO 1
-     - the cases pass in run S6. The mutant item catches 25 of 30, the same
+     - the cases pass in run S7. The mutant item catches 25 of 30, the same
        five survivors as release 1.1, none in the solver's small-D, tie or
        saturation logic
 

@@ -27,11 +27,11 @@ layers M1 to M7 and V1 to V6 with 35 of its spare cells. No cell was added,
 removed or moved, and the outline, pins, abstract, clock tree and grid are
 those of release 1.1. The netlist, parasitics, timing models and GDS of
 release 1.2 are new, and the chip's timing and LVS must read them. Release
-1.2's views come from sign-off run S6, the whole sign-off run of both
-configurations in a clean clone of commit d86829e, in which ``make
+1.2's views come from sign-off run S7, the whole sign-off run of both
+configurations in a clean clone of commit 16c5122, in which ``make
 eco1-views`` built them from the ECO's layout. The abstract and timing
 models committed in ``views/eco1/`` equal them. The figures of these notes
-come from the layout of release 1.1 in S5 and S6, which gave the same
+come from the layout of release 1.1 in S5 and S7, which gave the same
 layout, where ECO 1 leaves them as they were, and the release notes compare
 both releases. Figures of earlier runs are named with their run. The block
 is not signed off, and the release notes list what is open.
@@ -231,7 +231,7 @@ through a buffer tree and must settle more than one functional period before
 a ``clk`` edge at SS (section 5.1). The block has full
 scan in 16 chains, stitched in the layout. Chain i runs from ``scan_in[i]``
 to ``scan_out[i]`` and holds flops of one clock only, so no lockup latch is
-needed. The chains of release 1.2 (run S6) are listed below. ECO 1 stitched
+needed. The chains of release 1.2 (run S7) are listed below. ECO 1 stitched
 six spare flops into chains 1, 2, 3 and 6, which held 936, 935, 936 and 936
 flops in releases 1.0 and 1.1. The other 93 spare flops are on no chain
 (section 2.4).

@@ -4,24 +4,24 @@
 .. Written by make release-notes (scripts/release_checksums.tcl).
 
 The views below were built by ``make views`` from the scripts of commit
-66e2096 and the layout database ``build/flow/final.odb``, whose SHA-256 is
-``13348424dbed84c3dea724a864b1fe24fc5a07f89ef08c5a9dfb8a26f095a664``. Their checksums are listed below.
+16c5122 and the layout database ``build/eco1/flow/final.odb``, whose SHA-256 is
+``e0e79e1f02f27723e318ef5bf3696c6ca0268f63e244085afc4c10bfd30e9218``. Their checksums are listed below.
 
 ==============================  ==========  ================================================================
 File                                 Bytes  SHA-256
 ==============================  ==========  ================================================================
-``fse.gds``                       76801620  1525eed99c2f476d1ce6cf46d29164a51ea168f2db5bbf32752954ddb1853969
+``fse.gds``                       76827810  3137004e596b3335e2c6546ba59ded4a9883180b6e4f2078b2f349ca3cbe4564
 ``fse.lef``                          80388  99696c44d3d54409fac4114fcc75340105a4c779330272100d38de63985d6cdc
-``fse.v``                          7659565  94f0915ff125409340922bbe6e152954b77928399c0c3b424620635eb3528487
-``fse_lvs.v``                     24208340  8422af0feac60dac85aaa3fce3b609237b026c4901caf57a167bc3584cb4142d
-``fse_slow.spef``                 53763227  8918adbc6b1ed8e83e5054e5e9fce7e7db2f70c68d9877532f10b4e088f55214
-``fse_typical.spef``              53763233  b9165727231f6a2b663cb57107d64d7dacd0c38fb818d5b9e7a451785e02979c
-``fse_fast.spef``                 53763227  9734cfcb427d851a3cc6be6920a86e5eac88244166b9ce21ee747dcca703d90b
+``fse.v``                          7661354  c4834ddc1e4ce164c193d50a07f31f3bf63d02d1ede7e338cb86fb16c3b43f06
+``fse_lvs.v``                     24210129  9a80c84556b2bfb63108a19734bc1b879783222e28e43577fd446fc665c861fc
+``fse_slow.spef``                 53793276  4017a6de75e9b6be8e63c5575ec9551c2869f40a42d6f5a75c1036a0d1537df2
+``fse_typical.spef``              53793282  30cc35877f39f039a8c94425b90cc0aa9e0b67c19d93411071f58a16177c2d97
+``fse_fast.spef``                 53793276  8d556e6e01041d945bd92be0acbd9e326bbe0bda32aba3616c23f9432a3cd214
 ``fse_func.sdc``                    232140  003bdf50b33a2c3735a8a3052730a27635101cb7f50f914b05bbc2506fdd4f3f
 ``fse_shift.sdc``                   231863  f1dbe816334c043a0b6c07afa655f19d0390bc1f7f51bf79cccf049323a4b6e1
-``fse_slow.lib``                   1405761  798bc5619f769e4d0392a184c9876634677a2244f790ec5a12dc507d0733e35e
-``fse_typical.lib``                1408106  7aabf9e7b24bbcd82834507f707b511ef9cf48bddeccad56ed9f37bc28091fd7
-``fse_fast.lib``                   1403826  06380750eb773c648628ad47ee334d0a7e5692b2191c06f661a1e71f01b33feb
+``fse_slow.lib``                   1405819  286b6535c2df83e37617b84fea7fdc0dccc61420160c515ecd1950b53cc87060
+``fse_typical.lib``                1408127  dec8a67e163ddc62d19c396afde598032694087d58b966622026d6239527a893
+``fse_fast.lib``                   1403881  19b3030f5e1a32b0bc7184acc7220407acb07dc67d45a2052d461d05c0f868b4
 ``constraints/fse_common.sdc``        5654  9eaf20ce34318e71f93577e76ac88e06e51c1198ef1e773f9c69f75db91648b9
 ``constraints/fse_func.sdc``          1636  1552c4c4434d8ff25a3cc0a91f6d844a8a93a906ea1fe588f885f9a9f9b01c67
 ``constraints/fse_shift.sdc``          966  6346eedc715f9abda3289c584cc646ba7a9b08e7b412054890be17800282e1df

@@ -3,7 +3,233 @@ Burgundy-FSE release notes
 ==========================
 
 --------------
-1 Release 1.1
+1 Release 1.2
+--------------
+
+Release 1.2 hands Burgundy-FSE to chip integration with ECO 1, the first
+functional change after release 1.1. It adds a minimum count of roughness
+terms to the coherence test, so that a statistic with fewer than 18
+weighted pairs, which release 1.1 could pass with a wrong slope, reads
+INCOHERENT and moves no delay word (specification, section 2.9.1). No
+register, field, reset value or port changes, and firmware written for
+release 1.1 runs unchanged. Software cannot tell a statistic that the count
+marked from one that the roughness marked.
+
+The change was made in metal and vias alone, on the routed database of
+release 1.1 as ``make`` builds it, with 35 of its spare cells (6 flops and
+29 gates from seven clusters). No cell was added, removed or moved, and the
+outline, pins, abstract, placement, base layers, clock tree and grid layers
+V7 to M9 are those of release 1.1, as the sign-off's ``frozen`` check shows.
+The masks of M1 to M7 and V1 to V6 change. The frozen RTL and flow of
+release 1.1 are unchanged, the RTL and test changes stand as the patch
+``eco/eco1.patch``, and the ECO stage is ``eco/eco1.tcl`` (run record "ECO
+1 in metal, trials X1 to X5, runs S6 and S7").
+
+**Release 1.2 is not signed off.** Both configurations end in SIGNOFF OPEN
+in sign-off run S7 on the same single item, the general mutant bar, with the
+same five survivors, none in the logic that ECO 1 touches. The release bars
+allow no open item, so release run R3 ends in SIGNOFF FAIL on that item for
+both (sections 3 and 4).
+
+The figures of the two layouts are compared below, both from run S7, which
+built release 1.1 and then ECO 1 on it. Clock slew and skew come from the
+project's clock report, and the frozen figures from the sign-off's
+``frozen`` check.
+
+============================================  ========================  ========================
+Figure                                        Release 1.1 (S7, fse)     Release 1.2 (S7, fse_eco1)
+============================================  ========================  ========================
+Setup slack, func, SS / FF                    +46.9 ps / +169.4 ps      +47.2 ps / +169.6 ps
+Setup slack, shift, SS                        +555.5 ps                 +555.9 ps
+Hold slack, func, SS / FF                     +34.5 ps / +8.9 ps        +34.5 ps / +5.1 ps
+Hold slack, shift, SS / FF                    +17.7 ps / +5.2 ps        +18.1 ps / +5.1 ps
+Largest clock-tree slew at SS                 53.8 ps                   53.8 ps
+Register clock skew at SS                     21.6 ps                   21.6 ps
+Port registers from the mean arrival          14.3 ps                   14.3 ps
+Static IR drop, VDD                           0.52%                     0.52%
+Power at the workload, TT                     98.07 mW                  98.08 mW
+Wire length                                   304,764 um                305,272 um
+Registers                                     14,110                    14,116
+Cells added, removed, resized, moved          —                         0, 0, 0, 0
+Nets rerouted                                 —                         66
+============================================  ========================  ========================
+
+The worst hold at FF in ``func`` fell to +5.1 ps on the scan link from a
+spare flop of ECO 1 to the scan flop after it, which the ECO made (run
+record, section 4). The worst hold at FF in ``shift`` is on the same link.
+The paths of the new count keep at least +159.5 ps of setup at SS in the
+ECO stage's timing.
+
+----------------
+2 Hand-off files
+----------------
+
+``make release-notes`` writes the checksum table of a views build, and
+``make eco1-release-notes`` that of release 1.2. The table of release 1.2
+comes from the views of the ECO's layout in run S7, built in a clean clone
+of commit 16c5122. The abstract ``fse.lef`` is the same file as that of
+releases 1.0 and 1.1, and the netlists, parasitics, resolved constraints,
+timing models and GDS are new. The reference model of release 1.2 is the
+patched ``model/fse_model.py`` in ``build/eco1/src``.
+
+.. include:: release_checksums.rst
+
+The views of release 1.1 came from run S5, built in a clean clone of commit
+66e2096, and its release run R2 (commit b8d0cab) gave the same files. S7
+built them again with the same checksums.
+
+.. include:: release_checksums_1_1.rst
+
+The views of release 1.0 came from run S4, built in a clean clone of commit
+e85530c, and its release run R1 (commit 29887e7) gave the same files. Their
+checksums are kept as ``make release-notes`` wrote them then.
+
+.. include:: release_checksums_1_0.rst
+
+------------------
+3 Sign-off verdict
+------------------
+
+The verdicts of the last whole sign-off runs and of the release bars are
+given below. Every run was made in a clean clone with ``make signoff`` at
+the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Run
+     - Command
+     - Verdict
+   * - S7, commit 16c5122 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
+       applicable: lock, frozen, antenna, levels, faults, record
+   * - S7, commit 16c5122 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF OPEN fse_eco1 (not signed off): 28 passed; open: mutants; not
+       applicable: lock, antenna, levels, faults, record
+   * - S5, commit 66e2096 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
+       applicable: lock, frozen, antenna, levels, faults, record
+   * - R2, commit b8d0cab (1.1)
+     - ``make signoff``
+     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
+       applicable: lock, frozen, antenna, levels, faults
+   * - R2, commit b8d0cab (1.1)
+     - ``signoff run signoff/fse.toml --release``
+     - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
+       applicable: lock, frozen, antenna, levels, faults
+   * - S4, commit e85530c (1.0)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
+       applicable: lock, frozen, antenna, levels, faults, record
+   * - R1, commit 29887e7 (1.0)
+     - ``make signoff``
+     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
+       applicable: lock, frozen, antenna, levels, faults
+   * - R1, commit 29887e7 (1.0)
+     - ``signoff run signoff/fse.toml --release``
+     - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
+       applicable: lock, frozen, antenna, levels, faults
+
+Every own check of ``make signoff`` passes on the layouts of S4, R1, S5,
+R2 and S7: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
+bench-checks and views-check, and on the ECO's layout also eco1-equiv (run
+records "Sign-off run S4", "Release run R1", "Sign-off run S5", "Release
+run R2" and "ECO 1 in metal, trials X1 to X5, runs S6 and S7"). R2 rebuilt
+every view of release 1.1 with the checksums of section 2, and its record
+check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
+and figures.
+
+--------------
+4 Open items
+--------------
+
+The items below are open in release 1.2. The first stands in
+``signoff/pending`` for both configurations, and the others are margins or
+limits of the design that no check of the command fails on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Item
+     - Limit
+     - S7
+     - Cause
+   * - Mutants caught, general bar, both configurations
+     - 26 of 30
+     - 25 of 30
+     - The five survivors change no output: the APB read-data clear in
+       reset, a lane and the fit clock gate held open, one SRAM's write
+       clock inverted, and a read of another of the 11 equal copies of the
+       solver's byte-shift register. The patched sources draw the same five,
+       none in the logic of ECO 1. The command's proof leaves them
+       undecided and its testbench may not reach inside the block, so
+       ``make bench-checks`` stands in, on the sources of each release.
+   * - Register clock skew at SS
+     - 20 ps, the tree's aim
+     - 21.6 ps
+     - The spread runs from the fit engine to the tap slots and follows the
+       placement around the tap strip, which the spare cells and the firm
+       tap pairs moved. No limit of the specification or of the sign-off
+       binds it, and the port registers lie within 14.3 ps of the mean.
+   * - Hold at FF in ``func``
+     - 0
+     - +5.1 ps
+     - ECO 1's scan link from the flop of count bit 3 to the scan flop
+       after it holds 5.1 ps, at the flow's hold margin of 5 ps, where
+       release 1.1 held +8.9 ps in ``func``. The block's worst hold in
+       ``shift`` was +5.2 ps already.
+   * - I/Q loops at long windows
+     - none
+     - wrong slopes pass
+     - On a carrier offset over a spectrum with a symmetric core, the
+       coherence test passes wrong I/Q slopes from windows of 64 frames on
+       (specification, section 2.10). LOOPEN therefore resets to the X/Y
+       loop alone, and firmware cannot read the test's margin.
+   * - Narrow bands of 18 to 48 bins
+     - none
+     - wrong slopes pass
+     - Such a band has 16 terms or more and a smooth phase, so it passes
+       the test of release 1.2, and its slope spreads over a short band. In
+       the reference model it gave wrong slopes of up to 1,997 units
+       (specification, section 2.9.1). Inputs with 17 or fewer weighted
+       pairs, open in release 1.1, read INCOHERENT in release 1.2.
+   * - A sparse statistic against a rough one
+     - none
+     - not told apart
+     - STATUS.INCOHERENT does not show whether the count or the roughness
+       set it, and neither R, S0 nor the count can be read.
+
+The spare cells, which no fix had used in release 1.1, carry ECO 1 in
+release 1.2, and 460 of the 495 remain free.
+
+-------------------------------
+5 Estimates and partial checks
+-------------------------------
+
+The figures below rest on estimates or on checks that ran in part, and they
+stay so in the release unless the kit changes.
+
+- The SRAM has a typical Liberty view only, so every path through an SRAM at
+  SS and FF, and the SRAM part of the power and IR drop, is an estimate.
+  The sign-off counts each SRAM at its Liberty power plus 2.0 mW, above the
+  2.0 mW of the requirements, so the IR drop of 0.52% on VDD and 0.47% on
+  VSS is an upper bound, and it holds for the contact plan of the
+  integration notes, section 6.1.
+- The platform has no SRAM layout, so the GDS holds nine empty SRAM cells,
+  and DRC and LVS treat the SRAMs as black boxes.
+- The sign-off DRC of ASAP7 checks a die of this size on a sample of its
+  windows (44 of 216), and its LVS traces metal and vias to the cells' pins
+  without extracting devices, because the kit has no LVS deck.
+- The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics.
+
+--------------
+6 Release 1.1
 --------------
 
 Release 1.1 hands Burgundy-FSE to chip integration again as a hard macro,
@@ -77,143 +303,3 @@ Setup fell because the stages now repair to their margins on estimates that
 match the sign-off, and because of the tap inputs' wire. The register skew
 rose above the tree's aim of 20 ps, which no limit binds (section 5).
 
-----------------
-2 Hand-off files
-----------------
-
-``make release-notes`` writes the checksum table of a views build into
-``doc/release_checksums.rst``, which this document includes. The table of
-release 1.1 comes from the views of run S5, built in a clean clone of
-commit 66e2096. The release commit of 1.1 changes documents and run records
-only, and its release run R2 is recorded in "Release run R2".
-
-.. include:: release_checksums.rst
-
-The views of release 1.0 came from run S4, built in a clean clone of commit
-e85530c, and its release run R1 (commit 29887e7) gave the same files. Their
-checksums are kept as ``make release-notes`` wrote them then.
-
-.. include:: release_checksums_1_0.rst
-
-------------------
-3 Sign-off verdict
-------------------
-
-The verdicts of the last whole sign-off runs and of the release bars are
-given below. Every run was made in a clean clone with ``make signoff`` at
-the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Run
-     - Command
-     - Verdict
-   * - S5, commit 66e2096 (1.1)
-     - ``make signoff SIGNOFF_ARGS=--record``
-     - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
-       applicable: lock, frozen, antenna, levels, faults, record
-   * - R2, commit b8d0cab (1.1)
-     - ``make signoff``
-     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
-       applicable: lock, frozen, antenna, levels, faults
-   * - R2, commit b8d0cab (1.1)
-     - ``signoff run signoff/fse.toml --release``
-     - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
-       applicable: lock, frozen, antenna, levels, faults
-   * - S4, commit e85530c (1.0)
-     - ``make signoff SIGNOFF_ARGS=--record``
-     - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
-       applicable: lock, frozen, antenna, levels, faults, record
-   * - R1, commit 29887e7 (1.0)
-     - ``make signoff``
-     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
-       applicable: lock, frozen, antenna, levels, faults
-   * - R1, commit 29887e7 (1.0)
-     - ``signoff run signoff/fse.toml --release``
-     - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
-       applicable: lock, frozen, antenna, levels, faults
-
-Every own check of ``make signoff`` passes on the layouts of S4, R1, S5
-and R2: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
-bench-checks and views-check (run records "Sign-off run S4", "Release run
-R1", "Sign-off run S5" and "Release run R2"). R2 rebuilt every view of
-release 1.1 with the checksums of section 2, and its record check repeats
-the figures of S5.
-
---------------
-4 Open items
---------------
-
-The items below are open in release 1.1. The first stands in
-``signoff/pending``, and the others are margins or limits of the design that
-no check of the command fails on.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 16 46
-
-   * - Item
-     - Limit
-     - S5
-     - Cause
-   * - Mutants caught, general bar
-     - 26 of 30
-     - 25 of 30
-     - The five survivors change no output: the APB read-data clear in
-       reset, a lane and the fit clock gate held open, one SRAM's write
-       clock inverted, and a read of another of the 11 equal copies of the
-       solver's byte-shift register. The command's proof leaves them
-       undecided and its testbench may not reach inside the block, so
-       ``make bench-checks`` stands in. S5 tried the item again and read the
-       same.
-   * - Register clock skew at SS
-     - 20 ps, the tree's aim
-     - 21.6 ps
-     - The spread runs from the fit engine to the tap slots and follows the
-       placement around the tap strip, which the spare cells and the firm
-       tap pairs moved. No limit of the specification or of the sign-off
-       binds it, and the port registers lie within 14.3 ps of the mean.
-   * - I/Q loops at long windows
-     - none
-     - wrong slopes pass
-     - On a carrier offset over a spectrum with a symmetric core, the
-       coherence test passes wrong I/Q slopes from windows of 64 frames on
-       (specification, section 2.10). LOOPEN therefore resets to the X/Y
-       loop alone, and firmware cannot read the test's margin.
-   * - Inputs with few weighted pairs
-     - none
-     - not protected
-     - With fewer than about 16 weighted pairs, such as a few tones, the
-       roughness sum has too few terms to reject a wrong slope.
-   * - Spare cells
-     - none
-     - not exercised
-     - No metal fix was made with them. The reach of 29 um rests on the
-       calculation of the specification, section 6.5, and a spare flop used
-       in a fix is on no scan chain unless the fix stitches it in.
-
-The items of release 1.0 on hold at FF (3.4 ps), clock slew at SS
-(62.0 ps) and the utilization figure (54.95% with taps) are closed in 1.1.
-
--------------------------------
-5 Estimates and partial checks
--------------------------------
-
-The figures below rest on estimates or on checks that ran in part, and they
-stay so in the release unless the kit changes.
-
-- The SRAM has a typical Liberty view only, so every path through an SRAM at
-  SS and FF, and the SRAM part of the power and IR drop, is an estimate.
-  The sign-off counts each SRAM at its Liberty power plus 2.0 mW, above the
-  2.0 mW of the requirements, so the IR drop of 0.52% on VDD and 0.47% on
-  VSS is an upper bound, and it holds for the contact plan of the
-  integration notes, section 6.1.
-- The platform has no SRAM layout, so the GDS holds nine empty SRAM cells,
-  and DRC and LVS treat the SRAMs as black boxes.
-- The sign-off DRC of ASAP7 checks a die of this size on a sample of its
-  windows (44 of 216), and its LVS traces metal and vias to the cells' pins
-  without extracting devices, because the kit has no LVS deck.
-- The kit has one set of extraction rules, so the three SPEF files hold the
-  same parasitics.

@@ -9,14 +9,17 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S5 are whole sign-off runs, each in a clean checkout of the commit
-named with it, and R1 and R2 are the release runs of releases 1.0 and 1.1. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
+Runs S1 to S7 are whole sign-off runs, each in a clean checkout of the commit
+named with it, and R1, R2 and R3 are the release runs of releases 1.0, 1.1
+and 1.2. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
 hold in both modes and buffers every port. S4 took a layout built from N5 by
 the flow of its own commit, with the grid closed against the chip's contact
 plan, the ECO stage and the clock tree built for skew. S5 took a layout
 built from N5 by the flow of release 1.1, with spare cells, the sign-off's
 resistances in every stage and the clock trees held to 60 ps of slew.
+S6 and S7 built release 1.1 as S5 did, then ECO 1 on its routed database,
+and signed off both layouts, each with its configuration.
 
 Runs E0, D1 and E1 tried the ECO stage and the new clock tree, and runs IR-1
 to IR-3 the power grid, each on N4 in a working checkout (run records "ECO
@@ -32,9 +35,9 @@ spare cells (run record "Parasitics, clock slew and tap hold, trials P1 to
 P6"). Their rows give the router's own timing of the final database in
 ``func``, and SO-P6 the sign-off timing of P6's layout.
 
-Trials X1 to X4 ran ECO 1 on the routed database of release 1.1, rebuilt in
+Trials X1 to X5 ran ECO 1 on the routed database of release 1.1, rebuilt in
 a working checkout from N5 with the flow of release 1.1, each with 4 threads
-(run record "ECO 1 in metal, trials X1 to X4 and S6"). Their rows give the
+(run record "ECO 1 in metal, trials X1 to X5, runs S6 and S7"). Their rows give the
 ECO stage's own timing on extracted wires. N6 is the patched RTL of ECO 1,
 synthesized as the reference of its equivalence checks, and no layout is
 built from it.
@@ -478,6 +481,22 @@ sign-off judges.
      - 0
      - 0
      - 12,267, 63
+   * - S7 (16c5122), fse
+     - sign-off, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - S7 (16c5122), fse_eco1
+     - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
 
    * - X1
      - ECO 1 routed, count at stage e
@@ -505,6 +524,14 @@ sign-off judges.
      - —
    * - X4
      - ECO 1 routed, flops storing the complement
+     - +49.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - —
+   * - X5
+     - ECO 1 routed, QN nets under the RTL's register names
      - +49.2
      - 0
      - +5.0
@@ -709,3 +736,8 @@ The runs that decided something have a record of their own.
      - R2
      - release 1.1 rebuilt from a clean clone with the views of S5, not
        signed off at the release bars because of the mutant item
+   * - ``eco1.rst``
+     - X1 to X5, S6, S7, R3
+     - ECO 1 in metal with 35 spare cells: the count moved one stage for
+       setup, the flops store their registers' complement for equivalence,
+       both layouts signed off but for the mutant item, release 1.2

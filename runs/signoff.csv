@@ -13,3 +13,17 @@ fse,setup_slack_ns,0.046858
 fse,synth_cells,50855
 fse,timed_endpoints,71532
 fse,wire_length_um,304764
+fse_eco1,bench_fit_cycles,889
+fse_eco1,cell_area_um2,9739.25
+fse_eco1,core_area_um2,19414.9
+fse_eco1,die_area_um2,20038.7
+fse_eco1,excepted_endpoints,28812
+fse_eco1,exceptions,8
+fse_eco1,hold_slack_ns,0.00508
+fse_eco1,max_delays_ns,10.889
+fse_eco1,period_ns,0.889
+fse_eco1,power_mw,98.0761
+fse_eco1,setup_slack_ns,0.04719
+fse_eco1,synth_cells,50819
+fse_eco1,timed_endpoints,71562
+fse_eco1,wire_length_um,305272
