@@ -28,8 +28,8 @@ release 1.1 are unchanged, the RTL and test changes stand as the patch
 **Release 1.2 is not signed off.** Both configurations end in SIGNOFF OPEN
 in sign-off run S7 on the same single item, the general mutant bar, with the
 same five survivors, none in the logic that ECO 1 touches. The release bars
-allow no open item, so release run R3 ends in SIGNOFF FAIL on that item for
-both (sections 3 and 4).
+allow no open item, so release run R3, from the release commit 6a602c6,
+ends in SIGNOFF FAIL on that item for both (sections 3 and 4).
 
 The figures of the two layouts are compared below, both from run S7, which
 built release 1.1 and then ECO 1 on it. Clock slew and skew come from the
@@ -109,6 +109,14 @@ the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
      - the same run, configuration of ECO 1
      - SIGNOFF OPEN fse_eco1 (not signed off): 28 passed; open: mutants; not
        applicable: lock, antenna, levels, faults, record
+   * - R3, commit 6a602c6 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
+       applicable: lock, frozen, antenna, levels, faults
+   * - R3, commit 6a602c6 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF FAIL fse_eco1 (not signed off): 29 passed; failed: mutants;
+       not applicable: lock, antenna, levels, faults
    * - S5, commit 66e2096 (1.1)
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
@@ -135,13 +143,15 @@ the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
        applicable: lock, frozen, antenna, levels, faults
 
 Every own check of ``make signoff`` passes on the layouts of S4, R1, S5,
-R2 and S7: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
+R2, S7 and R3: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
 bench-checks and views-check, and on the ECO's layout also eco1-equiv (run
 records "Sign-off run S4", "Release run R1", "Sign-off run S5", "Release
 run R2" and "ECO 1 in metal, trials X1 to X5, runs S6 and S7"). R2 rebuilt
 every view of release 1.1 with the checksums of section 2, and its record
 check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
-and figures.
+and figures, and R3, from the release commit 6a602c6 of 1.2, rebuilt the
+views of both releases with the checksums of section 2, with both record
+checks passing.
 
 --------------
 4 Open items

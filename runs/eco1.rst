@@ -369,3 +369,26 @@ count bit 3's flop (spare_04) to the scan flop after it. That link held
 5.0 ps in the ECO stage's timing, at the flow's hold margin of 5 ps, so the
 stage gave it no buffer. The worst setup slack moved by +0.3 ps, which was
 not traced further.
+
+6 Release run R3
+================
+
+R3 ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of the
+release commit 6a602c6, which records S7's figures in
+``runs/signoff.csv``. It built release 1.1 and ECO 1 again and ran both
+configurations at the release bars, each with its record check. The
+verdicts are given below.
+
+::
+
+   SIGNOFF FAIL fse (not signed off): 28 passed; failed: mutants; not
+     applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF FAIL fse_eco1 (not signed off): 29 passed; failed: mutants; not
+     applicable: lock, antenna, levels, faults
+
+The release bars allow no open item, so the mutant item, open in S7 as a
+fault of the command, fails both. The record check passed in both (16 of
+16 figures within 2% in ``fse_eco1``), and every own check passed on both
+layouts. All 12 views of each release that R3 built, compared one by one,
+have the SHA-256 of the release notes' tables: those of release 1.2 from S7
+and those of release 1.1 from S5.

@@ -19,7 +19,8 @@ plan, the ECO stage and the clock tree built for skew. S5 took a layout
 built from N5 by the flow of release 1.1, with spare cells, the sign-off's
 resistances in every stage and the clock trees held to 60 ps of slew.
 S6 and S7 built release 1.1 as S5 did, then ECO 1 on its routed database,
-and signed off both layouts, each with its configuration.
+and signed off both layouts, each with its configuration. R3 repeated S7 at
+the release bars from the release commit of 1.2.
 
 Runs E0, D1 and E1 tried the ECO stage and the new clock tree, and runs IR-1
 to IR-3 the power grid, each on N4 in a working checkout (run records "ECO
@@ -491,6 +492,22 @@ sign-off judges.
      - 12,267, 63
    * - S7 (16c5122), fse_eco1
      - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - R3 (6a602c6), fse
+     - release bars, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - R3 (6a602c6), fse_eco1
+     - release bars, ECO 1
      - +47.2
      - 0
      - +5.1

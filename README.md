@@ -42,8 +42,9 @@ signals (section "Own checks"). In the configuration of ECO 1 the
 outline, clock tree and grid layers to the 1.1 database, with no cell added,
 removed or moved, and `equiv` and `rtl` prove the ECO's layout equal to the
 patched RTL. The release run R3 repeated both configurations at the release
-bars from a clean clone of the release commit and ends in SIGNOFF FAIL on
-the mutant item. The release notes (`doc/release_notes.rst`) give the
+bars from a clean clone of the release commit 6a602c6, rebuilt every view of
+both releases with the checksums of the release notes, and ends in SIGNOFF
+FAIL on the mutant item for both (28 and 29 checks passed). The release notes (`doc/release_notes.rst`) give the
 hand-off files of releases 1.2, 1.1 and 1.0 with their checksums, the
 verdicts and every open item.
 
