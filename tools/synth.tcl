@@ -2,12 +2,13 @@
 # synth.tcl  gatesyn synthesis of fse at the slow corner
 # ============================================================================
 
-lassign $argv out_dir lanes file_list
+lassign $argv out_dir lanes file_list sdc_file
 if {$out_dir eq ""} {
-  error "usage: gatesyn tools/synth.tcl OUT_DIR \[LANES\] \[FILE_LIST\]"
+  error "usage: gatesyn tools/synth.tcl OUT_DIR \[LANES\] \[FILE_LIST\] \[SDC\]"
 }
 if {$lanes eq ""}     { set lanes 3 }
 if {$file_list eq ""} { set file_list rtl/files.f }
+if {$sdc_file eq ""}  { set sdc_file constraints/fse_func.sdc }
 file mkdir $out_dir
 
 set_thread_count 4
@@ -61,7 +62,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/fse_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates are those of the RTL, kept as written, also one that is always
 # enabled. Registers (named with a tag such as $_DFF_P_) have no library cell

@@ -43,12 +43,13 @@ PNR_VIEWS_HOOK := tools/views_timing.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call SYNTHESIZE,OUT_DIR,LANES[,FILE_LIST]) writes OUT_DIR/fse.v, the
+# $(call SYNTHESIZE,OUT_DIR,LANES[,FILE_LIST[,SDC]]) writes OUT_DIR/fse.v, the
 # reference, the stages and the equivalence job, from the RTL that FILE_LIST
-# names (default rtl/files.f)
+# names (default rtl/files.f), under the functional constraints SDC (default
+# constraints/fse_func.sdc)
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_INPUTS  := $(SYNTH_SCRIPT) tools/eqcheck/fse.yaml
-SYNTHESIZE     = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
+SYNTHESIZE     = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
 
 # ----------------------------------------------------------------------------
 # Equivalence
