@@ -7,6 +7,7 @@ include flow/flow.mk
 -include signoff.mk
 -include tests/bad_inputs/bad_inputs.mk
 include eco/eco1.mk
+include flow/fse_1200.mk
 
 LANES    ?= 3
 PYTHON   ?= python3
@@ -15,7 +16,7 @@ CONFIG   := signoff/fse.toml
 JOBS     ?= 4
 
 RTL      := $(shell grep -v '^//' rtl/files.f)
-SDC      := $(wildcard constraints/*.sdc)
+SDC      := constraints/fse_common.sdc constraints/fse_func.sdc constraints/fse_shift.sdc
 
 .PHONY: all test ci model cases cases-check bench bench-checks mutants coverage synth equiv \
         early signoff-ci signoff picture clean
@@ -56,7 +57,7 @@ BENCH_FILES  ?= rtl/files.f
 BENCH_TB     ?= tb
 BENCH_ARGS   ?=
 BENCH_RUNS    = $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0][len('+test='):] for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
-BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_PERIOD  = $(shell $(PYTHON) -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
 CHECKS_DIR   ?= build/bench-checks
 CHECKS_BENCH  = $(BENCH_TB)/fse_tb.sv $(BENCH_TB)/fse_checks.sv $(SIM_OWN_MODELS)
 
@@ -103,7 +104,7 @@ early: $(FLOW_BUILD)/6_place.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model cases-check mutants bench-checks check-floorplan early equiv-placed eco1-ci
+ci: model cases-check mutants bench-checks check-floorplan early equiv-placed eco1-ci fse_1200-ci
 
 test: ci
 

@@ -135,7 +135,7 @@ VIEWS_RUN       = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_
 VIEWS_BLOCK    := $(addprefix $(VIEWS_DIR)/fse,.lef .v _lvs.v $(VIEWS_CORNERS:%=_%.spef))
 VIEWS_SDC      := $(VIEWS_MODES:%=$(VIEWS_DIR)/fse_%.sdc)
 VIEWS_LIB      := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/fse_%.lib)
-VIEWS_SOURCES  := $(addprefix $(VIEWS_DIR)/constraints/,$(notdir $(wildcard constraints/*.sdc)))
+VIEWS_SOURCES  := $(addprefix $(VIEWS_DIR)/constraints/,$(notdir $(FLOW_SDC_FILES)))
 VIEWS_ALL      := $(VIEWS_DIR)/fse.gds $(VIEWS_BLOCK) $(VIEWS_SDC) $(VIEWS_LIB) $(VIEWS_SOURCES)
 
 # The abstract and the timing models are committed in views/.
@@ -211,22 +211,28 @@ views-check: $(VIEWS_TEXT)
 # ----------------------------------------------------------------------------
 # Checksums of the release
 # ----------------------------------------------------------------------------
-# The release notes include doc/release_checksums.rst, which lists every view
-# of the build in VIEWS_DIR with its checksum.
+# The release notes include RELEASE_CHECKSUMS, which lists every view of the
+# build in VIEWS_DIR with its checksum, for the newest release
+# doc/release_checksums.rst.
+RELEASE_CHECKSUMS ?= doc/release_checksums.rst
+
 release-notes: $(VIEWS_ALL)
 	tclsh scripts/release_checksums.tcl $(VIEWS_DIR) $(VIEWS_DB) $(patsubst $(VIEWS_DIR)/%,%,$^) \
-	  > doc/release_checksums.rst.new
-	mv doc/release_checksums.rst.new doc/release_checksums.rst
+	  > $(RELEASE_CHECKSUMS).new
+	mv $(RELEASE_CHECKSUMS).new $(RELEASE_CHECKSUMS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# make signoff builds release 1.1 to GDS and its views, then ECO 1 on it, and
-# signs off both layouts. For each, the sign-off command and every own check
-# run to the end, and build/checks/signoff.rpt and build/eco1/checks/
-# signoff.rpt list the results. The target passes only on SIGNOFF PASS for
-# both with every own check passed.
-SIGNOFF_CHECKS ?= check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check
+# make signoff builds release 1.1 to GDS and its views, then ECO 1 on it, then
+# speed grade 1200, and signs off the three layouts. For each, the sign-off
+# command and every own check run to the end, and build/checks/signoff.rpt,
+# build/eco1/checks/signoff.rpt and build/fse_1200/checks/signoff.rpt list
+# the results. The target passes only on SIGNOFF PASS for all three with
+# every own check passed. signoff-fse, signoff-eco1 and signoff-fse_1200 run
+# one configuration each.
+SIGNOFF_CHECKS ?= check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
+                  exceptions-report
 SIGNOFF_KEEP   ?=
 
 .PHONY: signoff-fse signoff-run
@@ -235,6 +241,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse_1200 || status=1; \
 	exit $$status
 
 signoff-fse: final gds views

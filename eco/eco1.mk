@@ -140,7 +140,8 @@ eco1-views: eco1-gds
 # ----------------------------------------------------------------------------
 # Own checks on the ECO's layout
 # ----------------------------------------------------------------------------
-ECO1_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check eco1-equiv
+ECO1_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check eco1-equiv \
+               exceptions-report
 ECO1_CHECK_VARS = \
   FLOW_BUILD=$(ECO1_FLOW) CHECK_BUILD=$(ECO1_DIR)/checks \
   CHECK_FLOORPLAN=$(FLOW_BUILD)/1_floorplan.def CHECK_PLACED=$(FLOW_BUILD)/6_place.def \
@@ -167,7 +168,7 @@ eco1-check:
 # Checksums of the views of release 1.2, for the release notes
 eco1-release-notes: eco1-views
 	$(ECO1_MAKE) -o $(ECO1_FLOW)/final.gds VIEWS_DIR=$(ECO1_DIR)/views VIEWS_DB=$(ECO1_FLOW)/final.odb \
-	  VIEWS_GDS=$(ECO1_FLOW)/final.gds release-notes
+	  VIEWS_GDS=$(ECO1_FLOW)/final.gds RELEASE_CHECKSUMS=doc/release_checksums_1_2.rst release-notes
 
 # The abstract and timing models of release 1.2 are committed in views/eco1.
 eco1-views-update: eco1-views

@@ -9,6 +9,7 @@ endif
 FLOW_BUILD   ?= build/flow
 FLOW_NETLIST ?= build/synth/fse.v
 FLOW_SDC     ?= constraints/fse_func.sdc
+FLOW_GRADE   ?=
 FLOW_LANES   ?= 3
 FLOW_RTL     ?= rtl/files.f
 FLOW_THREADS ?= 4
@@ -18,15 +19,18 @@ PYTHON       ?= python3
 FLOW_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 FLOW_KIT     ?= $(FLOW_HOME)/platforms/asap7
 
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(PNR_HOOKS)
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_GRADE=$(FLOW_GRADE) \
+           FLOW_HOOKS=$(PNR_HOOKS)
 FLOW_RUN = $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(PNR) -threads $(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 # A stage runs again only when the checksum of its inputs changes, so an
-# edit that leaves a file as it was, or a new date, costs nothing.
-FLOW_COMMON := flow/settings.tcl $(wildcard $(dir $(FLOW_SDC))*.sdc)
+# edit that leaves a file as it was, or a new date, costs nothing. A speed
+# grade adds its settings and names its own constraint files.
+FLOW_SDC_FILES ?= constraints/fse_common.sdc constraints/fse_func.sdc constraints/fse_shift.sdc
+FLOW_COMMON    := flow/settings.tcl $(FLOW_GRADE) $(FLOW_SDC_FILES)
 
 FLOW_INPUTS_1_floorplan  = $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 FLOW_INPUTS_2_pdn        = $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
@@ -137,7 +141,7 @@ $(FLOW_BUILD)/spares.png: $(FLOW_BUILD)/spares_png.md5
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: floorplan pdn scan place cts groute route eco final gds routed-picture placed-picture \
-        spares-picture check-floorplan clock-report equiv-placed FORCE
+        spares-picture check-floorplan clock-report path-classes equiv-placed FORCE
 
 floorplan:      $(FLOW_BUILD)/1_floorplan.odb
 pdn:            $(FLOW_BUILD)/2_pdn.odb
@@ -171,11 +175,14 @@ check-floorplan: $(FLOW_BUILD)/6_place.odb
 # ----------------------------------------------------------------------------
 # One session for each mode and corner; every one runs, and any failure fails
 # the target.
-CLOCK_MODES       := func shift
-CLOCK_CORNERS     := slow typical fast
-CLOCK_DB          ?= $(FLOW_BUILD)/final.odb
-CLOCK_CONSTRAINTS ?= constraints
-CLOCK_DIR         ?= $(FLOW_BUILD)/clock
+CLOCK_MODES            := func shift
+CLOCK_CORNERS          := slow typical fast
+CLOCK_DB               ?= $(FLOW_BUILD)/final.odb
+CLOCK_CONSTRAINTS      ?= constraints
+CLOCK_SDC_PREFIX       ?= fse_
+CLOCK_OFFSET           ?=
+CLOCK_OFFSET_TOLERANCE ?= 10
+CLOCK_DIR              ?= $(FLOW_BUILD)/clock
 
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_DIR)
@@ -183,13 +190,63 @@ clock-report: $(CLOCK_DB)
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_SDC=$(CLOCK_CONSTRAINTS)/fse_$$mode.sdc \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_SDC=$(CLOCK_CONSTRAINTS)/$(CLOCK_SDC_PREFIX)$$mode.sdc \
 	    CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_DIR)/$${mode}_$$corner.rpt \
+	    CLOCK_OFFSET="$(CLOCK_OFFSET)" CLOCK_OFFSET_TOLERANCE=$(CLOCK_OFFSET_TOLERANCE) \
 	    $(FLOW_RUN) -log $(CLOCK_DIR)/$${mode}_$$corner.log scripts/clock_report.tcl > /dev/null \
 	      || status=1; \
-	    grep -E '^(PASS|FAIL|insertion|slew|clock report)' $(CLOCK_DIR)/$${mode}_$$corner.rpt \
+	    grep -E '^(PASS|FAIL|insertion|slew|clock report|clock offset)' $(CLOCK_DIR)/$${mode}_$$corner.rpt \
 	      || { echo "clock report $$mode $$corner: no report"; status=1; }; \
 	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Worst paths by class
+# ----------------------------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, in each mode, on the
+# final layout or, with PATHS_ESTIMATE=1, on a placed one
+PATHS_DB       ?= $(FLOW_BUILD)/final.odb
+PATHS_DIR      ?= $(FLOW_BUILD)/paths
+PATHS_ESTIMATE ?=
+
+path-classes: $(PATHS_DB)
+	@mkdir -p $(PATHS_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    PATHS_DB=$(PATHS_DB) PATHS_MODE=$$mode PATHS_SDC=$(CLOCK_CONSTRAINTS)/$(CLOCK_SDC_PREFIX)$$mode.sdc \
+	    PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_DIR)/$${mode}_$$corner.rpt $(if $(PATHS_ESTIMATE),PATHS_ESTIMATE=1) \
+	    $(FLOW_RUN) -log $(PATHS_DIR)/$${mode}_$$corner.log scripts/path_classes.tcl > /dev/null || status=1; \
+	    cat $(PATHS_DIR)/$${mode}_$$corner.rpt || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Timing exceptions on the final layout
+# ----------------------------------------------------------------------------
+# The endpoints that each exception covers, in one session for each mode.
+# Every mode runs, and any failure fails the target.
+EXC_MODES       := func shift
+EXC_DB          ?= $(FLOW_BUILD)/final.odb
+EXC_CONSTRAINTS ?= constraints
+EXC_SDC_PREFIX  ?= fse_
+EXC_DIR         ?= $(FLOW_BUILD)/exceptions
+
+.PHONY: exceptions-report
+
+exceptions-report: $(EXC_DB)
+	@mkdir -p $(EXC_DIR)
+	@rm -f $(EXC_DIR)/*.rpt
+	@status=0; \
+	for mode in $(EXC_MODES); do \
+	  EXC_DB=$(EXC_DB) EXC_MODE=$$mode EXC_SDC=$(EXC_CONSTRAINTS)/$(EXC_SDC_PREFIX)$$mode.sdc \
+	  EXC_OUT=$(EXC_DIR)/$$mode.rpt \
+	  $(FLOW_RUN) -log $(EXC_DIR)/$$mode.log scripts/exception_endpoints.tcl > /dev/null \
+	    || status=1; \
+	  grep -E '^(PASS|FAIL|timed|exceptions:)' $(EXC_DIR)/$$mode.rpt \
+	    || { echo "exceptions report $$mode: no report"; status=1; }; \
 	done; \
 	exit $$status
 

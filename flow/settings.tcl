@@ -9,7 +9,7 @@ set design_name      fse
 set platform_dir     $::env(FLOW_HOME)/platforms/asap7
 set netlist_file     $::env(FLOW_NETLIST)
 set sdc_file         $::env(FLOW_SDC)
-set shift_sdc_file   [file join [file dirname $sdc_file] ${design_name}_shift.sdc]
+set shift_sdc_file   [regsub {_func\.sdc$} $sdc_file _shift.sdc]
 set build_dir        $::env(FLOW_BUILD)
 
 set tech_lef         $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -420,6 +420,9 @@ proc report_stage_figures {stage corners} {
 # these go first.
 proc load_mode {mode} {
   if {$mode eq "shift"} {
+    if {$::shift_sdc_file eq $::sdc_file} {
+      error "$::sdc_file: the functional constraints must end in _func.sdc"
+    }
     unset_case_analysis [get_ports scan_en]
     unset_path_exceptions -from [get_ports scan_in*]
     read_sdc $::shift_sdc_file
@@ -428,4 +431,13 @@ proc load_mode {mode} {
   } else {
     error "unknown mode $mode"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade's settings, by stage, replace the values above. FLOW_GRADE
+# names its file, and is empty for the block.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
 }

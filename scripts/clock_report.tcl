@@ -215,6 +215,29 @@ foreach clock [lsort [array names clock_sinks]] {
     [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
+# A speed grade keeps the mean insertion delay of the release whose slot it
+# takes, because the chip's clock offset equals that mean. CLOCK_OFFSET gives
+# the release's mean of clk by corner, for example "slow 290.2 fast 171.5",
+# and CLOCK_OFFSET_TOLERANCE the largest difference, both in ps.
+if {[info exists ::env(CLOCK_OFFSET)] && $::env(CLOCK_OFFSET) ne ""} {
+  array set offset_mean $::env(CLOCK_OFFSET)
+  set offset_tolerance $::env(CLOCK_OFFSET_TOLERANCE)
+  if {![info exists offset_mean($corner)]} {
+    note "clock offset: no reference at the $corner corner"
+  } elseif {![info exists mean(clk)]} {
+    fail "clock offset: no registers on clk"
+  } else {
+    set difference [expr {$mean(clk) - $offset_mean($corner)}]
+    set text [format "clock offset: mean insertion of clk %.1f ps, %+.1f ps from the reference %.1f ps, limit %.1f ps" \
+      $mean(clk) $difference $offset_mean($corner) $offset_tolerance]
+    if {abs($difference) > $offset_tolerance} {
+      fail $text
+    } else {
+      note "PASS $text"
+    }
+  }
+}
+
 # Macro clock pins against the mean of their clock's registers
 foreach name [lsort $sink_pins] {
   set inst [$block findInst [file dirname $name]]

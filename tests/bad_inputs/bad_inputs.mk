@@ -71,6 +71,23 @@ $(BAD_DIR)/clock_db_cut/final.odb: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
 	head -c 1000000 $< > $@
 
+# A clock offset 20 ps below the block's own mean insertion at SS and FF, as
+# a speed grade whose tree had moved would read against its release
+$(BAD_DIR)/clock_offset/offset.txt:
+	@mkdir -p $(@D)
+	echo "slow 270.2 fast 151.5" > $@
+
+# ----------------------------------------------------------------------------
+# Timing exceptions
+# ----------------------------------------------------------------------------
+# The constraints with one more false path, to the pin register of
+# tap_frame_start
+$(BAD_DIR)/exception_on_tap/fse_func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	cp constraints/*.sdc $(@D)
+	printf '\n# Bad input: a tap pin register cut from timing\nset_false_path -to [get_pins {u_tap.start_q$$_DFF_P_/D}]\n' \
+	  >> $(@D)/fse_common.sdc
+
 # ----------------------------------------------------------------------------
 # SLVT share, scan shift and reset
 # ----------------------------------------------------------------------------
@@ -110,7 +127,8 @@ $(BAD_DIR)/reset_cut/final.v: $(FLOW_BUILD)/final.odb
 # the check at it. The check's outputs go to the case's folder.
 BAD_CASES := sram_turned cell_in_halo pin_west chain_broken_def spares_dropped spare_unstitched cells_removed \
              utilization_setting def_cut clock_slew clock_pin_root clock_db_cut slvt_swapped slvt_cut \
-             slvt_def_cut scan_flop_skipped scan_report_cut reset_tied_off reset_cut
+             slvt_def_cut scan_flop_skipped scan_report_cut reset_tied_off reset_cut exception_on_tap \
+             clock_offset
 
 BAD_INPUT_sram_turned         := 6_place.def
 BAD_INPUT_cell_in_halo        := 6_place.def
@@ -131,6 +149,8 @@ BAD_INPUT_scan_flop_skipped   := final.v
 BAD_INPUT_scan_report_cut     := scan_chains.rpt
 BAD_INPUT_reset_tied_off      := final.v
 BAD_INPUT_reset_cut           := final.v
+BAD_INPUT_exception_on_tap    := fse_func.sdc
+BAD_INPUT_clock_offset        := offset.txt
 
 bad_input = $(BAD_DIR)/$(1)/$(BAD_INPUT_$(1))
 
@@ -153,6 +173,10 @@ BAD_RUN_scan_flop_skipped   = scan-shift SCAN_NETLIST=$(call bad_input,scan_flop
 BAD_RUN_scan_report_cut     = scan-shift SCAN_CHAINS=$(call bad_input,scan_report_cut) CHECK_BUILD=$(BAD_DIR)/scan_report_cut/checks
 BAD_RUN_reset_tied_off      = reset-x RESET_NETLIST=$(call bad_input,reset_tied_off) CHECK_BUILD=$(BAD_DIR)/reset_tied_off/checks
 BAD_RUN_reset_cut           = reset-x RESET_NETLIST=$(call bad_input,reset_cut) CHECK_BUILD=$(BAD_DIR)/reset_cut/checks
+BAD_RUN_exception_on_tap    = exceptions-report EXC_CONSTRAINTS=$(BAD_DIR)/exception_on_tap \
+                              EXC_DIR=$(BAD_DIR)/exception_on_tap/exceptions
+BAD_RUN_clock_offset        = clock-report CLOCK_OFFSET="$$(cat $(call bad_input,clock_offset))" \
+                              CLOCK_DIR=$(BAD_DIR)/clock_offset/clock
 
 bad-inputs: $(foreach case,$(BAD_CASES),$(call bad_input,$(case)))
 
