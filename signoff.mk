@@ -212,9 +212,8 @@ views-check: $(VIEWS_TEXT)
 # Checksums of the release
 # ----------------------------------------------------------------------------
 # The release notes include RELEASE_CHECKSUMS, which lists every view of the
-# build in VIEWS_DIR with its checksum, for the newest release
-# doc/release_checksums.rst.
-RELEASE_CHECKSUMS ?= doc/release_checksums.rst
+# build in VIEWS_DIR with its checksum, one file for each release.
+RELEASE_CHECKSUMS ?= doc/release_checksums_1_1.rst
 
 release-notes: $(VIEWS_ALL)
 	tclsh scripts/release_checksums.tcl $(VIEWS_DIR) $(VIEWS_DB) $(patsubst $(VIEWS_DIR)/%,%,$^) \

@@ -92,7 +92,7 @@ fse_1200-views-update: fse_1200-views
 	cp $(addprefix $(GRADE_DIR)/views/,fse.lef fse_slow.lib fse_typical.lib fse_fast.lib) views/fse_1200/
 
 fse_1200-release-notes: fse_1200-views
-	$(GRADE_MAKE) VIEWS_DIR=$(GRADE_DIR)/views release-notes
+	$(GRADE_MAKE) VIEWS_DIR=$(GRADE_DIR)/views RELEASE_CHECKSUMS=doc/release_checksums_1_3.rst release-notes
 
 # ----------------------------------------------------------------------------
 # Own checks on the grade's layout
