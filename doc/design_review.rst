@@ -5,7 +5,8 @@ Burgundy-FSE design review
 The plan of the block was reviewed before design work began, by working
 concrete cases through it and recomputing its budgets. The plan was then
 fixed for each fault, and no requirement was eased. The change to three
-lanes, nine SRAMs and a new floorplan was later reviewed the same way.
+lanes, nine SRAMs and a new floorplan, the closure changes, ECO 1 and the
+speed grade 1200 were later reviewed the same way.
 
 The Status column says "passes" only where a committed run shows it. Run S3
 is the whole sign-off run of commit eab7125 (run record "Sign-off run S3"),
@@ -542,3 +543,96 @@ sources, run by the sign-off command in the configuration of ECO 1.
 Row D3 of section 3, three tones with one term of R, is fixed by ECO 1 in
 release 1.2: every such window of the model reads INCOHERENT (specification,
 section 2.9.1), and case sparse_tones in ``+test=coherence`` shows it.
+
+----------------------------
+5 Review of speed grade 1200
+----------------------------
+
+The plan of the speed grade (specification, section 10) and its limits were
+reviewed by reading the plan, the limits of the block and of the grade, the
+floorplan, clocking and budgets of the specification, the constraints, the
+flow's settings, and the run records of S5 and ECO 1. The first draft let
+the floorplan, SRAM columns, grid and tree be redesigned freely, and said
+nothing of the grade's own constraints. Rows G1 to G6 come from that review.
+Run T6 is the sign-off of the grade's first layout in a working checkout,
+and run S8 the whole sign-off run of the three configurations in a clean
+clone (run records "Speed grade 1200, netlist N7, layout K1 and sign-off
+run T6" and "Sign-off run S8").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The core is 19,415 µm², and the floorplan check allows at most 55%,
+       so the cells of a new netlist may grow to 8,150 µm² beside the
+       SRAMs' 2,528 µm². A netlist 1.5% larger than release 1.2's fails the
+       check on every landing.
+     - serious
+     - Trial synthesis at 0.833 ns first, and closure by placement, sizing
+       and SLVT cells, not by a larger netlist.
+     - the trial synthesis N7 and the floorplan check of the grade
+     - N7 has 0.15% more area than N6 and starts at 54.5%. The check
+       passes in T6 and S8
+   * - G2
+     - The side pins are spread over the SRAM stack's height, so raising
+       the stack by one 2.16 µm step moves all 373 side pins. The contact
+       columns of the IR plan sit over the SRAM columns, and a column
+       25 µm from its feed dropped 3.46% and 4.26% in run S3.
+     - serious
+     - The SRAM columns stay where release 1.2 places them, by the same
+       floorplan scripts and settings.
+     - ``frozen`` ports, pins and pin order against the 1.2 DEF, the
+       floorplan check's SRAM columns, the ``ir`` item
+     - passes in T6 and S8. The SRAMs' places and the abstract equal
+       release 1.2's, and the drop is 0.53% on VDD
+   * - G3
+     - The chip applies an offset equal to the block's mean insertion
+       (290.2 ps at SS, 171.5 ps at FF), and the port budgets count from
+       the mean inside the block, so the sign-off cannot see a change. A
+       tree with 260 ps of insertion would capture the tap 30 ps early at
+       SS, and at FF launch ``tap_grp`` and ``dly_`` 18 ps early.
+     - serious
+     - The mean insertion stays within 10 ps of release 1.2's at SS and FF.
+     - the clock report with ``CLOCK_OFFSET`` at both corners, goals on
+       ``clock_arrival_clk_func_SS_ns`` and ``_FF_ns``
+     - passes in T6 and S8: 289.9 and 172.3 ps, -0.3 and +0.8 ps from
+       release 1.2
+   * - G4
+     - The spare reach of 29 µm gives each spare wire 44.4 ps, a twentieth
+       of 889 ps. At 833 ps the share is 41.65 ps, which the wire model
+       gives at 28.5 µm.
+     - minor
+     - The grade's reach is derived again for its cycle (28.5 µm).
+     - the floorplan check's spare distance on the grade
+     - passes in T6 and S8, farthest register 26.6 µm
+   * - G5
+     - Synthesis read the block's functional constraints by name (889, 578
+       and 400 ps), and the design description carried 0.889 ns, so the
+       testbench would run at 0.889 ns and the power check would find the
+       clock 6.7% off. Editing those files would change releases 1.1 and
+       1.2.
+     - minor
+     - The grade has its own constraint files and design description, and
+       synthesis takes the constraints as an argument.
+     - the ``sdc``, ``bench`` and ``power`` items of the grade, the
+       checksums of releases 1.1 and 1.2 rebuilt
+     - passes in T6 and S8 (bench and power at 0.833 ns). S8 rebuilt every
+       view of 1.1 and 1.2 with the release notes' checksums
+   * - G6
+     - The integration notes fix 20 straps a net on M9 at a 5.4 µm pitch,
+       and the chip's pads land on two straps each.
+     - minor
+     - M8, V8 and M9 stay as release 1.2 builds them.
+     - ``frozen`` layers M8, V8 and M9 against the 1.2 DEF
+     - passes in T6 and S8. The special nets of the two DEFs are identical
+
+The port budgets (tap 264 ps, ``dly_`` 431 ps), the slacks of run S5 carried
+to 0.833 ns, the SRAM read path (566 ps), the order in which the limits
+bind, and the SLVT leakage and IR drop were found sound by reading.

@@ -36,6 +36,13 @@ layout, where ECO 1 leaves them as they were, and the release notes compare
 both releases. Figures of earlier runs are named with their run. The block
 is not signed off, and the release notes list what is open.
 
+Release 1.3 is the speed grade of release 1.2 for a ``clk`` period of
+0.833 ns, for the faster bin of the DSP. It has the same function, ports,
+abstract and clock offset and takes the same slot, with its own netlist,
+parasitics, timing models and GDS. Section 10 gives what differs for the
+chip, and the sections before it hold for release 1.3 where section 10
+does not say otherwise.
+
 ------------
 2 Placement
 ------------
@@ -512,9 +519,8 @@ the timing models against the block (section 5.1) and the text views for
 ``source`` commands and absolute paths.
 
 The release build runs ``make views`` and ``make views-check`` on the final
-layout. ``make release-notes`` then writes ``doc/release_checksums.rst``, the
-SHA-256 of every view and of the layout database, which the release notes
-include.
+layout. ``make release-notes`` then writes a table of the SHA-256 of every
+view and of the layout database, which the release notes include.
 
 The files of release 1.2 are the same list, built from the layout of ECO 1.
 ``make eco1-views`` builds them into ``build/eco1/views``, ``make
@@ -524,6 +530,16 @@ and ``make eco1-release-notes`` writes their checksums. The reference model
 of release 1.2 is ``model/fse_model.py`` with the patch of ECO 1, which
 ``make eco1-src`` applies in ``build/eco1/src``; the committed model is that
 of release 1.1.
+
+The files of release 1.3 are the same list again, built from the speed
+grade's layout. ``make fse_1200-views`` builds them into
+``build/fse_1200/views``, with the grade's constraint files and the block's
+common and shift constraints, which they read, in ``constraints/``. ``make
+fse_1200-views-update`` copies the abstract and the timing models into
+``views/fse_1200/``, which the grade's configuration compares with the
+build, and ``make fse_1200-release-notes`` writes their checksums into
+``doc/release_checksums_1_3.rst``. The reference model of release 1.3 is
+that of release 1.2.
 
 -------------------------------------
 9 Skew loops and signal conditions
@@ -604,3 +620,112 @@ Firmware should use the registers as follows.
   I/Q statistics of weakly asymmetric traffic pass with wrong slopes.
 - COHERE and LOOPEN are latched when a window arms, like GAIN and FLOOR, so
   a write takes effect with the next window.
+
+--------------------------------
+10 Speed grade 1200, release 1.3
+--------------------------------
+
+Release 1.3 is the speed grade ``fse_1200``: the function, RTL, registers,
+ports and firmware interface of release 1.2, laid out again for a ``clk``
+period of 0.833 ns (specification, section 10). It takes release 1.2's slot
+of the chip floorplan unchanged. Its abstract ``views/fse_1200/fse.lef`` is
+the same file as release 1.2's, so the outline, the pin shapes and pin order
+and the M9 supply straps with their pins are equal, and the placement grid,
+halo and contact plan of sections 2 and 6.1 hold as written. The netlist,
+parasitics, timing models, constraints and GDS are new and must be read by
+the chip's timing and LVS. The views come from sign-off run S8, in which
+``make fse_1200-views`` built them from the grade's layout.
+
+10.1 Budgets
+============
+
+The grade is closed against the budgets below, which keep the tap and
+delay-word budgets at their share of the cycle. Every other budget of
+section 5.3 holds, and the inputs are driven and the outputs loaded as
+there.
+
+=======================  ========  ===============================  ===============================
+Ports                    Clock     Release 1.2, max / min           Grade 1200, max / min
+=======================  ========  ===============================  ===============================
+``clk`` period           —         0.889 ns                         0.833 ns
+``tap_*`` inputs         clk       578 / 0 ps input delay           542 / 0 ps input delay
+``tap_grp``              clk       578 / 0 ps output delay          542 / 0 ps output delay
+``dly_*``                clk       400 / 0 ps output delay          375 / 0 ps output delay
+=======================  ========  ===============================  ===============================
+
+The equalizer thus has 542 ps of the 833 ps cycle from its register to a
+tap pin and from ``tap_grp`` to its register, and the front end 375 ps from
+a ``dly_*`` pin to its register.
+
+10.2 Clock offset
+=================
+
+The chip may keep the clock offset of release 1.2 (section 5.3), because
+the grade's mean ``clk`` insertion lies within 1 ps of it. The clock report
+gives the figures below on the layout of S8, in ps.
+
+=======  ===================================  ===================================
+Corner   ``clk`` min / mean / max             ``apb_pclk`` min / mean / max
+=======  ===================================  ===================================
+SS       281.2 / 289.9 / 301.8                116.0 / 117.1 / 118.0
+TT       207.8 / 214.7 / 223.5                85.3 / 86.2 / 86.8
+FF       166.1 / 172.3 / 180.0                67.6 / 68.3 / 69.1
+=======  ===================================  ===================================
+
+The ``apb_pclk`` tree is 30 ps shorter at SS than release 1.2's (146.9 ps
+mean), which the 4.5 ns budgets of the APB ports absorb. The registers
+behind the tap and delay-word pins lie within 11.9 ps of the mean arrival
+of ``clk`` at every corner, and every pin of both trees has at most 54.4 ps
+of slew at SS.
+
+10.3 Timing models and constraints
+==================================
+
+The timing models ``views/fse_1200/fse_slow.lib``, ``fse_typical.lib`` and
+``fse_fast.lib`` are written as section 5.1 states, each in a session of its
+own corner, and hold mode ``func`` at 0.833 ns. The resolved constraints
+``fse_func.sdc`` and ``fse_shift.sdc`` of the grade's views carry its
+budgets. The figures below are those of the models as the views check
+reads them on the layout of S8, with 20 ps on every input and 3 fF on every
+output, in ps. Every figure of every port agreed with the block's own
+timing within 1.0 ps.
+
+========================================  ======  ======  =====
+Figure                                        SS      TT     FF
+========================================  ======  ======  =====
+``tap_xk_i[0]`` setup                      -88.3   -78.6  -73.0
+``tap_xk_i[0]`` hold                       173.7   137.7  118.8
+``tap_grp[0]`` clock-to-output, late       429.3   312.5  244.6
+``tap_grp[0]`` clock-to-output, early      371.9   272.4  214.4
+``dly_xi[0]`` clock-to-output, late        489.8   347.2  267.1
+``dly_xi[0]`` clock-to-output, early       406.3   294.9  230.2
+``apb_psel`` setup                         527.3   349.1  248.2
+``apb_psel`` hold                           15.5    20.3   19.6
+``apb_prdata[0]`` clock-to-output, late    678.4   460.8  336.1
+``apb_prdata[0]`` clock-to-output, early   377.3   254.9  185.3
+``scan_en`` setup to ``clk``               968.6   631.5  440.4
+``scan_en`` hold to ``clk``                174.9   129.4  106.4
+========================================  ======  ======  =====
+
+10.4 Power and IR drop
+======================
+
+The grade draws more power at its faster clock. The figures of one copy at
+the typical corner, at the power of the workload run, are given below from
+sign-off run S8, counted as in section 6.2, with the contact plan of
+section 6.1.
+
+==============================================  ==========================
+Figure                                          S8
+==============================================  ==========================
+Power, each SRAM at Liberty plus 2.0 mW         103.2 mW, 147.4 mA at 0.7 V
+of which the nine SRAMs                         77.3 mW
+Power, each SRAM at exactly 2.0 mW              43.9 mW, 62.7 mA at 0.7 V
+Leakage                                         1.17 mW
+Static IR drop, VDD                             3.74 mV (0.53%)
+Static IR drop, VSS                             3.25 mV (0.46%)
+==============================================  ==========================
+
+The figure at exactly 2.0 mW a macro was computed from the run's figures as
+in section 6.2. The two copies draw about 206 mW at the sign-off's count and
+88 mW at 2.0 mW a macro.

@@ -1686,6 +1686,108 @@ run S3, on the netlist of the first freeze, met setup with 36.2 ps and hold
 with 7.2 ps (run record "Sign-off run S3", section 2.3). Every path through
 an SRAM rests on its typical view and is an estimate.
 
+8.1 Timing exceptions
+=====================
+
+The constraints hold seven path exceptions, each with its reason written
+beside it. Six stand in the common constraints and bound the two reset pins
+and the crossings between ``clk`` and ``apb_pclk`` in both modes. The
+seventh removes ``scan_in`` from timing in ``func``. The case analysis that
+holds ``scan_en`` at 0 in ``func`` sets a constant and is not a path
+exception. The bounds are the shorter of the two periods, 0.889 ns in
+``func`` (0.833 ns in the speed grade) and 10 ns in ``shift``.
+
+The exceptions and the endpoints that each covers in the layout of release
+1.2 are listed below, as counted by ``make exceptions-report``. The report
+finds with the timer every path that an exception names, before any
+exception is set, and counts the endpoint pins of those paths: register data
+pins (D), scan inputs (SI), scan enables (SE) of registers and clock gates,
+and output ports.
+
+===  =====================================  =====  ========  =================================================  ====================================
+No.  Exception                              Modes  func /    Endpoints covered                                  Reason
+                                                   shift
+===  =====================================  =====  ========  =================================================  ====================================
+1    ``set_max_delay`` from ``rst_n`` and   both   4 / 4     D of the first flop of each reset synchronizer     The reset pins are asynchronous and
+     ``apb_presetn``, ignoring clock                         (``u_core_rst``, ``u_core_rst_apb``,               only the wire to the first stage is
+     latency                                                 ``u_apb_rst``, ``u_apb_rst_core``), 1 each         bounded.
+2    ``set_false_path -hold`` from          both   4 / 4     the same 4 pins as No. 1                           A pin with no clock has no hold
+     ``rst_n`` and ``apb_presetn``                                                                              check at the synchronizer.
+3    ``set_max_delay`` from ``clk`` to      both   33 / 110  D of the APB read-data register ``u_apb.rdata``    The handshake holds the read data
+     ``apb_pclk``, ignoring clock latency                    (32) and of the ``ack`` synchronizer (1). In       until the APB end has seen the
+                                                             ``shift`` also SE of the 76 ``apb_pclk`` flops     ``ack`` toggle, so the path is only
+                                                             and ``scan_out[15]``.                              bounded.
+4    ``set_max_delay`` from ``apb_pclk``    both   91 /      D of the core end of the register handshake in     The handshake holds address and
+     to ``clk``, ignoring clock latency            14,156    ``u_regs`` (configuration 57, read-data hold 32,   write data until the core end has
+                                                             ``abort`` 1, ``req`` synchronizer 1). In           seen the ``req`` toggle, so the path
+                                                             ``shift`` also SE of the 14,040 ``clk`` flops and  is only bounded.
+                                                             10 clock gates and ``scan_out[0]`` to ``[14]``.
+5    ``set_false_path -hold`` from ``clk``  both   33 / 110  the same pins as No. 3                             As No. 3, with no hold check.
+     to ``apb_pclk``
+6    ``set_false_path -hold`` from          both   91 /      the same pins as No. 4                             As No. 4, with no hold check.
+     ``apb_pclk`` to ``clk``                       14,156
+7    ``set_false_path`` from ``scan_in``    func   16 / 0    SI of the 16 chain heads (4 in each lane, 3 in     The SI arcs of the scan flop do not
+                                                             the fit engine, 1 in ``u_apb``)                    depend on SE, and no data is taken
+                                                                                                                from SI in ``func``.
+===  =====================================  =====  ========  =================================================  ====================================
+
+In ``shift`` the input delay of ``scan_en`` is given on both clocks (section
+7.1), so its path to each SE pin and ``scan_out`` gate is launched once by
+each clock. Exceptions 3 to 6 cover the launch by the far clock. The launch
+by the register's own clock is timed at the 10 ns period with setup and hold
+checks, so every SE pin keeps its own check.
+
+No tap, fit-loop or SRAM endpoint is among those covered. The report counts
+the pins below as protected, and fails when an exception covers one of
+them, when it finds no exception or when it cannot load the layout.
+
+- the data pins of every ``u_tap`` register and of the 322 registers that
+  the tap inputs reach, and the ``tap_grp`` outputs
+- the data pins of the 1,058 loop registers of the fit engine, which are the
+  carry-save rows and conversion registers of the five regression sums and
+  of the roughness sum, the state of the phase unwrapping, and the rows and
+  delay words of the loop filter
+- the SRAM input pins, and the data pins of the 576 read registers that the
+  SRAM read data reaches
+
+The SE pins of the same registers fall under exceptions 4 and 6 in
+``shift``, through ``scan_en`` alone. These are 609 pins in ``u_tap`` (its
+registers and slot clock gates), 1,058 in the fit loops and 576 at the SRAM
+read registers, 2,243 in all. The report reads no parasitics, because the
+paths that an exception names do not depend on the wires. Its runs on the
+final layouts of sign-off run S7 (``make exceptions-report`` with
+``EXC_DB`` set to each database) gave the figures below.
+
+============================  =====  ===============  ===================  ======================
+Layout                        Mode   Timed endpoints  Covered (distinct)   Tap, fit-loop or SRAM
+============================  =====  ===============  ===================  ======================
+Release 1.1, run S7           func   28,690           272 (144)            none
+Release 1.1, run S7           shift  42,842           28,528 (14,264)      none
+Release 1.2 (ECO 1), run S7   func   28,702           272 (144)            none
+Release 1.2 (ECO 1), run S7   shift  42,860           28,540 (14,270)      none
+Speed grade, run S8           func   28,702           272 (144)            none
+Speed grade, run S8           shift  42,860           28,540 (14,270)      none
+============================  =====  ===============  ===================  ======================
+
+An endpoint is timed in a mode when the timer finds a constrained setup or
+hold path to it there, and a covered endpoint is counted once for each
+exception that covers it. The six spare flops of ECO 1 add their SE pins to
+exceptions 4 and 6, and their pins account for the 12 more timed endpoints
+of release 1.2 in ``func`` (D and SI) and the 18 more in ``shift`` (D, SI
+and SE). Summed over the two modes the figures are those of the sign-off
+(run S7): 28,812 covered of 71,562 timed endpoints for release 1.2 and
+28,800 of 71,532 for release 1.1. The sign-off's count of 8 exceptions takes
+in the case analysis on ``scan_en``, which it lists among the exceptions,
+beside the seven path exceptions.
+
+The speed grade (section 10) reads the same seven exceptions through its
+own constraint files, which read the common constraints, with 0.833 ns as
+the shorter period in ``func``, and adds none. Its rows come from ``make
+fse_1200-check CHECK=exceptions-report`` on the grade's layout in run S8,
+and it covers the same endpoints as release 1.2, whose six spare flops the
+grade has as ordinary registers. ``make signoff`` runs the report on each
+of the three layouts.
+
 ------------------------
 9 Power grid and IR drop
 ------------------------
@@ -1781,3 +1883,182 @@ buffer of the ``clk`` tree (``clkbuf_0_clk`` at 57.2, 91.0 um) on VDD and at
 a cell beside it on VSS. The worst SRAM drops 3.0 mV on VDD and 2.5 mV on VSS, as
 in IR-3. The block thus uses about a quarter of the 14 mV, and at the chip
 the two drops add.
+
+-------------------
+10 Speed grade 1200
+-------------------
+
+The speed grade ``fse_1200`` is release 1.2 closed at a ``clk`` period of
+0.833 ns (1.2 GHz) for a faster bin of the DSP, and is released as 1.3. Its
+function, RTL, registers and ports are those of release 1.2, and it drops
+into release 1.2's slot of the chip floorplan: the outline, pin positions
+and pin order, the SRAM columns, the M8, V8 and M9 grid on which the
+chip's supply contacts land, and the clock offset that the chip applies are
+kept. Releases 1.1 and 1.2 are built unchanged beside it.
+
+10.1 Targets
+============
+
+Every target of the block holds for the grade but the core period and the
+two edge budgets, which keep their share of the cycle, as the chip budgets
+every block of the faster bin. The targets that differ are listed below.
+
+============================================  ===============  ===============
+Target                                        Release 1.2      Grade 1200
+============================================  ===============  ===============
+``clk`` period at SS, 0.63 V, 100 C, 5% OCV   0.889 ns         0.833 ns
+Setup and hold uncertainty                    27 ps, 8 ps      27 ps, 8 ps
+``tap_*`` input and output delay (65%)        578 ps           542 ps
+``dly_*`` output delay (45%)                  400 ps           375 ps
+``apb_*``, ``scan_*``, ``apb_pclk``, shift    4.5, 10, 10 ns   4.5, 10, 10 ns
+Fit time, last beat to ``dly_valid``          960 cycles       960 cycles
+============================================  ===============  ===============
+
+The uncertainties stand for jitter and skew and do not scale with the
+period. The SLVT share, IR drop, routing layers, cell count and outline are
+the block's. The fit time is a count of cycles and stays at 889 cycles.
+
+10.2 Budgets
+============
+
+The budgets of section 8 at 0.833 ns are given below. No timing exception
+covers the tap or the fit loops, and the grade adds no exception anywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Path
+     - Budget
+     - Release 1.2
+   * - Tap pin to first flop
+     - 833 - 542 - 27 = 264 ps, less setup and port-register skew
+     - 284 ps
+   * - ``tap_grp`` flop to pin
+     - 833 - 542 - 27 = 264 ps, less clock-to-Q
+     - 284 ps
+   * - ``dly_*`` flop to pin
+     - 833 - 375 - 27 = 431 ps, less clock-to-Q
+     - 462 ps
+   * - SRAM read to register
+     - 833 - 27 - 240 = 566 ps for wire, setup and the first carry-save level
+     - 622 ps
+   * - Fit accumulators
+     - 48-bit add, clear and register in one cycle of 833 ps
+     - 889 ps
+
+In run S5 the worst tap input kept +46.9 ps at 0.889 ns and every other
+path +56.2 ps or more, so at 0.833 ns the tap inputs start with about 27 ps
+and the rest of the block near 0 ps. The grade closes by placement and
+sizing at the new period, not by a larger netlist.
+
+10.3 Sources and constraints
+============================
+
+The grade's RTL is release 1.2's: the frozen sources with the patch of ECO 1
+applied to a copy (section 6.5.4), in which the count of terms is ordinary
+logic. The testbench and vectors are those of release 1.2 and run at
+0.833 ns. The grade has files of its own, so that synthesis, layout, the
+testbench and the power check all see its period, and the files of releases
+1.1 and 1.2 do not change.
+
+=====================================  ======================================================
+File                                   Content
+=====================================  ======================================================
+``constraints/fse_1200_func.sdc``      ``func`` at 833 ps, with the tap and delay-word
+                                       budgets of section 10.1 and the block's common
+                                       constraints
+``constraints/fse_1200_shift.sdc``     ``shift``, which reads the block's shift constraints
+``flow/fse_1200.tcl``                  the grade's layout settings by stage, read after the
+                                       block's
+``build/fse_1200/design.json``         the design description of release 1.2 with a period
+                                       of 0.833 ns, written by ``scripts/grade_design.py``
+``signoff/fse_1200.toml``              sign-off with the grade's limits
+=====================================  ======================================================
+
+The same flow scripts build the block, ECO 1's base and the grade. The only
+layout setting that the grade changes is the spare reach of section 10.5.
+
+10.4 Layout
+===========
+
+The grade is laid out afresh from its own netlist by the block's flow. What
+the chip sees of the block is kept, as listed below with its reason, and
+the sign-off's ``frozen`` check holds the first four items to the DEF of
+release 1.2.
+
+- Outline, pin shapes and pin order. The side pins are spread along the
+  SRAM stack, so they stay only while the stack stays.
+- The M8, V8 and M9 grid, with 20 straps a net on M9 at a 5.4 um pitch, on
+  which the chip's contacts land (integration notes, section 6.1).
+- The SRAM columns where release 1.2 places them, each under a contact
+  column of the IR plan. The floorplan check holds their places.
+- The clock offset (section 10.6).
+
+Placement, sizing, the threshold flavour of each cell and the clock tree
+below its root follow from the new netlist, since the flow places, sizes and
+repairs it against 0.833 ns. The layout of the grade's first run (K1) met
+every timing item of the sign-off, so no placement or sizing setting was
+changed, and the flow placed SLVT on 272 cells (0.5%, against the cap of
+35%). The grid is drawn by the same script on the same floorplan, so its
+lower layers are those of release 1.2 too: the special nets of the two DEFs
+are identical, as are the places of the nine SRAMs. The abstract of the
+grade is the same file as that of release 1.2.
+
+10.5 Spare cells
+================
+
+The grade carries the 33 spare clusters of release 1.1 (section 6.5),
+placed again around its own registers. The reach of section 6.5.1 gives
+each of a fix's two wires one twentieth of the cycle, 41.65 ps at 0.833 ns::
+
+   5.87 + 1.177 L + 0.00274 L^2 = 41.65 ps  gives  L = 28.5 um
+
+The reach is set to 28.5 um (``flow/fse_1200.tcl``), and the floorplan check
+holds every register of the grade within it. With the platform's higher M2
+resistance the same wire gives 27.6 um. In the grade's layout the farthest
+register lies 26.6 um from the farthest cell of its nearest cluster, within
+both.
+
+10.6 Clock tree, offset and margins
+===================================
+
+The chip's clock offset equals the block's mean insertion delay of ``clk``
+(integration notes, section 3.1), and the port budgets count from the mean
+arrival inside the block, where the sign-off cannot see a change of it. The
+grade therefore keeps the mean insertion within 10 ps of release 1.2's
+figures, 290.2 ps at SS and 171.5 ps at FF by the clock report. The clock
+report holds it (``CLOCK_OFFSET``), and goals on the sign-off's
+``clock_arrival_clk_func_SS_ns`` and ``clock_arrival_clk_func_FF_ns`` hold
+it within 10 ps of release 1.2's 0.267 ns and 0.159 ns by the command's own
+count. The tree is built by the block's settings, with a slew of at most
+60 ps at SS on both trees.
+
+The grade keeps the block's aims: at least the flow's 5 ps of hold beyond
+the 8 ps uncertainty at FF in both modes, and a register skew of 20 ps at
+SS.
+
+10.7 Results
+============
+
+The figures below are those of the grade's layout in sign-off run S8 (run
+record "Speed grade 1200, netlist N7, layout K1 and sign-off run T6").
+
+=============================================  ==================
+Figure                                         Grade, run S8
+=============================================  ==================
+Setup slack, ``func``, SS                      +18.8 ps, tap input
+Hold slack at FF, ``func`` and ``shift``       +8.6 ps, a scan link
+Mean ``clk`` insertion, SS / FF                289.9 / 172.3 ps
+Register skew at SS                            20.6 ps
+Largest clock-tree slew at SS                  54.4 ps
+Static IR drop, VDD / VSS                      0.534% / 0.464%
+Power at the workload, TT                      103.2 mW
+SLVT share                                     0.5%
+=============================================  ==================
+
+Hold is met with 3.6 ps beyond the 5 ps margin. The skew misses its aim by
+0.6 ps, between the tap registers of slot 1 at the late end and capture
+registers of the fit engine at the early end, and is listed as open in the
+release notes. No limit binds it, and the port registers lie within 11.9 ps
+of the mean.

@@ -298,3 +298,37 @@ the chain order has changed, a generator stops with an error, and
 Only the S3 layout was used, which predates the reopened RTL. ``make
 bad-checks`` is not part of CI or of ``make signoff``, and the sign-off
 command was not run for this record.
+
+6 Checks added for the speed grade
+==================================
+
+Two checks came with the speed grade, and both were run on bad inputs made
+from the layout of release 1.1 as rebuilt in a working checkout of commit
+28b857f, with the other 19 cases (``make bad-checks``, 21 cases, every one
+failing as it must).
+
+- The clock report compares the mean insertion of ``clk`` at SS and FF with
+  a reference given in ``CLOCK_OFFSET``, within ``CLOCK_OFFSET_TOLERANCE``
+  (10 ps). The grade's reference is release 1.2's, 290.2 and 171.5 ps.
+  Case ``clock_offset`` gives release 1.1's layout a reference 20 ps below
+  its own mean::
+
+     clock_offset     exit 1   FAIL clock offset: mean insertion of clk 290.2 ps,
+                               +20.0 ps from the reference 270.2 ps, limit 10.0 ps
+
+- ``make exceptions-report`` lists the endpoints that each timing exception
+  of a mode covers, and fails when one is a tap, fit-loop or SRAM endpoint,
+  when it finds no exception, or when it cannot load the layout. Case
+  ``exception_on_tap`` adds a false path to the pin register of
+  ``tap_frame_start``::
+
+     exception_on_tap exit 1   FAIL exception 7 at fse_common.sdc:123 covers 1 tap,
+                               fit-loop or SRAM endpoints
+
+The report's other two failures (no exception, a database that cannot be
+loaded) were seen once by hand, on a truncated database and on constraints
+with the exceptions taken out, and are not cases of ``make bad-checks``.
+The report counts the SE pins of protected registers that the crossing
+bounds cover in ``shift`` apart (2,243 in release 1.2 and the grade),
+because ``scan_en`` has an input delay on both clocks, and does not fail on
+them.
