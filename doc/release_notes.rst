@@ -3,7 +3,102 @@ Burgundy-FSE release notes
 ==========================
 
 --------------
-1 Release 1.2
+1 Release 1.3
+--------------
+
+Release 1.3 is the speed grade ``fse_1200`` of release 1.2 for the faster
+bin of the DSP: the same function, RTL, registers, ports and firmware
+interface, closed at a ``clk`` period of 0.833 ns (1.2 GHz) in release
+1.2's slot of the chip floorplan. The tap budget stays at 65% of the cycle
+(542 ps) and the delay-word budget at 45% (375 ps), and every other target
+is the block's (specification, section 10, and integration notes, section 10).
+Releases 1.1 and 1.2 are unchanged, and ``make`` still builds them with the
+checksums of section 3.
+
+The grade's RTL is release 1.2's, the frozen sources with ``eco/eco1.patch``
+applied to a copy, synthesized at 0.833 ns under the grade's own
+constraints and laid out afresh by the block's flow with the grade's
+settings. What the chip sees of the block is kept, and the rest follows
+from the new netlist, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Kept from release 1.2
+     - How it is held
+   * - Outline, pin shapes and pin order, M8, V8 and M9 grid
+     - ``frozen`` against the DEF of release 1.2. The abstract
+       ``fse.lef`` is the same file as release 1.2's
+   * - SRAM columns and places, lower grid layers
+     - the same floorplan and grid scripts and settings. The SRAMs' places
+       and the special nets of the two DEFs are identical
+   * - Clock offset, the mean ``clk`` insertion at SS and FF
+     - within 10 ps of release 1.2's, by the clock report and two goals of
+       the grade's configuration. The grade's is -0.3 ps and +0.8 ps off
+   * - Function, ports, registers, testbench and vectors
+     - the RTL and locked testbench of release 1.2, run at 0.833 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Changed in release 1.3
+     - Reason
+   * - ``clk`` period 0.833 ns, tap budget 542 ps, delay-word budget
+       375 ps (``constraints/fse_1200_func.sdc``)
+     - the faster bin, with the budgets at their share of the cycle
+   * - Netlist, placement, sizing, threshold flavours, clock tree below
+       the root, routing
+     - laid out again at the new period. Synthesis met it with 0.15% more
+       area (netlist N7), and the flow chose SLVT for 0.5% of the cells
+   * - Spare reach 28.5 um, in 33 clusters placed around the grade's
+       registers
+     - a spare wire may take a twentieth of the shorter cycle
+       (specification, section 10.5)
+   * - Netlist, parasitics, timing models, resolved constraints and GDS
+     - a new layout, which the chip's timing and LVS must read
+
+**Release 1.3 is not signed off.** The grade's configuration ends in
+SIGNOFF OPEN in sign-off run S8 on one item, the general mutant bar, with
+the same five survivors as releases 1.1 and 1.2 (sections 4 and 5). Every other check, the
+``frozen`` table and both clock-arrival goals pass, and every own check
+passes on the grade's layout.
+
+The grade is compared with release 1.2 below, both from run S8, which built
+release 1.1, ECO 1 on it, and the grade in a clean checkout. Clock figures
+come from the project's clock report and the rest from the sign-off.
+
+============================================  ========================  ========================
+Figure                                        Release 1.2 (S8)          Release 1.3 (S8)
+============================================  ========================  ========================
+Period of ``clk``                             0.889 ns                  0.833 ns
+Setup slack, func, SS / FF                    +47.2 ps / +169.6 ps      +18.8 ps / +146.3 ps
+Setup slack, shift, SS                        +555.9 ps                 +434.7 ps
+Hold slack, func, SS / FF                     +34.5 ps / +5.1 ps        +25.8 ps / +8.6 ps
+Hold slack, shift, SS / FF                    +18.1 ps / +5.1 ps        +25.8 ps / +8.6 ps
+Largest clock-tree slew at SS                 53.8 ps                   54.4 ps
+Register clock skew at SS                     21.6 ps                   20.6 ps
+Mean ``clk`` insertion, SS / FF               290.2 ps / 171.5 ps       289.9 ps / 172.3 ps
+Port registers from the mean arrival          13.1 ps                   11.9 ps
+Static IR drop, VDD / VSS                     0.52% / 0.47%             0.53% / 0.46%
+Power at the workload, TT                     98.08 mW                  103.20 mW
+Leakage, TT                                   1.17 mW                   1.17 mW
+SLVT share                                    0.4%                      0.5%
+Placed cells                                  58,611                    58,785
+Cell area                                     9,739 um2                 9,761 um2
+Wire length                                   305,272 um                311,024 um
+============================================  ========================  ========================
+
+The worst setup path of both is a tap input, whose budget fell by 20 ps.
+The worst hold of the grade is a scan link inside the loop filter, at
++8.6 ps, and ``scan_en`` keeps +30.1 ps of hold at every SE pin, where
+release 1.2 held +5.1 ps on ECO 1's scan link and +5.4 ps from
+``scan_en``. The register skew misses the tree's aim of 20 ps by 0.6 ps
+(section 5).
+
+--------------
+2 Release 1.2
 --------------
 
 Release 1.2 hands Burgundy-FSE to chip integration with ECO 1, the first
@@ -29,7 +124,7 @@ release 1.1 are unchanged, the RTL and test changes stand as the patch
 in sign-off run S7 on the same single item, the general mutant bar, with the
 same five survivors, none in the logic that ECO 1 touches. The release bars
 allow no open item, so release run R3, from the release commit 6a602c6,
-ends in SIGNOFF FAIL on that item for both (sections 3 and 4).
+ends in SIGNOFF FAIL on that item for both (sections 4 and 5).
 
 The figures of the two layouts are compared below, both from run S7, which
 built release 1.1 and then ECO 1 on it. Clock slew and skew come from the
@@ -61,22 +156,32 @@ The paths of the new count keep at least +159.5 ps of setup at SS in the
 ECO stage's timing.
 
 ----------------
-2 Hand-off files
+3 Hand-off files
 ----------------
 
-``make release-notes`` writes the checksum table of a views build, and
-``make eco1-release-notes`` that of release 1.2. The table of release 1.2
-comes from the views of the ECO's layout in run S7, built in a clean clone
-of commit 16c5122. The abstract ``fse.lef`` is the same file as that of
-releases 1.0 and 1.1, and the netlists, parasitics, resolved constraints,
-timing models and GDS are new. The reference model of release 1.2 is the
-patched ``model/fse_model.py`` in ``build/eco1/src``.
+``make release-notes`` writes the checksum table of a views build, ``make
+eco1-release-notes`` that of release 1.2 and ``make fse_1200-release-notes``
+that of release 1.3. The table of release 1.3 comes from the views of the
+grade's layout in run S8, built in a clean clone of commit 28b857f. The
+abstract ``fse.lef`` is the same file as that of releases 1.0, 1.1 and 1.2,
+and the netlists, parasitics, resolved constraints, timing models and GDS
+are new. The grade's constraint sources, ``fse_1200_func.sdc`` and
+``fse_1200_shift.sdc``, go with the block's common and shift constraints,
+which they read. The reference model of release 1.3 is that of release 1.2.
 
-.. include:: release_checksums.rst
+.. include:: release_checksums_1_3.rst
+
+The table of release 1.2 comes from the views of the ECO's layout in run
+S7, built in a clean clone of commit 16c5122. The netlists, parasitics,
+resolved constraints, timing models and GDS are new against release 1.1.
+The reference model of release 1.2 is the patched ``model/fse_model.py`` in
+``build/eco1/src``. R3 and S8 built the same files again.
+
+.. include:: release_checksums_1_2.rst
 
 The views of release 1.1 came from run S5, built in a clean clone of commit
-66e2096, and its release run R2 (commit b8d0cab) gave the same files. S7
-built them again with the same checksums.
+66e2096, and its release run R2 (commit b8d0cab) gave the same files. S7,
+R3 and S8 built them again with the same checksums.
 
 .. include:: release_checksums_1_1.rst
 
@@ -87,12 +192,14 @@ checksums are kept as ``make release-notes`` wrote them then.
 .. include:: release_checksums_1_0.rst
 
 ------------------
-3 Sign-off verdict
+4 Sign-off verdict
 ------------------
 
 The verdicts of the last whole sign-off runs and of the release bars are
 given below. Every run was made in a clean clone with ``make signoff`` at
 the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
+S8 ran beside the locked limits, testbench and patch, so its ``lock`` item
+passes where earlier runs had it not applicable.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +208,18 @@ the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
    * - Run
      - Command
      - Verdict
+   * - S8, commit 28b857f (1.1)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
+       applicable: frozen, antenna, levels, faults, record
+   * - S8, commit 28b857f (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF OPEN fse_eco1 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
+   * - S8, commit 28b857f (1.3)
+     - the same run, configuration of the speed grade
+     - SIGNOFF OPEN fse_1200 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
    * - S7, commit 16c5122 (1.1)
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 27 passed; open: mutants; not
@@ -147,19 +266,25 @@ R2, S7 and R3: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
 bench-checks and views-check, and on the ECO's layout also eco1-equiv (run
 records "Sign-off run S4", "Release run R1", "Sign-off run S5", "Release
 run R2" and "ECO 1 in metal, trials X1 to X5, runs S6 and S7"). R2 rebuilt
-every view of release 1.1 with the checksums of section 2, and its record
+every view of release 1.1 with the checksums of section 3, and its record
 check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
 and figures, and R3, from the release commit 6a602c6 of 1.2, rebuilt the
-views of both releases with the checksums of section 2, with both record
+views of both releases with the checksums of section 3, with both record
 checks passing.
 
---------------
-4 Open items
---------------
+S8 ran every own check on the three layouts of releases 1.1, 1.2 and 1.3,
+with exceptions-report added on each, and every one passes (run record
+"Sign-off run S8"). It rebuilt every view of releases 1.1 and 1.2 with the
+checksums of section 3, and its figures of both equal those of S7.
 
-The items below are open in release 1.2. The first stands in
-``signoff/pending`` for both configurations, and the others are margins or
-limits of the design that no check of the command fails on.
+------------
+5 Open items
+------------
+
+The items below are open in releases 1.3, 1.2 and 1.1, with the figures
+of run S8 for each release. The first stands in ``signoff/pending`` for the
+three configurations, and the others are margins or limits of the design
+that no check of the command fails on.
 
 .. list-table::
    :header-rows: 1
@@ -167,32 +292,37 @@ limits of the design that no check of the command fails on.
 
    * - Item
      - Limit
-     - S7
+     - S8
      - Cause
-   * - Mutants caught, general bar, both configurations
+   * - Mutants caught, general bar, all three configurations
      - 26 of 30
      - 25 of 30
      - The five survivors change no output: the APB read-data clear in
        reset, a lane and the fit clock gate held open, one SRAM's write
        clock inverted, and a read of another of the 11 equal copies of the
-       solver's byte-shift register. The patched sources draw the same five,
-       none in the logic of ECO 1. The command's proof leaves them
-       undecided and its testbench may not reach inside the block, so
-       ``make bench-checks`` stands in, on the sources of each release.
+       solver's byte-shift register. The patched sources draw the same five
+       for releases 1.2 and 1.3, none in the logic of ECO 1. The command's
+       proof leaves them undecided and its testbench may not reach inside
+       the block, so ``make bench-checks`` stands in, on the sources and at
+       the period of each release.
    * - Register clock skew at SS
      - 20 ps, the tree's aim
-     - 21.6 ps
-     - The spread runs from the fit engine to the tap slots and follows the
-       placement around the tap strip, which the spare cells and the firm
-       tap pairs moved. No limit of the specification or of the sign-off
-       binds it, and the port registers lie within 14.3 ps of the mean.
-   * - Hold at FF in ``func``
+     - 21.6 ps (1.1, 1.2), 20.6 ps (1.3)
+     - The spread runs from capture registers of the fit engine to the tap
+       registers and follows the placement around the tap strip. The tree
+       builder's settings did not balance it in release 1.1, so none was
+       tried again for the grade. No limit of the specification or of the
+       sign-off binds it, the sign-off's own count gives 19.2 ps for the
+       grade, and the port registers lie within 11.9 ps of the mean
+       (13.1 ps in releases 1.1 and 1.2).
+   * - Hold at FF in ``func``, release 1.2
      - 0
      - +5.1 ps
      - ECO 1's scan link from the flop of count bit 3 to the scan flop
        after it holds 5.1 ps, at the flow's hold margin of 5 ps, where
        release 1.1 held +8.9 ps in ``func``. The block's worst hold in
-       ``shift`` was +5.2 ps already.
+       ``shift`` was +5.2 ps already. Release 1.3 holds +8.6 ps in both
+       modes.
    * - I/Q loops at long windows
      - none
      - wrong slopes pass
@@ -217,9 +347,9 @@ limits of the design that no check of the command fails on.
 The spare cells, which no fix had used in release 1.1, carry ECO 1 in
 release 1.2, and 460 of the 495 remain free.
 
--------------------------------
-5 Estimates and partial checks
--------------------------------
+------------------------------
+6 Estimates and partial checks
+------------------------------
 
 The figures below rest on estimates or on checks that ran in part, and they
 stay so in the release unless the kit changes.
@@ -239,7 +369,7 @@ stay so in the release unless the kit changes.
   same parasitics.
 
 --------------
-6 Release 1.1
+7 Release 1.1
 --------------
 
 Release 1.1 hands Burgundy-FSE to chip integration again as a hard macro,
@@ -253,7 +383,7 @@ from its commit 29887e7.
 **Release 1.1 is not signed off.** Sign-off run S5 ends in SIGNOFF OPEN on
 the same single item as release 1.0, the general mutant bar, and the
 release bars of the sign-off command allow no open item, so release run R2
-ends in SIGNOFF FAIL on that item (sections 3 and 4).
+ends in SIGNOFF FAIL on that item (sections 4 and 5).
 
 The changes are listed below with their reasons.
 

@@ -43,6 +43,14 @@ ECO stage's own timing on extracted wires. N6 is the patched RTL of ECO 1,
 synthesized as the reference of its equivalence checks, and no layout is
 built from it.
 
+N7 is the RTL of N6 synthesized at the speed grade's period of 0.833 ns
+under its own constraints (``make fse_1200-synth``). K1 is the grade's
+layout, N7 through the flow of release 1.1 with the grade's settings, in a
+working checkout with 4 threads, and T6 its sign-off run there (run record
+"Speed grade 1200, netlist N7, layout K1 and sign-off run T6"). S8 built
+release 1.1, ECO 1 and the grade in a clean checkout and signed off the
+three layouts (run record "Sign-off run S8").
+
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
 that of S3, a die of 111.942 x 179.010 µm (20,039 µm²) around a core of
@@ -515,6 +523,48 @@ sign-off judges.
      - 0
      - 12,267, 63
 
+   * - S8 (28b857f), fse
+     - sign-off, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - S8 (28b857f), fse_eco1
+     - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - S8 (28b857f), fse_1200
+     - sign-off, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+
+   * - K1
+     - final database, speed grade at 0.833 ns
+     - +23.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 12,393, 64
+   * - T6, fse_1200
+     - sign-off, speed grade, working checkout
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+
    * - X1
      - ECO 1 routed, count at stage e
      - -83.4
@@ -559,7 +609,7 @@ sign-off judges.
 2 Netlists
 ==========
 
-All six netlists were synthesized at ``LANES`` = 3 with the project's
+All seven netlists were synthesized at ``LANES`` = 3 with the project's
 synthesis make variable (``$(call SYNTHESIZE,DIR,3)``). N2 was made from a copy
 of the RTL taken into the run's own folder, because the RTL in the checkout was
 being changed during the runs, and the layout and its equivalence proof must
@@ -568,7 +618,8 @@ committed at the time, N4 after the fit engine's logic was shortened. N5
 is the RTL of commit 3c06f63, with the loop protection, and S4 made it again
 in a clean checkout with the same checksum. N6 is the RTL of N5 with the
 patch of ECO 1 (``make eco1-synth``), synthesized from the patched copy in
-``build/eco1/src``.
+``build/eco1/src``. N7 is the same RTL synthesized at 0.833 ns under
+``constraints/fse_1200_func.sdc`` (``make fse_1200-synth``).
 
 .. list-table::
    :header-rows: 1
@@ -615,6 +666,12 @@ patch of ECO 1 (``make eco1-synth``), synthesized from the patched copy in
      - 14,116
      - 10,516
      - ``f3e45a2e46f4``
+   * - N7
+     - ``29f7a339e820``
+     - 51,131
+     - 14,116
+     - 10,532
+     - ``b3128032ed19``
 
 3 Equivalence runs
 ==================

@@ -13,6 +13,20 @@ fse,setup_slack_ns,0.046858
 fse,synth_cells,50855
 fse,timed_endpoints,71532
 fse,wire_length_um,304764
+fse_1200,bench_fit_cycles,889
+fse_1200,cell_area_um2,9760.62
+fse_1200,core_area_um2,19414.9
+fse_1200,die_area_um2,20038.7
+fse_1200,excepted_endpoints,28812
+fse_1200,exceptions,8
+fse_1200,hold_slack_ns,0.008585
+fse_1200,max_delays_ns,10.833
+fse_1200,period_ns,0.833
+fse_1200,power_mw,103.197
+fse_1200,setup_slack_ns,0.018789
+fse_1200,synth_cells,51122
+fse_1200,timed_endpoints,71562
+fse_1200,wire_length_um,311024
 fse_eco1,bench_fit_cycles,889
 fse_eco1,cell_area_um2,9739.25
 fse_eco1,core_area_um2,19414.9

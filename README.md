@@ -1,4 +1,4 @@
-# Burgundy-FSE, release 1.2
+# Burgundy-FSE, release 1.3
 
 Burgundy-FSE is the front-end skew estimator of an 800G coherent DSP. It taps
 the chromatic-dispersion FFT of the neighbouring equalizer, forms three
@@ -6,53 +6,71 @@ cross-spectral statistics per bin pair over a window of 16 to 1,024 frames,
 fits the phase slope of each, and drives the four 12-bit delay words of the
 receiver's fractional-delay filters. It is a flat ASAP7 macro with a core clock
 of 1.125 GHz, an APB3 port on its own 100 MHz clock, three product lanes and
-nine 128x64 two-port SRAMs. The chip carries two copies.
+nine 128x64 two-port SRAMs. The chip carries two copies. Release 1.3 is its
+speed grade at 1.2 GHz for a faster bin of the DSP.
 
-<img src="doc/fse_layout.png" width="200" alt="Routed layout">
+<img src="doc/fse_1200_layout.png" width="200" alt="Routed layout">
 
-The picture shows the routed block of release 1.1 (run S5), which release
-1.2 keeps but for a few wires: the fit engine in the north band, and from
-west to east lane 0, lane 2 and lane 1, each beside its column of three
-SRAMs. `doc/fse_eco1_spares.png` shows the 33 clusters of spare cells, with
-the 35 cells that ECO 1 uses in a second colour.
+The picture shows the routed layout of release 1.3 (run S8), the speed
+grade: the fit engine in the north band, and from west to east lane 0,
+lane 2 and lane 1, each beside its column of three SRAMs, in the same places
+as in release 1.2. `doc/fse_eco1_spares.png` shows the 33 clusters of spare
+cells of release 1.2, with the 35 cells that ECO 1 uses in a second colour.
 
-**Status: release 1.2, not signed off.** Release 1.2 is release 1.1 with
-ECO 1, a minimum count of roughness terms in the coherence test
-(specification, section 2.9.1), made in the metal and via layers alone with
-spare cells. `make signoff` builds release 1.1 from the frozen RTL and
-scripts, makes ECO 1 on its routed database, and signs off both layouts,
-each with its own configuration. The table below gives the verdicts of
-sign-off run S7 (commit 16c5122, a clean checkout, `make signoff
-SIGNOFF_ARGS=--record`).
+**Status: release 1.3, not signed off.** Three layouts are built and signed
+off, each with its own configuration: release 1.1 from the frozen RTL and
+scripts, release 1.2 as ECO 1 in metal on release 1.1's routed database, and
+release 1.3, the speed grade `fse_1200`, which is release 1.2's RTL laid out
+again at a `clk` period of 0.833 ns in release 1.2's slot. The table below
+gives the verdicts of sign-off run S8 (commit 28b857f, a clean checkout,
+`make signoff SIGNOFF_ARGS=--record`).
 
-| Configuration | Layout | S7 verdict | Open |
+| Configuration | Layout | S8 verdict | Open |
 |---|---|---|---|
-| `signoff/fse.toml` | release 1.1, `build/flow` | SIGNOFF OPEN, 27 passed | general mutant bar, 25 of 30 (the command's) |
-| `signoff/fse_eco1.toml` | release 1.2, `build/eco1/flow` | SIGNOFF OPEN, 28 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse.toml` | release 1.1, `build/flow` | SIGNOFF OPEN, 28 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_eco1.toml` | release 1.2, `build/eco1/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_1200.toml` | release 1.3, `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
 
-In both, every check but the general mutant bar passes, and every own check
-passes on both layouts. The mutant bar catches 25 of 30 where 26 are needed,
-with the same five survivors in each draw, none in ECO 1's logic. They
-change no output of the block, the sign-off command cannot decide them on
-this design, and its testbench may not reach inside the block, so the item
-stands in `signoff/pending` as a fault of the command for both
-configurations, and `make bench-checks` stands in with checks on internal
-signals (section "Own checks"). In the configuration of ECO 1 the
-`frozen` check holds placement, base layers, ports, pins, pin order,
-outline, clock tree and grid layers to the 1.1 database, with no cell added,
-removed or moved, and `equiv` and `rtl` prove the ECO's layout equal to the
-patched RTL. The release run R3 repeated both configurations at the release
-bars from a clean clone of the release commit 6a602c6, rebuilt every view of
-both releases with the checksums of the release notes, and ends in SIGNOFF
-FAIL on the mutant item for both (28 and 29 checks passed). The release notes (`doc/release_notes.rst`) give the
-hand-off files of releases 1.2, 1.1 and 1.0 with their checksums, the
-verdicts and every open item.
+In all three, every check but the general mutant bar passes, and every own
+check passes on each layout. The mutant bar catches 25 of 30 where 26 are
+needed, with the same five survivors in each draw. They change no output of
+the block, the sign-off command cannot decide them on this design, and its
+testbench may not reach inside the block, so the item stands in
+`signoff/pending` as a fault of the command for each configuration, and
+`make bench-checks` stands in with checks on internal signals (section "Own
+checks"). The release notes
+(`doc/release_notes.rst`) give the hand-off files of releases 1.3, 1.2, 1.1
+and 1.0 with their checksums, the verdicts and every open item.
 
 The RTL of release 1.1 is frozen at commit 3c06f63, with `LANES` = 3, and
 the outline at 111.942 x 179.010 um (20,039 um2). Release 1.1 added 33
 clusters of spare cells, has every layout stage estimate and extract with
 the sign-off's resistances, and holds both clock trees to 60 ps of slew
 (specification, sections 6.5, 7.6 and 8).
+
+## Speed grade 1200
+
+Release 1.3 runs `clk` at 0.833 ns, with the tap budget at 542 ps and the
+delay-word budget at 375 ps, their share of the shorter cycle, and keeps
+every other target of the block (specification, section 10). Its RTL,
+testbench and vectors are release 1.2's, the frozen sources with the patch
+of ECO 1, so the count of terms is ordinary logic. It has its own
+constraints (`constraints/fse_1200_func.sdc`, `constraints/fse_1200_shift.sdc`),
+design description (`build/fse_1200/design.json`, written by
+`scripts/grade_design.py`) and layout settings (`flow/fse_1200.tcl`, read
+after the block's), and the block's flow scripts build it in
+`build/fse_1200`. Its views are committed in `views/fse_1200`.
+
+What the chip sees of the block is release 1.2's: the outline, pin shapes
+and pin order, the M8, V8 and M9 grid (held by the `frozen` table against
+release 1.2's DEF), the abstract `fse.lef` (the same file), the SRAM places
+and the clock offset (the mean `clk` insertion within 10 ps of release 1.2's,
+held by the clock report and two goals). The trial synthesis at 0.833 ns
+added 0.15% of area, and the first layout met every timing item, with SLVT
+on 0.5% of the cells. The run record "Speed grade 1200, netlist N7, layout
+K1 and sign-off run T6" compares the grade with release 1.2 path class by
+path class, and section "Review of speed grade 1200" of the design review
+gives the faults that the review found and what covers each.
 
 ## ECO 1
 
@@ -99,34 +117,41 @@ windows of balanced traffic.
 
 ## Targets and results
 
-The figures are those of release 1.2, from the configuration of ECO 1 in
-sign-off run S7 (`make signoff SIGNOFF_ARGS=--record` on commit 16c5122,
-built from a clean checkout), and from the project's own checks on the same
-layout. Release 1.1's configuration gave the figures of S5 in the same run,
-and the release notes compare the two layouts. `runs/` records each run, and
-`runs/eco1.rst` records ECO 1.
+The figures are those of sign-off run S8 (`make signoff
+SIGNOFF_ARGS=--record` on commit 28b857f, built from a clean checkout), from
+the configurations of the speed grade (release 1.3) and of ECO 1 (release
+1.2), and from the project's own checks on the same layouts. Release 1.1's
+configuration gave the figures of S5 and S7 again in the same run. `runs/`
+records each run, `runs/fse_1200.rst` the grade and `runs/eco1.rst` ECO 1.
 
-| Target | Specification | Measured, release 1.2 (S7) | Status |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | setup slack +47.2 ps (SS), +169.6 ps (FF) | met |
-| Hold at SS and FF, 8 ps uncertainty, func and shift | >= 0 | +18.1 ps SS, +5.1 ps FF | met |
-| Slew, capacitance, port buffers | Liberty and SDC | no violation | met |
-| Fit time, last beat to dly_valid | <= 960 cycles | 889 cycles | met |
-| Cells (planned about 52,000) | <= 104,000 | 50,819 synthesized from the patched RTL, 58,611 placed with 495 spare cells, 35 of them used by ECO 1 | met |
-| Spare cells, register to nearest cluster | <= 29 um (specification) | 33 clusters, 26.43 um | met |
-| ECO 1 in metal: cells added, removed, moved | 0 | 0, 0, 0; 66 nets rerouted on M1 to M7 | met |
-| SLVT share | <= 35% | 0.4% (238 of 58,611 cells) | met |
-| Outline, 1.6 tall to 1 wide, 53% starting utilization | 19,900 to 20,040 um2 | 111.942 x 179.010 um (20,039 um2), 54.4% at the floorplan | met |
-| Signals on M1 to M7, grid on M8 and M9 | | routing check passes | met |
-| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.52% (3.64 mV) VDD, 0.47% (3.27 mV) VSS | met, estimate |
-| Port registers against the mean clock arrival | <= 30 ps | 14.3 ps | met |
-| Clock slew at every tree pin, every corner and mode | <= 60 ps | 53.8 ps (SS) | met |
-| Register clock skew at SS | 20 ps (the tree's aim) | 21.6 ps | missed by 1.6 ps, no limit |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | met |
-| Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass, 99.4% lines, 98.6% branches | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | open (command) |
-| Equivalence and RTL match of the final netlist | proof | pass, against the patched RTL | met |
-| Committed LEF and Liberty equal to the rebuilt ones | equal, Liberty within 1% | pass (`views/eco1`) | met |
+| Target | Specification | Release 1.3 (S8, `fse_1200`) | Release 1.2 (S8, `fse_eco1`) | Status |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.833 ns (1.3), 0.889 ns (1.2) | setup slack +18.8 ps (SS), +146.3 ps (FF) | +47.2 ps (SS), +169.6 ps (FF) | met |
+| Tap budget, delay-word budget | 542 / 375 ps (1.3), 578 / 400 ps (1.2) | worst path a tap input | worst path a tap input | met |
+| Hold at SS and FF, 8 ps uncertainty, func and shift | >= 0 | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
+| Slew, capacitance, port buffers | Liberty and SDC | no violation | no violation | met |
+| Fit time, last beat to dly_valid | <= 960 cycles | 889 cycles | 889 cycles | met |
+| Cells (planned about 52,000) | <= 104,000 | 51,122 synthesized, 58,785 placed with 495 spare cells | 50,819 synthesized, 58,611 placed, 35 spares used by ECO 1 | met |
+| Spare cells, register to nearest cluster | <= 28.5 um (1.3), 29 um (1.2) | 33 clusters, 26.6 um | 33 clusters, 26.4 um | met |
+| Slot of release 1.2: ports, pins, pin order, outline, M8/V8/M9 | unchanged (`frozen`) | unchanged, abstract the same file | — | met |
+| Clock offset, mean `clk` insertion SS / FF | within 10 ps of 290.2 / 171.5 ps | 289.9 / 172.3 ps | 290.2 / 171.5 ps | met |
+| SLVT share | <= 35% | 0.5% (272 of 58,785 cells) | 0.4% (238 of 58,611 cells) | met |
+| Outline, 1.6 tall to 1 wide, 53% starting utilization | 19,900 to 20,040 um2 | 111.942 x 179.010 um (20,039 um2), 54.5% at the floorplan | the same outline, 54.4% | met |
+| Signals on M1 to M7, grid on M8 and M9 | | routing check passes | routing check passes | met |
+| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.53% (3.74 mV) VDD, 0.46% (3.25 mV) VSS | 0.52% VDD, 0.47% VSS | met, estimate |
+| Power at the workload, TT | | 103.2 mW, leakage 1.17 mW | 98.08 mW, leakage 1.17 mW | recorded |
+| Port registers against the mean clock arrival | <= 30 ps | 11.9 ps | 13.1 ps | met |
+| Clock slew at every tree pin, every corner and mode | <= 60 ps | 54.4 ps (SS) | 53.8 ps (SS) | met |
+| Register clock skew at SS | 20 ps (the tree's aim) | 20.6 ps | 21.6 ps | missed by 0.6 and 1.6 ps, no limit |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | the same | met |
+| Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass at 0.833 ns, 99.4% lines, 98.6% branches | pass, 99.4%, 98.6% | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | open (command) |
+| Equivalence and RTL match of the final netlist | proof | pass | pass, against the patched RTL | met |
+| Committed LEF and Liberty equal to the rebuilt ones | equal, Liberty within 1% | pass (`views/fse_1200`) | pass (`views/eco1`) | met |
+
+No timing exception covers a tap, fit-loop or SRAM path in any
+configuration (`make exceptions-report`, specification, section 8.1), and
+the speed grade adds no exception.
 
 The SRAMs have a typical timing view only, so every path through them is an
 estimate, as are power and IR drop. The sign-off counts each SRAM at its
@@ -148,7 +173,16 @@ runs the sign-off command's early constraint check on the placed DEF, and
 proves the placed netlist equal to the RTL. It then applies the patch of
 ECO 1 to a copy of the sources and runs the patched model's tests, the
 check of the patched vectors, the patched testbench with its coverage and
-mutants, and the new cases on the frozen RTL, where they must fail.
+mutants, and the new cases on the frozen RTL, where they must fail. Last,
+it runs the speed grade's `lock`, `design` and `bench` items, so the
+patched testbench runs at 0.833 ns.
+
+CI leaves to `make signoff` everything after global placement of release
+1.1: routing, ECO 1's layout and the grade's synthesis and layout, every
+timing, layout, power, DRC and LVS item of the sign-off command on the three
+layouts, the grade's coverage, mutants, `frozen` table and goals, and the
+own checks on the routed layouts (clock report, scan shift, reset
+simulation, SLVT share, views check and exceptions report).
 
 The other targets are listed below.
 
@@ -160,13 +194,19 @@ The other targets are listed below.
 | `make synth`, `make equiv` | synthesis into `build/synth/` and its proof against the RTL |
 | `make place`, `make route`, `make eco`, `make final`, `make gds` | layout stages into `build/flow/`, each restarted when its inputs' content changes |
 | `make views`, `make views-update`, `make views-check` | hand-off views in `build/views/`, the committed views in `views/` written again, the timing models checked against the block |
-| `make release-notes` | checksums of the views in `doc/release_checksums.rst` |
-| `make signoff` | release 1.1 and ECO 1 to GDS and views, the sign-off run of each configuration and every own check on both layouts |
+| `make release-notes` | checksums of the views of release 1.1 in `doc/release_checksums_1_1.rst` |
+| `make signoff` | release 1.1, ECO 1 and the speed grade to GDS and views, the sign-off run of each configuration and every own check on each layout. `make signoff-fse`, `signoff-eco1` and `signoff-fse_1200` run one configuration |
+| `make path-classes`, `make exceptions-report` | the worst setup and hold of each class of paths, and the endpoints that each timing exception covers |
 | `make eco1-src`, `make eco1-synth`, `make eco1-equiv` | the patched sources in `build/eco1/src`, their synthesis and its proof |
 | `make eco1`, `make eco1-gds`, `make eco1-views`, `make eco1-picture` | ECO 1 on the routed 1.1 database, its GDS, views and picture in `build/eco1` |
 | `make eco1-bench`, `make eco1-mutants`, `make eco1-frozen-rtl` | the patched testbench through the sign-off command, and the new cases on the frozen RTL, where they must fail |
 | `make eco1-check CHECK=name` | one own check on the ECO's layout |
 | `make eco1-views-update`, `make eco1-release-notes` | the committed views of release 1.2 and their checksums |
+| `make fse_1200-synth`, `make fse_1200-equiv` | the speed grade's synthesis at 0.833 ns into `build/fse_1200/synth` and its proof against the RTL |
+| `make fse_1200-place`, `make fse_1200`, `make fse_1200-gds`, `make fse_1200-views`, `make fse_1200-picture` | the grade's layout stages, GDS, views and picture in `build/fse_1200` |
+| `make fse_1200-bench` | the grade's `lock`, `design` and `bench` items |
+| `make fse_1200-check CHECK=name` | one own check on the grade's layout |
+| `make fse_1200-views-update`, `make fse_1200-release-notes` | the committed views of release 1.3 and their checksums |
 | `make bad-checks` | every own check run on bad inputs, each of which must fail |
 
 Make `build/` a link to a folder outside the checkout if builds should be
@@ -177,8 +217,8 @@ kept apart from it.
 - `signoff`, the sign-off command. Only its SIGNOFF PASS signs the block off.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step that each one runs.
-- OpenROAD (pictures), KLayout (GDS merge), Verilator and Python 3.11 with
-  pytest. The ASAP7 platform of OpenROAD-flow-scripts is read where it is
+- OpenROAD (pictures), ImageMagick (the README's picture), KLayout (GDS
+  merge), Verilator and Python 3.11 with pytest. The ASAP7 platform of OpenROAD-flow-scripts is read where it is
   installed (`$FLOW_HOME/platforms/asap7`).
 
 ## Own checks
@@ -197,8 +237,12 @@ lands and what `apb_prdata` shows after `apb_presetn`, and
 the layout of ECO 1 the floorplan check also counts the spare cells in use
 and requires each used spare flop to be on a scan chain with `scan_en` on
 its SE, the scan shift runs through the longer chains, and the reset
-simulation runs on the patched RTL. Each
-check was seen to fail on bad inputs (`make bad-checks`, run record "Own
+simulation runs on the patched RTL. On the speed grade the clock report
+also holds the mean `clk` insertion within 10 ps of release 1.2's, and
+the floorplan check holds the grade's spare reach of 28.5 um.
+`scripts/exception_endpoints.tcl` lists the endpoints that each timing
+exception covers, in each mode, and fails where one is a tap, fit-loop or
+SRAM endpoint. Each check was seen to fail on bad inputs (`make bad-checks`, run record "Own
 checks on bad inputs"). The block is flat, so no timing across a hierarchy
 is needed.
 
@@ -209,4 +253,6 @@ is needed.
 - `doc/interface.rst`, the ports and registers, enough to verify from
 - `doc/integration.rst`, notes for the chip's top level
 - `doc/design_review.rst`, the review findings and what covers each
+- `doc/release_notes.rst`, the releases with their hand-off files,
+  checksums, verdicts and open items
 - `runs/runs.rst`, the runs table, and a record of each run that decided something
