@@ -61,7 +61,8 @@ from the new netlist, as listed below.
 
 **Release 1.3 is not signed off.** The grade's configuration ends in
 SIGNOFF OPEN in sign-off run S8 on one item, the general mutant bar, with
-the same five survivors as releases 1.1 and 1.2 (sections 4 and 5). Every other check, the
+the same five survivors as releases 1.1 and 1.2, and release run R4, from
+the release commit f87d1c5, ends in SIGNOFF FAIL on it (sections 4 and 5). Every other check, the
 ``frozen`` table and both clock-arrival goals pass, and every own check
 passes on the grade's layout.
 
@@ -198,8 +199,8 @@ checksums are kept as ``make release-notes`` wrote them then.
 The verdicts of the last whole sign-off runs and of the release bars are
 given below. Every run was made in a clean clone with ``make signoff`` at
 the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
-S8 ran beside the locked limits, testbench and patch, so its ``lock`` item
-passes where earlier runs had it not applicable.
+S8 and R4 ran beside the locked limits, testbench and patch, so their
+``lock`` item passes where earlier runs had it not applicable.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +209,18 @@ passes where earlier runs had it not applicable.
    * - Run
      - Command
      - Verdict
+   * - R4, commit f87d1c5 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF FAIL fse (not signed off): 29 passed; failed: mutants; not
+       applicable: frozen, antenna, levels, faults
+   * - R4, commit f87d1c5 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF FAIL fse_eco1 (not signed off): 30 passed; failed: mutants;
+       not applicable: antenna, levels, faults
+   * - R4, commit f87d1c5 (1.3)
+     - the same run, configuration of the speed grade
+     - SIGNOFF FAIL fse_1200 (not signed off): 30 passed; failed: mutants;
+       not applicable: antenna, levels, faults
    * - S8, commit 28b857f (1.1)
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
@@ -275,7 +288,10 @@ checks passing.
 S8 ran every own check on the three layouts of releases 1.1, 1.2 and 1.3,
 with exceptions-report added on each, and every one passes (run record
 "Sign-off run S8"). It rebuilt every view of releases 1.1 and 1.2 with the
-checksums of section 3, and its figures of both equal those of S7.
+checksums of section 3, and its figures of both equal those of S7. R4, from
+the release commit f87d1c5 of 1.3, rebuilt all 46 views of the three
+releases with the checksums of section 3, with the three record checks and
+every own check passing (run record "Release run R4").
 
 ------------
 5 Open items

@@ -9,9 +9,9 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S7 are whole sign-off runs, each in a clean checkout of the commit
-named with it, and R1, R2 and R3 are the release runs of releases 1.0, 1.1
-and 1.2. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
+Runs S1 to S8 are whole sign-off runs, each in a clean checkout of the commit
+named with it, and R1 to R4 are the release runs of releases 1.0, 1.1, 1.2
+and 1.3. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
 hold in both modes and buffers every port. S4 took a layout built from N5 by
 the flow of its own commit, with the grid closed against the chip's contact
@@ -49,7 +49,8 @@ layout, N7 through the flow of release 1.1 with the grade's settings, in a
 working checkout with 4 threads, and T6 its sign-off run there (run record
 "Speed grade 1200, netlist N7, layout K1 and sign-off run T6"). S8 built
 release 1.1, ECO 1 and the grade in a clean checkout and signed off the
-three layouts (run record "Sign-off run S8").
+three layouts (run record "Sign-off run S8"), and R4 repeated it at the
+release bars from the release commit of 1.3 (run record "Release run R4").
 
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
@@ -541,6 +542,31 @@ sign-off judges.
      - 12,267, 63
    * - S8 (28b857f), fse_1200
      - sign-off, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+
+   * - R4 (f87d1c5), fse
+     - release bars, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - R4 (f87d1c5), fse_eco1
+     - release bars, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - R4 (f87d1c5), fse_1200
+     - release bars, speed grade
      - +18.8
      - 0
      - +8.6
