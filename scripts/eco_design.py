@@ -18,6 +18,8 @@ def moved(path, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="patched copy of the sources, from the project root")
+    parser.add_argument("--cases", default="tests/cases",
+                        help="vector folder of the bench's runs, in the copy where the copy holds it")
     parser.add_argument("--out", required=True, help="design description to write")
     args = parser.parse_args()
 
@@ -27,8 +29,9 @@ def main():
     design["files"] = [moved(path, args.source) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
-    bench["data"] = [moved(path, args.source) for path in bench["data"]]
-    cases = moved("tests/cases", args.source).rstrip("/")
+    cases = moved(args.cases, args.source).rstrip("/")
+    bench["data"] = [cases if path.rstrip("/") == "tests/cases" else moved(path, args.source)
+                     for path in bench["data"]]
     bench["plusargs"] = ["%s +cases=%s" % (words, cases) for words in bench["plusargs"]]
     design["model"] = moved(design["model"], args.source)
 
