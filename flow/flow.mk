@@ -259,3 +259,22 @@ equiv-placed: $(FLOW_BUILD)/6_place.v
 	$(call PROVE_LAYOUT,$(FLOW_BUILD)/6_place.v,$(FLOW_BUILD)/equiv_placed,$(FLOW_LANES),$(FLOW_RTL))
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Global-route overflow of a placed trial
+# ----------------------------------------------------------------------------
+TRIAL_DB  ?= $(FLOW_BUILD)/4_place_scan.odb
+TRIAL_OUT ?= $(basename $(TRIAL_DB)).groute.rpt
+
+groute-trial: $(TRIAL_DB)
+	@TRIAL_DB=$(TRIAL_DB) TRIAL_OUT=$(TRIAL_OUT) $(FLOW_RUN) -log $(basename $(TRIAL_OUT)).log \
+	  scripts/trial_groute.tcl > /dev/null
+	@cat $(TRIAL_OUT)
+
+# The first global placement of a floorplan, for comparisons
+compare-first: $(FLOW_BUILD)/4_place_scan.odb
+	@echo "first global placement in $(FLOW_BUILD), region fill:"
+	@grep -A1 'GPL-0014' $(FLOW_BUILD)/4_place_scan.log | grep -o 'Region name: .*\|Utilization: .*' | paste - -
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TRIAL_DB=$< groute-trial
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) PATHS_DB=$< PATHS_ESTIMATE=1 \
+	  PATHS_DIR=$(FLOW_BUILD)/paths_first path-classes | sed -n '1,16p'

@@ -11,6 +11,7 @@ load_stage $build_dir/7_cts.odb {slow fast}
 # Global route
 # ----------------------------------------------------------------------------
 set_global_routing_layer_adjustment [join $signal_layers -] $groute_adjustment
+file delete $build_dir/8_groute.congestion.rpt
 # Without -allow_congestion an overflow stops the stage here.
 global_route -verbose -congestion_report_file $build_dir/8_groute.congestion.rpt
 
@@ -39,6 +40,19 @@ check_placement
 global_route -start_incremental
 global_route -verbose -end_incremental -congestion_report_file $build_dir/8_groute.congestion.rpt
 estimate_parasitics -global_routing
+
+# The incremental route ends without an error where it leaves an overflow,
+# so its report, which the router writes only where it finds congestion, is
+# read here.
+set congestion 0
+if {[file exists $build_dir/8_groute.congestion.rpt]} {
+  set channel [open $build_dir/8_groute.congestion.rpt]
+  set congestion [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+if {$congestion} {
+  error "global routing left $congestion congested gcell edges (8_groute.congestion.rpt)"
+}
 
 write_db $build_dir/8_groute.odb
 write_def $build_dir/8_groute.def

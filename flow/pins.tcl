@@ -72,7 +72,16 @@ foreach name [lsearch -all -inline -glob $port_names tap_*] {
 }
 set west_pins [linsert $west_pins [expr {[llength $west_pins] / 2}] {*}$west_rest]
 
+# A span longer than the stack reaches into the north band's west end, at a
+# whole number of tracks between pins.
 set pitch [expr {($stack_y2 - $stack_y1) / [llength $west_pins]}]
+if {$west_pin_span > $stack_y2 - $stack_y1} {
+  set track_pitch [lindex $pin_track_side 1]
+  set pitch [expr {ceil($west_pin_span / [llength $west_pins] / $track_pitch - 1e-6) * $track_pitch}]
+}
+if {$pitch < $pin_pitch_min - 1e-6} {
+  error [format "west pins at a pitch of %.3f um, below the minimum of %.3f um" $pitch $pin_pitch_min]
+}
 set index 0
 foreach name $west_pins {
   place_side_pin $name 0 [on_track [expr {$stack_y1 + ($index + 0.5) * $pitch}] $pin_track_side]
@@ -113,9 +122,15 @@ foreach group $scan_groups {
 }
 
 # The clock, reset and scan enable sit at the middle, the root of their trees.
+# With south_centre_clear they step east along the tracks until they stand
+# the minimum pitch clear of the scan pair under the middle.
 set index 0
 foreach name $south_centre {
   set x [on_track [expr {$die_width / 2.0 + ($index - ([llength $south_centre] - 1) / 2.0) * 2.0 * $pin_pitch_min}] $pin_track_south]
+  while {$south_centre_clear && [llength [lsearch -all -inline -not -exact [lmap used $taken {
+      expr {abs($used - $x) < $pin_pitch_min - 0.001}}] 0]]} {
+    set x [expr {$x + [lindex $pin_track_south 1]}]
+  }
   place_south_pin $name $x
   lappend taken $x
   incr index

@@ -87,6 +87,15 @@ set sram_columns     {{0 R0 west} {2 R0 west} {1 R0 west}}
 set sram_lane_regexp {lane[^0-9]*([0-9]+)}
 set sram_stack_gap   0.0
 
+# A column names a lane and takes all of its SRAMs, unless this list gives
+# the lane and statistic of each column's SRAMs by the column's name.
+set sram_column_members {}
+set sram_stat_regexp    {g_stat[^0-9]*([0-9]+)}
+
+# Pitch of the columns back from the east one (um), or 0 to share the width
+# that they leave equally among the lane regions
+set sram_column_pitch 0
+
 # Gap between a west-facing column and an east-facing one after it, which
 # stand back to back (no such pair in this floorplan)
 set sram_back_gap    0.0
@@ -102,9 +111,19 @@ set sram_y_grid      2.160
 # wider by the strip of tap pin flops.
 set tap_strip_width  6.0
 
+# 1 holds the tap input flops to that strip in global placement.
+set tap_strip_region 0
+
 # Placement region of each lane's cells in global placement, none or
 # INCLUSIVE. The regions go before legalization.
 set lane_region_type INCLUSIVE
+
+# Registers of each region by name, in the order listed, or by the lane in
+# their name when the list is empty
+set region_registers {}
+
+# Regions that also take the gates feeding only their registers
+set region_load_owned {}
 
 # Share of the core's height above the SRAM stack, for the fit engine, the
 # solver and the loop filter
@@ -134,10 +153,18 @@ set pin_track_south  {0.012 0.048}
 set tap_bus_order    {tap_xk_i tap_xm_i tap_xk_q tap_xm_q tap_yk_i tap_ym_i tap_yk_q tap_ym_q}
 set tap_slot_bits    10
 
+# Least span of the west pins from the stack's base (um), where the stack
+# is too short to take them at the minimum pitch, or 0 for the stack alone
+set west_pin_span    0
+
 # South pins, as fractions of the edge
 set apb_span         {0.04 0.47}
 set south_centre     {scan_en clk rst_n}
 set scan_pair_gap    0.432
+
+# The block's centre pins take no account of the scan pair under the middle
+# (clk stands 0.192 um from scan_out[7]). 1 keeps them the minimum pitch clear.
+set south_centre_clear 0
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -434,10 +461,10 @@ proc load_mode {mode} {
 }
 
 # ----------------------------------------------------------------------------
-# Speed grade
+# Speed grade and derivative
 # ----------------------------------------------------------------------------
-# A speed grade's settings, by stage, replace the values above. FLOW_GRADE
-# names its file, and is empty for the block.
+# A speed grade's or a derivative's settings, by stage, replace the values
+# above. FLOW_GRADE names its file, and is empty for the block.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   source $::env(FLOW_GRADE)
 }

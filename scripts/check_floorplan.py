@@ -73,6 +73,15 @@ def read_settings(path):
         "sram_y_grid": float(value("sram_y_grid")),
         "fit_band_share": float(value("fit_band_share")),
         "sram_columns": [split(column) for column in split(value("sram_columns"))],
+        "sram_column_members": split(value("sram_column_members")),
+        "sram_stat_regexp": value("sram_stat_regexp"),
+        "sram_column_pitch": float(value("sram_column_pitch")),
+        "region_registers": split(value("region_registers")),
+        "west_pin_span": float(value("west_pin_span")),
+        "south_centre_clear": int(value("south_centre_clear")),
+        "pin_pitch_min": float(value("pin_pitch_min")),
+        "pin_track_side": [float(word) for word in split(value("pin_track_side"))],
+        "pin_track_south": [float(word) for word in split(value("pin_track_south"))],
         "scan_chains": int(value("scan_chains")),
         "scan_groups": [split(group) for group in split(value("scan_groups"))],
         "signal_layers": split(value("signal_layers")),
@@ -97,6 +106,18 @@ def read_settings(path):
     settings["spare_cells"] = dict(zip(cells[0::2], (int(count) for count in cells[1::2])))
     pins = settings["spare_high_pins"]
     settings["spare_high_pins"] = {master: split(names) for master, names in zip(pins[0::2], pins[1::2])}
+
+    # Members of each column as lane and statistic, and the register pattern
+    # of each region, in the order given
+    members = settings["sram_column_members"]
+    if len(members) % 2:
+        raise InputError("settings %s: sram_column_members is not a list of columns and members" % path)
+    settings["sram_column_members"] = {
+        key: [tuple(split(member)) for member in split(listed)] for key, listed in zip(members[0::2], members[1::2])}
+    patterns = settings["region_registers"]
+    if len(patterns) % 2:
+        raise InputError("settings %s: region_registers is not a list of regions and patterns" % path)
+    settings["region_registers"] = list(zip(patterns[0::2], patterns[1::2]))
     return settings
 
 
@@ -390,9 +411,13 @@ def check_srams(report, placed, macros, settings):
         columns[round(box[0], 3)].append(name)
     ordered = sorted(columns)
     lanes = {}
+    stats = {}
     for name in srams:
         match = re.search(settings["sram_lane_regexp"], name.replace("\\", ""))
         lanes[name] = match.group(1) if match else None
+        match = re.search(settings["sram_stat_regexp"], name.replace("\\", ""))
+        stats[name] = match.group(1) if match else None
+    members = settings["sram_column_members"]
 
     expected = settings["sram_columns"]
     heights = [len(columns[x]) for x in ordered]
@@ -410,13 +435,22 @@ def check_srams(report, placed, macros, settings):
     for index, (x, (lane, orientation, facing)) in enumerate(zip(ordered, expected)):
         names = sorted(columns[x])
         orient = DEF_ORIENTATION.get(orientation)
-        wrong_lane = [name for name in names if lanes[name] != lane]
+        if members:
+            wrong_lane = [name for name in names if (lanes[name], stats[name]) not in members.get(lane, [])]
+        else:
+            wrong_lane = [name for name in names if lanes[name] != lane]
         wrong_orient = [name for name in names if srams[name]["orient"] != orient]
         wrong_facing = [name for name in names if pin_side(placed, master, srams[name]["orient"]) != facing]
         wrong_turn = sorted(set(wrong_orient + wrong_facing))
-        report.result("sram column %d lane" % index, not wrong_lane,
-                      "%d SRAMs at x %.3f, all of lane %s%s" %
-                      (len(names), x, lane, "; of another lane: " + " ".join(wrong_lane) if wrong_lane else ""))
+        if members:
+            report.result("sram column %d lane" % index, not wrong_lane,
+                          "%d SRAMs at x %.3f, all of column %s (lane and statistic %s)%s" %
+                          (len(names), x, lane, ", ".join("%s/%s" % member for member in members.get(lane, [])),
+                           "; of another column: " + " ".join(wrong_lane) if wrong_lane else ""))
+        else:
+            report.result("sram column %d lane" % index, not wrong_lane,
+                          "%d SRAMs at x %.3f, all of lane %s%s" %
+                          (len(names), x, lane, "; of another lane: " + " ".join(wrong_lane) if wrong_lane else ""))
         report.result("sram column %d turn" % index, not wrong_turn and orient is not None,
                       "%s with pins facing %s%s" %
                       (orientation, facing, "; turned otherwise: " + " ".join(wrong_turn) if wrong_turn else ""))
@@ -432,6 +466,14 @@ def check_srams(report, placed, macros, settings):
             report.result("sram back to back", low - 0.001 <= gap <= low + settings["sram_pin_grid"],
                           "columns %d and %d %.3f um apart, the settings give %.3f and a pin grid of %.3f" %
                           (index, index + 1, gap, low, settings["sram_pin_grid"]))
+
+    # Columns at a fixed pitch lie under the chip's columns of contacts.
+    pitch = settings["sram_column_pitch"]
+    if pitch > 0:
+        steps = [pin_edges[index + 1][2] - pin_edges[index][2] for index in range(len(pin_edges) - 1)]
+        report.result("sram column pitch", all(abs(step - pitch) < 0.001 for step in steps),
+                      "columns %s um apart, the settings give %.3f" %
+                      (", ".join("%.3f" % step for step in steps), pitch))
 
     # The stack leaves the fit band above it.
     stack_y1 = min(box[1] for box in boxes.values())
@@ -457,6 +499,14 @@ def lane_regions(pin_edges, core):
     return regions
 
 
+def region_of(settings, name):
+    # The first pattern of the settings that matches, or the lane in the name
+    if settings["region_registers"]:
+        return next((key for key, pattern in settings["region_registers"] if re.search(pattern, name)), None)
+    match = re.match(r"g_lane\[(\d+)\]\.", name)
+    return match.group(1) if match else None
+
+
 def check_lanes(report, placed, macros, settings, pin_edges):
     if not pin_edges:
         report.result("lane regions", False, "no SRAM columns to measure from")
@@ -466,19 +516,19 @@ def check_lanes(report, placed, macros, settings, pin_edges):
     for name, component in placed["components"].items():
         if component["master"] == settings["sram_master"]:
             continue
-        match = re.match(r"g_lane\[(\d+)\]\.", name.replace("\\", ""))
-        if not match or match.group(1) not in regions or not re.match(r"(SDF|DFF|ICG)", component["master"]):
+        region = region_of(settings, name.replace("\\", ""))
+        if region not in regions or not re.match(r"(SDF|DFF|ICG)", component["master"]):
             continue
         box = placed_box(placed, component, macros)
         centre = (box[0] + box[2]) / 2.0
-        x1, x2 = regions[match.group(1)]
-        counts[match.group(1)][0] += 1
+        x1, x2 = regions[region]
+        counts[region][0] += 1
         if x1 <= centre <= x2:
-            counts[match.group(1)][1] += 1
+            counts[region][1] += 1
     shares = {lane: inside / float(total) for lane, (total, inside) in counts.items()}
     report.result("lane regions", len(shares) == len(regions) and min(shares.values()) >= LANE_SHARE,
-                  "registers of each lane beside its own SRAM pins: %s, at least %d%%" %
-                  (", ".join("lane %s %.1f%% (x %.1f to %.1f)" % (lane, 100 * shares.get(lane, 0.0),
+                  "registers of each region beside its own SRAM pins: %s, at least %d%%" %
+                  (", ".join("%s %.1f%% (x %.1f to %.1f)" % (lane, 100 * shares.get(lane, 0.0),
                                                                    regions[lane][0], regions[lane][1])
                              for lane in sorted(regions)), round(100 * LANE_SHARE)))
 
@@ -581,6 +631,49 @@ def check_pins(report, placed, settings, sram_boxes):
             places = sorted(position[name] for name in names)
             if places[-1] - places[0] != len(places) - 1:
                 split.append("%s bit %d" % (bus, bit))
+    # Pins of an edge on the tracks of their layer, at the minimum pitch or more
+    tracks = {"west": settings["pin_track_side"], "east": settings["pin_track_side"],
+              "south": settings["pin_track_south"]}
+    edges = defaultdict(list)
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["places"]:
+            continue
+        x, y = (microns(placed, value) for value in pin["places"][0])
+        if abs(x - die[0]) < 0.5:
+            edges["west"].append((y, name))
+        elif abs(x - die[2]) < 0.5:
+            edges["east"].append((y, name))
+        elif abs(y - die[1]) < 0.5:
+            edges["south"].append((x, name))
+    # The block's south centre pins were placed without regard to the middle
+    # scan pair, so its south edge is held to the minimum pitch only where
+    # the settings clear them.
+    problems = []
+    figures = []
+    unheld = []
+    for edge in ("west", "east", "south"):
+        places = sorted(edges[edge])
+        offset, pitch = tracks[edge]
+        off_track = [name for place, name in places if abs((place - offset) / pitch - round((place - offset) / pitch)) > 0.01]
+        steps = [second[0] - first[0] for first, second in zip(places, places[1:])]
+        closest = min(steps) if steps else 0.0
+        if off_track:
+            problems.append("%s off track: %s" % (edge, " ".join(off_track[:3])))
+        if steps and closest < settings["pin_pitch_min"] - 0.001:
+            if edge == "south" and not settings["south_centre_clear"]:
+                unheld.append("south pins %.3f um apart, not held to the minimum (south_centre_clear 0)" % closest)
+            else:
+                problems.append("%s pins %.3f um apart" % (edge, closest))
+        figures.append("%s %.3f" % (edge, closest))
+    report.result("pin pitch", not problems,
+                  "closest pins %s um, at least %.3f, on the tracks of their layer%s" %
+                  (", ".join(figures), settings["pin_pitch_min"], "; " + "; ".join(problems + unheld) if problems + unheld else ""))
+    if settings["west_pin_span"] > 0:
+        span = (west[-1][0] - west[0][0]) if west else 0.0
+        report.result("west pin span", span + settings["pin_pitch_min"] >= settings["west_pin_span"] - 0.001,
+                      "tap pins over %.3f um, %.3f with a pitch at the ends, at least %.3f" %
+                      (span, span + settings["pin_pitch_min"], settings["west_pin_span"]))
+
     report.result("tap slots interleaved", not split,
                   "slots of each bus bit adjacent along the west edge%s" %
                   ("; apart: " + ", ".join(split[:5]) if split else ""))
