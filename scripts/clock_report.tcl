@@ -238,13 +238,66 @@ if {[info exists ::env(CLOCK_OFFSET)] && $::env(CLOCK_OFFSET) ne ""} {
   }
 }
 
-# Macro clock pins against the mean of their clock's registers
+# Macro clock pins against the mean of their clock's registers. Each pin's
+# own branch is followed back through single-load buffers to the tree net
+# that it shares with other sinks, so that the offset splits into the
+# branch point's and the branch's own delay.
+proc branch_of {pin_name} {
+  set inst [$::block findInst [file dirname $pin_name]]
+  set net [[$inst findITerm [file tail $pin_name]] getNet]
+  set cells 0
+  while {1} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ($loads > 1 && $cells > 0)} {
+      break
+    }
+    set gate [$driver getInst]
+    set inputs [lsearch -all -inline -not [lmap iterm [$gate getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : ""}}] ""]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    incr cells
+    set net [[lindex $inputs 0] getNet]
+    set branch_pin "[$gate getName]/[[[lindex $inputs 0] getMTerm] getName]"
+  }
+  if {$cells == 0} {
+    return ""
+  }
+  return [list $branch_pin $cells]
+}
+
+set macro_offsets {}
 foreach name [lsort $sink_pins] {
   set inst [$block findInst [file dirname $name]]
-  if {[[$inst getMaster] isBlock]} {
-    note [format "macro     %-56s %6.1f ps, %+6.1f from the mean, slew %5.1f ps" $name \
-      $arrival($name) [expr {$arrival($name) - $mean($sink_clock($name))}] $slew($name)]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set clock_mean $mean($sink_clock($name))
+  set offset [expr {$arrival($name) - $clock_mean}]
+  lappend macro_offsets $offset
+  note [format "macro     %-56s %6.1f ps, %+6.1f from the mean, slew %5.1f ps" $name \
+    $arrival($name) $offset $slew($name)]
+  set branch [branch_of $name]
+  if {$branch ne ""} {
+    lassign $branch branch_pin cells
+    set start [get_property [get_pins $branch_pin] arrival_max_rise]
+    note [format "          branch of %d cells from %s at %+6.1f ps from the mean, %5.1f ps in the branch" \
+      $cells $branch_pin [expr {$start - $clock_mean}] [expr {$arrival($name) - $start}]]
+  }
+}
+if {[llength $macro_offsets]} {
+  set macro_offsets [lsort -real $macro_offsets]
+  note [format "macro clock pins: %d, %+.1f to %+.1f ps from the mean, spread %.1f ps" [llength $macro_offsets] \
+    [lindex $macro_offsets 0] [lindex $macro_offsets end] [expr {[lindex $macro_offsets end] - [lindex $macro_offsets 0]}]]
 }
 
 # ----------------------------------------------------------------------------
