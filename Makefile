@@ -8,6 +8,7 @@ include flow/flow.mk
 -include tests/bad_inputs/bad_inputs.mk
 include eco/eco1.mk
 include flow/fse_1200.mk
+include flow/fse_lanes2.mk
 
 LANES    ?= 3
 PYTHON   ?= python3
@@ -104,7 +105,7 @@ early: $(FLOW_BUILD)/6_place.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model cases-check mutants bench-checks check-floorplan early equiv-placed eco1-ci fse_1200-ci
+ci: model cases-check mutants bench-checks check-floorplan early equiv-placed eco1-ci fse_1200-ci fse_lanes2-ci
 
 test: ci
 

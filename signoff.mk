@@ -223,13 +223,14 @@ release-notes: $(VIEWS_ALL)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# make signoff builds release 1.1 to GDS and its views, then ECO 1 on it, then
-# speed grade 1200, and signs off the three layouts. For each, the sign-off
-# command and every own check run to the end, and build/checks/signoff.rpt,
-# build/eco1/checks/signoff.rpt and build/fse_1200/checks/signoff.rpt list
-# the results. The target passes only on SIGNOFF PASS for all three with
-# every own check passed. signoff-fse, signoff-eco1 and signoff-fse_1200 run
-# one configuration each.
+# make signoff builds release 1.1 to GDS and its views, then ECO 1 on it,
+# speed grade 1200 and the two-lane derivative, and signs off the four
+# layouts. For each, the sign-off command and every own check run to the
+# end, and build/checks/signoff.rpt, build/eco1/checks/signoff.rpt,
+# build/fse_1200/checks/signoff.rpt and build/fse_lanes2/checks/signoff.rpt
+# list the results. The target passes only on SIGNOFF PASS for all four with
+# every own check passed. signoff-fse, signoff-eco1, signoff-fse_1200 and
+# signoff-fse_lanes2 run one configuration each.
 SIGNOFF_CHECKS ?= check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
                   exceptions-report
 SIGNOFF_KEEP   ?=
@@ -241,6 +242,7 @@ signoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse_1200 || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse_lanes2 || status=1; \
 	exit $$status
 
 signoff-fse: final gds views

@@ -274,7 +274,7 @@ groute-trial: $(TRIAL_DB)
 # The first global placement of a floorplan, for comparisons
 compare-first: $(FLOW_BUILD)/4_place_scan.odb
 	@echo "first global placement in $(FLOW_BUILD), region fill:"
-	@grep -A1 'GPL-0014' $(FLOW_BUILD)/4_place_scan.log | grep -o 'Region name: .*\|Utilization: .*' | paste - -
+	@grep -o 'Region name: .*\|instances area: .*\|Utilization: .*' $(FLOW_BUILD)/4_place_scan.log | paste - - -
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TRIAL_DB=$< groute-trial
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) PATHS_DB=$< PATHS_ESTIMATE=1 \
 	  PATHS_DIR=$(FLOW_BUILD)/paths_first path-classes | sed -n '1,16p'

@@ -9,6 +9,7 @@ BAD_NETLIST  = $(PYTHON) $(BAD_SCRIPTS)/bad_netlist.py
 BAD_SRAM    := g_lane[0].u_accum.g_stat[1].u_sram.u_macro
 BAD_SPARES  := $(shell sed -n 's/^set spare_prefix  *//p' flow/settings.tcl)
 BAD_ECO     ?= build/eco1/flow
+BAD_LANES2  ?= build/fse_lanes2
 
 .PHONY: bad-inputs bad-checks
 
@@ -48,6 +49,21 @@ $(BAD_DIR)/cells_removed/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.odb $(BAD_SC
 $(BAD_DIR)/utilization_setting/settings.tcl: flow/settings.tcl
 	@mkdir -p $(@D)
 	sed 's/^set utilization .*/set utilization      0.60/' $< > $@
+
+# The block's settings claiming the minimum pitch on the south edge, and a
+# west pin span longer than the block's tap pins take
+$(BAD_DIR)/pin_pitch_setting/settings.tcl: flow/settings.tcl
+	@mkdir -p $(@D)
+	sed 's/^set south_centre_clear .*/set south_centre_clear 1/' $< > $@
+
+$(BAD_DIR)/pin_span_setting/settings.tcl: flow/settings.tcl
+	@mkdir -p $(@D)
+	sed 's/^set west_pin_span .*/set west_pin_span    120.0/' $< > $@
+
+# The derivative's synthesized netlist with one SRAM left out
+$(BAD_DIR)/srams_dropped/fse.v: $(BAD_LANES2)/synth/fse.v
+	@mkdir -p $(@D)
+	awk '!done && /^ *$(LANES2_SRAM_MASTER) / {done = 1; next} {print}' $< > $@
 
 $(BAD_DIR)/def_cut/6_place.def: $(FLOW_BUILD)/6_place.odb
 	@mkdir -p $(@D)
@@ -128,7 +144,7 @@ $(BAD_DIR)/reset_cut/final.v: $(FLOW_BUILD)/final.odb
 BAD_CASES := sram_turned cell_in_halo pin_west chain_broken_def spares_dropped spare_unstitched cells_removed \
              utilization_setting def_cut clock_slew clock_pin_root clock_db_cut slvt_swapped slvt_cut \
              slvt_def_cut scan_flop_skipped scan_report_cut reset_tied_off reset_cut exception_on_tap \
-             clock_offset
+             clock_offset pin_pitch_setting pin_span_setting srams_dropped
 
 BAD_INPUT_sram_turned         := 6_place.def
 BAD_INPUT_cell_in_halo        := 6_place.def
@@ -151,6 +167,9 @@ BAD_INPUT_reset_tied_off      := final.v
 BAD_INPUT_reset_cut           := final.v
 BAD_INPUT_exception_on_tap    := fse_func.sdc
 BAD_INPUT_clock_offset        := offset.txt
+BAD_INPUT_pin_pitch_setting   := settings.tcl
+BAD_INPUT_pin_span_setting    := settings.tcl
+BAD_INPUT_srams_dropped       := fse.v
 
 bad_input = $(BAD_DIR)/$(1)/$(BAD_INPUT_$(1))
 
@@ -177,6 +196,10 @@ BAD_RUN_exception_on_tap    = exceptions-report EXC_CONSTRAINTS=$(BAD_DIR)/excep
                               EXC_DIR=$(BAD_DIR)/exception_on_tap/exceptions
 BAD_RUN_clock_offset        = clock-report CLOCK_OFFSET="$$(cat $(call bad_input,clock_offset))" \
                               CLOCK_DIR=$(BAD_DIR)/clock_offset/clock
+
+BAD_RUN_pin_pitch_setting   = check-floorplan CHECK_SETTINGS=$(call bad_input,pin_pitch_setting)
+BAD_RUN_pin_span_setting    = check-floorplan CHECK_SETTINGS=$(call bad_input,pin_span_setting)
+BAD_RUN_srams_dropped       = fse_lanes2-srams LANES2_SRAMS_SYNTH=$(call bad_input,srams_dropped)
 
 bad-inputs: $(foreach case,$(BAD_CASES),$(call bad_input,$(case)))
 

@@ -1,0 +1,124 @@
+# ============================================================================
+# fse_lanes2.toml  Sign-off configuration of the two-lane derivative
+# ============================================================================
+
+# The derivative's own limits, whose outline goal is its own, and the chip's
+# contacts as they stand over its SRAM columns
+include = ["signoff/fse_lanes2.limits.toml", "signoff/fse_lanes2_contacts.toml"]
+design  = "build/fse_lanes2/design.json"
+
+[files]
+synth = "build/fse_lanes2/synth/fse.v"
+def   = "build/fse_lanes2/flow/final.def"
+gds   = "build/fse_lanes2/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fse_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Committed views of release 1.4, written by make fse_lanes2-views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/fse_lanes2/fse.lef"
+built     = "build/fse_lanes2/views/fse.lef"
+
+[[rebuilt]]
+committed = "views/fse_lanes2/fse_slow.lib"
+built     = "build/fse_lanes2/views/fse_slow.lib"
+
+[[rebuilt]]
+committed = "views/fse_lanes2/fse_typical.lib"
+built     = "build/fse_lanes2/views/fse_typical.lib"
+
+[[rebuilt]]
+committed = "views/fse_lanes2/fse_fast.lib"
+built     = "build/fse_lanes2/views/fse_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack"]
+reason = "toggle request and acknowledge of the register handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst.rst_n_meta", "u_core_rst_apb.rst_n_meta"]
+reason = "core reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_rst.rst_n_meta", "u_apb_rst_core.rst_n_meta"]
+reason = "APB reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+to     = ["u_apb.rdata"]
+reason = "read data held by the core end and taken only when the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "address, data and direction held by the APB end until the acknowledge returns, taken when the synchronized request toggles"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addresses only, and no register field above bit 20"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_fit.u_loop.*"]
+reason    = "synthesis merges the loop filter's carry-save rows, so they have no one-to-one partner; the synthesized netlist is proved equal to the RTL with registers free (make fse_lanes2-equiv)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench's runs of the patched sources carry the folder of their vectors,
+# which names them
+[power]
+workload = "test=workload,cases=cases_lanes2"
