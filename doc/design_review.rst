@@ -636,3 +636,125 @@ run T6" and "Sign-off run S8").
 The port budgets (tap 264 ps, ``dly_`` 431 ps), the slacks of run S5 carried
 to 0.833 ns, the SRAM read path (566 ps), the order in which the limits
 bind, and the SLVT leakage and IR drop were found sound by reading.
+
+-------------------------------------
+6 Review of the two-lane derivative
+-------------------------------------
+
+The plan of the two-lane derivative (specification, section 11) and its
+limits were reviewed by reading the plan, the block's limits, the
+specification's sizing, floorplan, pin, grid and IR sections, the flow's
+floorplan, macro, pin and grid scripts, the floorplan check, the
+contact-plan script, the testbench, its internal checks, the vector
+generator and the run records, against a trial synthesis at ``LANES`` = 2.
+The first draft kept the RTL as it was, wrote the vectors into the block's
+folder and left the flow scripts and the contact plan unchanged. Rows L1 to
+L7 come from that review. Run T7 is the sign-off of the derivative's layout
+F3 in a working checkout (run record "Two-lane derivative, netlist N8,
+layouts F1 to F3 and sign-off run T7").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - ``rtl/fse.sv`` sets ``LANES`` = 3, the testbench instantiates
+       ``fse`` without parameters and the sign-off bench refuses an
+       override, while only synthesis takes the lane count from make. A
+       six-SRAM netlist would be proved against a nine-SRAM RTL, and the
+       case ``lanes2_basic`` fails against the three-lane guard bit.
+     - serious
+     - ``eco/fse_lanes2.patch`` sets the default to 2 on a copy of release
+       1.2's sources.
+     - the derivative's ``bench`` and ``equiv`` items, ``make
+       fse_lanes2-equiv``, and the own check ``fse_lanes2-srams``
+     - passes in T7: bench 16 of 16, equivalence 6 of 6, the proof
+       EQUIVALENT with six SRAM boxes, six SRAMs in RTL, netlist and layout
+   * - L2
+     - ``tb/fse_checks.sv`` sets ``LANES`` = 3 and reaches ``g_lane[2]``,
+       which does not exist at two lanes, so the internal checks stop at
+       elaboration.
+     - serious
+     - The same patch sets the checks' lane count to 2 in the copy. The
+       locked file stays.
+     - the derivative's bench-checks, with the clock edges of six SRAMs in
+       their summary
+     - passes in T7, 12 of 12 runs. The workload counts 214,560 SRAM clock
+       edges in 17,880 cycles, two pins of six SRAMs
+   * - L3
+     - ``flow/macros.tcl`` stops on three columns of two lanes, the pin
+       script spreads 324 west pins over the 67.2 µm stack at 0.207 µm,
+       and the floorplan check wants one lane a column and 95% of a lane's
+       registers in one region, which the shared Stokes column breaks.
+     - serious
+     - Columns by lane and statistic, a Stokes region, a west pin span of
+       at least 93.3 µm and the check's rules, all from the derivative's
+       settings (``flow/fse_lanes2.tcl``). The block's settings keep the
+       old behaviour.
+     - the floorplan check on the derivative's placed DEF, with the new
+       items column pitch, pin pitch and west pin span, and the view
+       checksums of releases 1.1 to 1.3
+     - passes in T7: three columns of 2 at 32.4 µm, every region 99.7%
+       or more, pins 0.288 µm apart over 93.312 µm. A rebuild of 1.1, 1.2
+       and 1.3 with the changed scripts gave every view and database of the
+       release notes
+   * - L4
+     - The contact script places pads at x = 7.83 + 32.4 i, so on a
+       101.3 µm die the east SRAM column stands 14.2 µm from the nearest
+       pad. Run S3 dropped 3.46% and 4.26% with a column 25 µm from its
+       feed.
+     - serious
+     - The SRAM columns stand at the 32.4 µm contact pitch, the contact
+       grid's first column is centred over the west one
+       (``feed_points.py --over-srams``), and the M9 straps move so that
+       each pad covers two straps of its net.
+     - the ``ir`` item with ``signoff/fse_lanes2_contacts.toml``
+     - passes in T7: 0.58% on VDD, 0.51% on VSS, 15 pads a net with 180
+       points each
+   * - L5
+     - ``model/gen_cases.py`` asserts three-lane figures (additions of
+       ``tone``, ``odd_peak`` and ``window_change``, and the ``peak45`` sum
+       of two words with EXP 11).
+     - serious
+     - The checks follow the lane count, and ``peak45`` at two lanes checks
+       the rounding case of one word alone. ``coherence_edge``,
+       ``solver_tie`` and ``solver_saturate`` also needed two-lane inputs
+       (specification, section 11.1).
+     - the generator's check of the derivative's folder (``make
+       fse_lanes2-cases-check``), the patched model's tests
+     - passes. The check fails on a changed vector line, and the patched
+       generator at three lanes writes release 1.2's folder exactly
+   * - L6
+     - Written into ``tests/cases``, the two-lane vectors would overwrite
+       release 1.2's 88 files and fail the vectors' check.
+     - minor
+     - The vectors go to ``tests/cases_lanes2``, and the derivative's design
+       description points its runs there.
+     - the vectors' check of both folders, the checksums of releases 1.2
+       and 1.3
+     - passes. ``make cases-check``, ``eco1-cases-check`` and
+       ``fse_lanes2-cases-check`` pass, and the rebuilt views of 1.2 and
+       1.3 equal the release notes'
+   * - L7
+     - About 2,500 µm² of lane cells in 4,130 µm², less the 50% strips at
+       the SRAM pins, fills the lane regions to about 70%.
+     - minor
+     - The fill of each region is measured at placement, with the two
+       arrangements compared, before the fit band's edge is moved.
+     - the placement comparison's fill, worst paths by class and global
+       route overflow (``make fse_lanes2-compare``)
+     - measured: lane 0 90%, lane 1 76%, Stokes 57% by the placer's count.
+       Every class kept over 60 ps of setup after routing and the buffer
+       strips held 50%, so the band's edge stays. Two columns overflowed
+       the fit band (101.7%)
+
+The outline, the north bands of both arrangements, the pin room on the east
+and south edges, the fit time, the accumulator range at W = 1,024, the lane
+crossings, the port budgets, the SRAM read path, the clock tree, the 29 µm
+spare reach and the cell ceiling were found sound by reading.

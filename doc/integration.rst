@@ -43,6 +43,11 @@ parasitics, timing models and GDS. Section 10 gives what differs for the
 chip, and the sections before it hold for release 1.3 where section 10
 does not say otherwise.
 
+Release 1.4 is the two-lane derivative of release 1.2 for a second chip,
+with six SRAMs in an outline of its own. Its ports, registers and budgets
+are release 1.2's, and its outline, pins, contact plan, clock offset and
+views are its own. Section 11 gives what differs for the chip.
+
 ------------
 2 Placement
 ------------
@@ -729,3 +734,128 @@ Static IR drop, VSS                             3.25 mV (0.46%)
 The figure at exactly 2.0 mW a macro was computed from the run's figures as
 in section 6.2. The two copies draw about 206 mW at the sign-off's count and
 88 mW at 2.0 mW a macro.
+
+------------------------------------
+11 Two-lane derivative, release 1.4
+------------------------------------
+
+Release 1.4 is the two-lane derivative ``fse_lanes2`` for a second chip:
+the function, registers, ports and firmware interface of release 1.2 at
+``LANES`` = 2, with six SRAMs in an outline of its own (specification,
+section 11). Its ports, widths, clocks, resets, modes, port budgets and
+register map are those of sections 3 to 5, and everything that the layout
+builds is new: outline, pin places, contact plan, clock tree and insertion
+delay, netlist, parasitics, timing models and GDS. The views come from
+``make fse_lanes2-views`` and are committed in ``views/fse_lanes2``. The
+figures of this section come from the derivative's layout F3 in sign-off run
+T7 (run record "Two-lane derivative, netlist N8, layouts F1 to F3 and
+sign-off run T7").
+
+11.1 Coverage and settling
+==========================
+
+With two lanes every group of bin pairs takes about W/2 additions in a
+window of W frames, where release 1.2 gives groups 0 and 2 W additions and
+groups 1 and 3 about W/2. Each statistic of groups 0 and 2 therefore sums
+half the terms of release 1.2 in the same window, and its variance from the
+signal's noise is about twice as large. For the noise of release 1.2 in
+those groups, the chip must use windows about twice as long, and a loop
+then moves at half the rate in windows of the same length. Groups 1 and 3
+sum as in release 1.2. The fit takes 889 cycles after the last beat of a
+window, as in release 1.2 (the workload of the derivative's vectors). The
+coherence test, its limits and the firmware's use of COHERE and LOOPEN are
+those of section 9. At two lanes no pair has two words to add, so the
+exponent takes no guard bit (specification, section 2.4), and EXP reads one
+lower than in release 1.2 for words of the same size.
+
+11.2 Outline, pins and placement
+================================
+
+The outline is 101.304 x 162.000 um (16,411 um2), with the core 1.08 um
+inside it, on the placement grid and row orientation of section 2.1. The
+halo and the routing over the block are those of section 2.2. The pins keep
+the edges, layers and order of section 2.3, at these places.
+
+=====  =====  =====  ================================================================
+Edge   Pins   Layer  Places
+=====  =====  =====  ================================================================
+West   324    M4     ``tap_*`` from y = 13.116 to 106.140 um at 0.288 um, in the bus,
+                     bit and slot order of section 2.3
+East   49     M4     ``dly_*`` along the north band, from y = 80.988 um up
+South  118    M5     APB pins from x = 3.18 um, ``scan_en``, ``clk`` and ``rst_n``
+                     at 50.076, 51.180 and 51.468 um, each scan pair under its chain
+=====  =====  =====  ================================================================
+
+Every pin stands on a track of its layer, at least 0.288 um from its
+neighbours. The 31 spare clusters of section 2.4 are placed again around
+the derivative's registers, within 29 um of each.
+
+11.3 Contacts, power and IR drop
+================================
+
+The chip's contacts are 10 um pads on a checkerboard at 32.4 um by 16.2 um,
+VDD at the first, as in section 6.1, with the first at (31.198, 8.100) um
+from the block's lower left corner. The three columns of contacts, at
+x = 31.198, 63.598 and 95.998 um, stand centred over the three SRAM
+columns, 10 rows high, 15 pads for each net. Each pad lands on two M9 straps
+of its net, which stand 1.768 um east of release 1.2's, at 1.6 um wide on a
+5.4 um pitch. The plan as the sign-off reads it is
+``signoff/fse_lanes2_contacts.toml``.
+
+==============================================  ==========================
+Figure, one copy at TT, workload                T7
+==============================================  ==========================
+Power, each SRAM at Liberty plus 2.0 mW         67.6 mW, 96.6 mA at 0.7 V
+of which the six SRAMs                          49.1 mW
+Leakage                                         0.78 mW
+Static IR drop, VDD                             4.08 mV (0.58%)
+Static IR drop, VSS                             3.55 mV (0.51%)
+==============================================  ==========================
+
+11.4 Clock offset
+=================
+
+The derivative's mean insertion delay differs from release 1.2's, so a chip
+that carries it applies its own clock offset. The clock report gives the
+figures below on the layout of T7, in ps.
+
+=======  ===================================  ===================================
+Corner   ``clk`` min / mean / max             ``apb_pclk`` min / mean / max
+=======  ===================================  ===================================
+SS       242.6 / 251.3 / 258.2                112.5 / 114.6 / 116.1
+TT       175.5 / 182.8 / 188.7                84.6 / 86.4 / 88.1
+FF       136.9 / 144.3 / 149.7                69.3 / 70.5 / 72.1
+=======  ===================================  ===================================
+
+The sign-off counts the mean arrival of ``clk`` at 0.231 ns at SS and
+0.134 ns at FF. The registers behind the tap and delay-word pins lie within
+6.5 ps of the mean at every corner, and every pin of both trees has at most
+53.3 ps of slew at SS.
+
+11.5 Budgets, timing models and constraints
+===========================================
+
+The budgets are those of section 5.3, at a ``clk`` period of 0.889 ns. The
+timing models ``views/fse_lanes2/fse_slow.lib``, ``fse_typical.lib`` and
+``fse_fast.lib`` are written each in a session of its own corner, and hold
+mode ``func``. The resolved constraints of the views are the block's. The
+figures below are those of the models as the views check reads them, with
+20 ps on every input and 3 fF on every output, in ps. Every one of 950
+figures a corner agreed with the block's own timing within 0.6 ps.
+
+========================================  ======  ======  =====
+Figure                                        SS      TT     FF
+========================================  ======  ======  =====
+``tap_xk_i[0]`` setup                      -39.8   -41.5  -42.6
+``tap_xk_i[0]`` hold                       118.2    94.6   83.2
+``tap_grp[0]`` clock-to-output, late       388.1   275.5  210.6
+``tap_grp[0]`` clock-to-output, early      336.1   240.3  184.5
+``dly_xi[0]`` clock-to-output, late        410.7   291.3  223.4
+``dly_xi[0]`` clock-to-output, early       344.4   246.9  191.0
+``apb_psel`` setup                         414.9   274.5  199.2
+``apb_psel`` hold                           21.3    24.5   24.1
+``apb_prdata[0]`` clock-to-output, late    661.9   451.7  331.8
+``apb_prdata[0]`` clock-to-output, early   358.1   245.5  181.6
+``scan_en`` setup to ``clk``               835.8   586.4  444.5
+``scan_en`` hold to ``clk``                139.2   102.3   83.5
+========================================  ======  ======  =====

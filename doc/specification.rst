@@ -2062,3 +2062,191 @@ Hold is met with 3.6 ps beyond the 5 ps margin. The skew misses its aim by
 registers of the fit engine at the early end, and is listed as open in the
 release notes. No limit binds it, and the port registers lie within 11.9 ps
 of the mean.
+
+11 Two-lane derivative
+----------------------
+
+The derivative ``fse_lanes2`` is release 1.2 at two lanes and six SRAMs,
+for a second chip whose skews drift more slowly, and is released as 1.4.
+Every group of bin pairs takes about W/2 additions in a window of W frames
+(section 5), and every target of the block holds at the block's clock and
+port budgets. Only its outline is its own, sized from its netlist. Releases
+1.1 to 1.3 are built unchanged beside it.
+
+11.1 Sources
+============
+
+The testbench instantiates ``fse`` without parameters, and the sign-off
+bench accepts no override, so the derivative's sources are release 1.2's
+(the frozen sources with ``eco/eco1.patch``) with the further patch
+``eco/fse_lanes2.patch``. It sets the default of ``LANES`` to 2 in
+``rtl/fse.sv`` and in the internal checks' copy of the lane count
+(``tb/fse_checks.sv``). Nothing else in the RTL changes. The same patch makes
+the vector generator's own checks follow the lane count, and the patched
+generator writes every case of release 1.2 at two lanes, the workload
+included, into ``tests/cases_lanes2``. Its checks at two lanes are listed
+below. Release 1.2's vectors do not change.
+
+==================  ===================================  ===================================
+Case                Three lanes                          Two lanes
+==================  ===================================  ===================================
+``tone``, W 16      additions 16, 8, 16, 8 by group      8, 8, 8, 8
+``odd_peak``, W 17  17, 9, 17, 8                         9, 9, 8, 8
+``window_change``   20, 10, 20, 10, then 16, 8, 16, 8    10, 10, 10, 10, then 8, 8, 8, 8
+``peak45``          pair sum 16 x 131,040, EXP 11        one word 8 x 131,040, EXP 10, the
+                                                         shift truncates to 1,023
+==================  ===================================  ===================================
+
+Three further cases needed two-lane inputs. ``coherence_edge`` takes seed
+183 with LIMIT 17 at two lanes, since the values of seed 171 leave no whole
+LIMIT between the two statistics. In ``solver_tie`` and ``solver_saturate``
+the pairs of groups 1 and 3 carry their signal in the first half of the
+window only, which keeps the words' ratio of three lanes with an exponent one
+lower, so that the fit engine reads the three-lane inputs.
+
+The derivative has its own design description (``build/fse_lanes2/design.json``,
+written by ``scripts/eco_design.py`` and ``scripts/grade_design.py``), whose
+runs point at the two-lane vectors, and its own mutant draw, coverage and
+equivalence proof against its patched RTL. Its constraints are the block's
+(``constraints/fse_func.sdc`` and ``fse_shift.sdc``).
+
+11.2 Outline
+============
+
+The outline follows the rule of section 6.1 from the derivative's netlist.
+The trial synthesis at two lanes and 0.889 ns (run record "Two-lane
+derivative", section 2) gave 6,710.1 um2 of standard cells at the floorplan
+and six SRAMs of 1,685.4 um2. At 53% that is a die 101.25 um wide, raised by
+one site to 101.304 um so that the east column closes the core's east edge
+with a sliver of 0.046 um, and 162.0 um tall.
+
+====================================  ==============================
+Figure                                Derivative
+====================================  ==============================
+Die                                   101.304 x 162.000 um, 16,411 um2
+Core                                  99.144 x 159.840 um, 15,847 um2
+Cells and SRAMs at the floorplan      6,710.1 + 1,685.4 um2, 53.0%
+SRAM stack                            y = 12.96 to 80.16 um
+North band above the stack            80.8 um, 50% of the core's height
+====================================  ==============================
+
+11.3 Regions and SRAM columns
+=============================
+
+The fit engine does not shrink with the lanes and needs about 5,200 um2 of
+placed cells, so the six SRAMs stand in three columns of two, which leave
+the north band of about 80 um, where two columns of three would leave
+47 um. Every column faces west (R0), as in the block (section 6.3), and the
+columns are taken by lane and statistic. The regions are listed below from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region (x in um)
+     - Contents
+   * - Tap strip, 1.08 to 7.08
+     - the flops behind the tap inputs, along the west pin span
+   * - Lane 0, 7.08 to 27.02
+     - receive registers, separation, XIQ and YIQ products and accumulators
+       of lane 0
+   * - SRAM column, 27.02 to 35.38
+     - lane 0's XIQ and YIQ SRAMs
+   * - Stokes, 35.38 to 59.42
+     - the SXY products and accumulators of both lanes, with the gates that
+       feed only them
+   * - SRAM column, 59.42 to 67.78
+     - the SXY SRAMs of lanes 0 and 1
+   * - Lane 1, 67.78 to 91.82
+     - lane 1
+   * - SRAM column, 91.82 to 100.18
+     - lane 1's XIQ and YIQ SRAMs, closing the core's east edge
+   * - North band, above the stack
+     - fit engine, solver and loop filter, with the ``dly_*`` pins at its
+       east end
+
+The columns stand at the contact pitch of 32.4 um, back from the east one,
+with centres at 31.198, 63.598 and 95.998 um, so that a column of the
+chip's contacts lies over each (section 11.5). The rules of section 6.3 for
+the stack's base, the pin grid, the halo and the buffer strips hold.
+
+The separation output of lane 0 crosses the west column to the Stokes
+region, and that of lane 1 crosses the middle column, on M5 to M7 with a
+whole cycle each. A gate whose loads are only Stokes registers belongs to
+the Stokes region, so that each lane's bin values (80 bits) cross a column,
+not the wider partial products of the SXY multipliers. Where these gates
+stood in the lanes' regions, global routing left two congested edges on M6
+at the middle column's pin edge. Global placement also holds the flops
+behind the tap inputs to the tap strip. Without it, the flop of
+``tap_frame_start``, whose loads spread over both lanes, was pulled 49.6 um
+from the west edge, and the tap input kept 39.6 ps at placement against
+84.5 ps with the strip (run record "Two-lane derivative", section 3).
+
+11.4 Pins
+=========
+
+The pins keep the edges, layers and order of section 6.4. The 324 tap pins
+at the minimum pitch of 0.288 um need 93.3 um of edge, more than the
+67.2 um stack, so the west pins span 93.312 um from the stack's base
+(12.96 um) into the north band's west end, at exactly the minimum pitch.
+On the south edge ``clk``, ``rst_n`` and ``scan_en`` step east along the M5
+tracks until they stand the minimum pitch clear of the scan pair under the
+middle of the edge. The floorplan check judges the pitch and tracks of every
+edge and the span of the west pins.
+
+11.5 Grid and contacts
+======================
+
+The grid keeps the layers, widths and pitches of section 9.1 and is drawn
+again for the outline. The chip's contacts (10 um pads at 32.4 um by
+16.2 um) stand with their first column at x = 31.198 um, centred over the
+west SRAM column, so that each SRAM column has a contact column over it. The
+M9 straps move 1.768 um east of the block's phase, so that each contact
+covers two straps of its net as in the block. The contact plan
+``signoff/fse_lanes2_contacts.toml`` is written from the derivative's DEF
+by ``scripts/feed_points.py --over-srams`` and is stated in the integration
+notes, section 11.
+
+11.6 Clock tree, scan and spare cells
+=====================================
+
+The clock tree is built by the block's settings (section 7.6): LVT buffers,
+at most 60 ps of slew at SS on every tree pin, a skew aim of 20 ps, and a
+leaf of its own for each SRAM. The derivative's insertion delay is its own
+and is given to the chip as its clock offset (integration notes, section
+11). The 16 scan chains stay, balanced with 791 or 792 flops on each ``clk``
+chain and 76 on the ``apb_pclk`` chain. The spare clusters of
+section 6.5 are laid out again for the outline, 31 clusters at the block's
+reach of 29 um.
+
+Hold is repaired at FF in both modes with the flow's margin of 5 ps beyond
+the 8 ps uncertainty. The derivative keeps the same aims as the block: the
+5 ps hold margin and a register skew of 20 ps at SS.
+
+11.7 Results
+============
+
+The figures below are those of the derivative's layout F3 in run T7 (run
+record "Two-lane derivative, netlist N8, layouts F1 to F3 and sign-off run
+T7"), the sign-off's for slack, power and IR drop and the clock report's for
+the tree.
+
+=============================================  ======================
+Figure                                         Derivative, run T7
+=============================================  ======================
+Setup slack, ``func``, SS                      +71.2 ps
+Hold slack at FF, ``func`` and ``shift``       +8.5 ps
+Mean ``clk`` insertion, SS / FF                251.3 / 144.3 ps
+Register skew at SS                            15.6 ps
+Largest clock-tree slew at SS                  53.3 ps
+SRAM clock pins from the mean at SS            -1.6 to +14.8 ps
+Static IR drop, VDD / VSS                      0.58% / 0.51%
+Power at the workload, TT                      67.6 mW
+SLVT share                                     0.03%
+Fit time in the workload                       889 cycles
+=============================================  ======================
+
+Hold is met with 3.5 ps beyond the 5 ps margin, and the skew meets its aim.
+The SRAM clock pins lie within the 15 ps that the tree stage allows a leaf
+with a one-cell chain.

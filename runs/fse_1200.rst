@@ -230,6 +230,28 @@ that spread in release 1.1 (run record "Register clock skew, from run S3 to
 run E1") and none balanced it, so no setting was tried again here, and the
 figure is listed as open.
 
+The SRAM clock pins spread from -6.5 to +19.0 ps around the mean ``clk``
+arrival at SS, against -5.7 to +7.0 ps in release 1.2. The clock report,
+which now follows each SRAM clock pin back to the tree net it shares, gives
+the cause on the layout of S8 (rebuilt with the same database checksum)::
+
+   macro g_lane[2].u_accum.g_stat[2].u_sram.u_macro/wclk  309.0 ps, +19.0 from the mean
+         branch of 3 cells from sram_clock_delay_8_1/A at -72.1 ps from the mean, 91.1 ps in the branch
+   macro g_lane[1].u_accum.g_stat[1].u_sram.u_macro/wclk  307.7 ps, +17.7 from the mean
+         branch of 3 cells from sram_clock_delay_4_1/A at -82.4 ps from the mean, 100.1 ps in the branch
+
+The four SRAMs over +15 ps hang on tree nets 72 to 82 ps ahead of the mean
+through the shortest chain the flow builds, a wire cell and one delay cell,
+and their branches take 89 to 100 ps. The tree stage accepts such a leaf up
+to 15 ps after the mean before it moves the leaf up the tree
+(``sram_clock_tolerance``). On the placed tree (``7_cts.odb``, estimated
+wires) the same two pins stood +17.3 and +18.1 ps late, so the spread comes
+from that tolerance and from the repairs after the tree, which moved the
+registers' mean, not from the routed wires. The grade's tree nets lie
+otherwise than release 1.2's, whose leaves found nets whose lead the chain
+matched more closely. The SRAM paths keep +281 ps of setup and +19.9 ps of
+hold, and no limit binds the spread.
+
 6 Not checked
 =============
 

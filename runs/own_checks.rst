@@ -332,3 +332,45 @@ The report counts the SE pins of protected registers that the crossing
 bounds cover in ``shift`` apart (2,243 in release 1.2 and the grade),
 because ``scan_en`` has an input delay on both clocks, and does not fail on
 them.
+
+7 Checks added for the two-lane derivative
+==========================================
+
+The checks below came with the derivative. They were run on bad inputs
+with the other 21 cases in a working checkout of commit a37eb61 (``make
+bad-checks``, 24 cases, every one failing as it must), the floorplan cases
+on release 1.1's layout and the SRAM count on the derivative's netlist.
+
+- The floorplan check takes the SRAM columns by their members (lane and
+  statistic) where the settings list them, the registers of each region by
+  the settings' patterns, and the column pitch. It judges the pitch and
+  tracks of the pins on every edge and the span of the west pins. The
+  block's south edge has ``clk`` 0.192 µm from ``scan_out[7]`` (releases
+  1.1 to 1.3), so its south edge is held to the minimum pitch only where the
+  settings clear the centre pins (``south_centre_clear``), and the check
+  reports the figure otherwise. Cases ``pin_pitch_setting`` and
+  ``pin_span_setting`` give the block's layout settings that claim the
+  cleared south edge and a span of 120 µm::
+
+     pin_pitch_setting exit 1  FAIL pin pitch  closest pins west 0.288, east 1.296,
+                               south 0.192 um, at least 0.288, ...; south pins 0.192 um apart
+     pin_span_setting  exit 1  FAIL west pin span  tap pins over 100.512 um, 100.800 with a
+                               pitch at the ends, at least 120.000
+
+- ``make fse_lanes2-srams`` counts the SRAMs of the RTL (the clock edges of
+  the SRAM pins in the internal checks' summary of the workload run, over
+  two pins and the run's cycles), of the synthesized netlist and of the
+  final netlist, and fails unless each is six. Case ``srams_dropped``
+  leaves one SRAM out of the synthesized netlist::
+
+     srams_dropped     exit 1  FAIL srams: 6 expected in each
+
+- The clock report follows each SRAM clock pin back to the tree net it
+  shares and gives the branch point's offset and the branch's delay, and
+  the spread of the macro clock pins. These lines are figures and fail
+  nothing.
+
+The global-route stage of the flow now stops when its last route leaves a
+congested gcell edge, since the incremental route ends without an error on
+one. It stopped on no layout of releases 1.1 to 1.3, whose rebuilt views
+kept their checksums.

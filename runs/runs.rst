@@ -52,6 +52,14 @@ release 1.1, ECO 1 and the grade in a clean checkout and signed off the
 three layouts (run record "Sign-off run S8"), and R4 repeated it at the
 release bars from the release commit of 1.3 (run record "Release run R4").
 
+N8 is the RTL of N6 with the derivative's patch, ``LANES`` = 2 and six
+SRAMs, synthesized at 0.889 ns under the block's constraints (``make
+fse_lanes2-synth``). F1 to F3 are the derivative's layouts, N8 through the
+block's flow with three stages of the derivative's settings, in a working
+checkout with 4 threads, F0 the two-column arrangement placed once for
+comparison, and T7 the sign-off run of F3 there (run record "Two-lane
+derivative, netlist N8, layouts F1 to F3 and sign-off run T7").
+
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
 that of S3, a die of 111.942 x 179.010 µm (20,039 µm²) around a core of
@@ -591,6 +599,39 @@ sign-off judges.
      - 0
      - 12,289, 63
 
+   * - F1
+     - final database, derivative, lane regions by drivers
+     - +69.5
+     - 0
+     - +11.6
+     - 2
+     - 0
+     - —
+   * - F2
+     - global route, derivative, Stokes region by loads
+     - +22.7
+     - 0
+     - +9.6
+     - 0
+     - —
+     - —
+   * - F3
+     - final database, derivative, with the tap strip
+     - +70.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,779, 62
+   * - T7, fse_lanes2
+     - sign-off, derivative, working checkout
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+
    * - X1
      - ECO 1 routed, count at stage e
      - -83.4
@@ -645,7 +686,9 @@ is the RTL of commit 3c06f63, with the loop protection, and S4 made it again
 in a clean checkout with the same checksum. N6 is the RTL of N5 with the
 patch of ECO 1 (``make eco1-synth``), synthesized from the patched copy in
 ``build/eco1/src``. N7 is the same RTL synthesized at 0.833 ns under
-``constraints/fse_1200_func.sdc`` (``make fse_1200-synth``).
+``constraints/fse_1200_func.sdc`` (``make fse_1200-synth``). N8 is the
+derivative's RTL at two lanes, from the copy in ``build/fse_lanes2/src``
+(``make fse_lanes2-synth``).
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +741,12 @@ patch of ECO 1 (``make eco1-synth``), synthesized from the patched copy in
      - 14,116
      - 10,532
      - ``b3128032ed19``
+   * - N8
+     - ``020b8d9410f6``
+     - 41,861
+     - 11,950
+     - 8,361
+     - ``3c32f1b0594c``
 
 3 Equivalence runs
 ==================
@@ -749,6 +798,11 @@ both sides (the make target ``equiv-placed``).
      - RTL ``ebda5edb503f``
      - equivalent
      - 31 s
+   * - EQ-08
+     - N8, the derivative's synthesized netlist (``make fse_lanes2-equiv``)
+     - RTL ``020b8d9410f6``, registers free, six SRAMs as boxes
+     - equivalent
+     - 10 s
 
 4 Records
 =========
@@ -841,3 +895,16 @@ The runs that decided something have a record of their own.
      - ECO 1 in metal with 35 spare cells: the count moved one stage for
        setup, the flops store their registers' complement for equivalence,
        both layouts signed off but for the mutant item, release 1.2
+   * - ``fse_1200.rst``
+     - N7, K1, T6
+     - the speed grade at 0.833 ns in release 1.2's slot, closed at the
+       first layout, with the cause of its SRAM clock spread
+   * - ``signoff_s8.rst``, ``release_r4.rst``
+     - S8, R4
+     - the three configurations of release 1.3, open on the mutant item
+       alone, every view equal to the release notes' checksums
+   * - ``fse_lanes2.rst``
+     - N8, F0 to F3, T7
+     - the two-lane derivative: three SRAM columns by lane and statistic
+       against two, a Stokes region by loads, the tap strip, its sign-off
+       against release 1.2
