@@ -257,7 +257,7 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  > $(CHECK_BUILD)/signoff_run.log 2>&1 || status=1; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECK_BUILD)/signoff_run.log | tail -n 1); \
-	if [ "$$verdict" != "SIGNOFF PASS" ]; then status=1; fi; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	echo "$${verdict:-no verdict}  signoff run $(SIGNOFF_CONFIG)" > $(CHECK_BUILD)/signoff.rpt; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $(SIGNOFF_KEEP) -f $(firstword $(MAKEFILE_LIST)) $$check \
