@@ -3,7 +3,105 @@ Burgundy-FSE release notes
 ==========================
 
 --------------
-1 Release 1.3
+1 Release 1.4
+--------------
+
+Release 1.4 is the two-lane derivative ``fse_lanes2`` for a second chip,
+whose skews drift more slowly: release 1.2 at ``LANES`` = 2, with six SRAMs
+in an outline of its own, at the block's clock and port budgets
+(specification, section 11, and integration notes, section 11). Every group
+of bin pairs takes about W/2 additions in a window of W frames. Releases
+1.1, 1.2 and 1.3 are unchanged, and ``make`` still builds them with the
+checksums of section 4.
+
+The derivative's RTL is release 1.2's, the frozen sources with
+``eco/eco1.patch`` and ``eco/fse_lanes2.patch`` applied to a copy, which
+sets the default of ``LANES`` to 2. Its vectors are every case of release
+1.2 written again at two lanes by the patched model. The changes against
+release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Changed in release 1.4
+     - Reason
+   * - ``LANES`` = 2, six SRAMs, every group about W/2 additions
+     - the size that the requirements first planned, for a chip whose
+       skews drift more slowly
+   * - Outline 101.304 x 162.000 um (16,411 um2)
+     - sized from the two-lane netlist at 53% (specification, section 11.2)
+   * - Three SRAM columns of two, by lane and statistic, at the contact
+       pitch, with a Stokes region for both lanes' SXY logic
+     - room for the fit engine in an 80 um north band, and a contact column
+       over each SRAM column
+   * - West pins over 93.312 um at 0.288 um, south centre pins clear of the
+       scan pair
+     - 324 tap pins need more edge than the 67.2 um stack
+   * - Contact plan with its first column at x = 31.198 um, M9 straps moved
+       by 1.768 um
+     - a contact column over each SRAM column, two straps under each pad
+   * - Netlist, placement, clock tree, routing, parasitics, timing models,
+       GDS, abstract
+     - a new layout, which the chip's timing and LVS must read, and a new
+       clock offset
+   * - Vectors in ``tests/cases_lanes2``, checked by the patched generator
+     - the figures of release 1.2's checks are three-lane facts
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Kept from release 1.2
+     - How it is held
+   * - Function, ports, widths, registers, resets, modes, firmware interface
+     - the RTL of release 1.2 with the one default changed, and the locked
+       testbench, run unchanged on the two-lane vectors
+   * - Clock period, uncertainties and port budgets
+     - the block's constraint files, read unchanged
+   * - Grid layers, widths and pitches, the 60 ps clock slew, the 20 ps
+       skew aim, 16 scan chains, the 29 um spare reach, the 5 ps hold margin
+     - the block's settings, which the derivative's settings file overrides
+       only for the floorplan, pins and M9 offset
+
+**Release 1.4 is signed off.** The derivative's configuration ends in
+SIGNOFF PASS in sign-off run S9, with every own check passing on its
+layout (section 5). It is the first configuration of the project that the
+command signs off. Its mutant draw passes the bar
+with 26 of 30 (section 6 lists the survivors).
+
+The derivative is compared with release 1.2 below, both from run S9, which
+built release 1.1, ECO 1 on it, the grade and the derivative in a clean
+checkout. Clock figures come from the project's clock report and the rest
+from the sign-off.
+
+============================================  ========================  ========================
+Figure                                        Release 1.2 (S9)          Release 1.4 (S9)
+============================================  ========================  ========================
+Lanes, SRAMs                                  3, 9                      2, 6
+Outline                                       111.942 x 179.010 um      101.304 x 162.000 um
+Cells synthesized / placed                    50,819 / 58,611           41,855 / 47,595
+Setup slack, func, SS / FF                    +47.2 ps / +169.6 ps      +71.2 ps / +179.3 ps
+Setup slack, shift, SS                        +555.9 ps                 +550.6 ps
+Hold slack, func, SS / FF                     +34.5 ps / +5.1 ps        +34.5 ps / +8.5 ps
+Largest clock-tree slew at SS                 53.8 ps                   53.3 ps
+Register clock skew at SS                     21.6 ps                   15.6 ps
+Mean ``clk`` insertion, SS / FF               290.2 ps / 171.5 ps       251.3 ps / 144.3 ps
+Static IR drop, VDD / VSS                     0.52% / 0.47%             0.58% / 0.51%
+Power at the workload, TT                     98.08 mW                  67.64 mW
+Leakage, TT                                   1.17 mW                   0.78 mW
+SLVT share                                    0.4%                      0.03%
+Cell area                                     9,739 um2                 8,094 um2
+Wire length                                   305,272 um                233,729 um
+Fit time in the workload                      889 cycles                889 cycles
+============================================  ========================  ========================
+
+The worst setup path is a tap input in both. The derivative's insertion
+delay is 39 ps shorter at SS, so the chip that carries it applies its own
+clock offset (integration notes, section 11.4).
+
+--------------
+2 Release 1.3
 --------------
 
 Release 1.3 is the speed grade ``fse_1200`` of release 1.2 for the faster
@@ -13,7 +111,7 @@ interface, closed at a ``clk`` period of 0.833 ns (1.2 GHz) in release
 (542 ps) and the delay-word budget at 45% (375 ps), and every other target
 is the block's (specification, section 10, and integration notes, section 10).
 Releases 1.1 and 1.2 are unchanged, and ``make`` still builds them with the
-checksums of section 3.
+checksums of section 4.
 
 The grade's RTL is release 1.2's, the frozen sources with ``eco/eco1.patch``
 applied to a copy, synthesized at 0.833 ns under the grade's own
@@ -62,7 +160,7 @@ from the new netlist, as listed below.
 **Release 1.3 is not signed off.** The grade's configuration ends in
 SIGNOFF OPEN in sign-off run S8 on one item, the general mutant bar, with
 the same five survivors as releases 1.1 and 1.2, and release run R4, from
-the release commit f87d1c5, ends in SIGNOFF FAIL on it (sections 4 and 5). Every other check, the
+the release commit f87d1c5, ends in SIGNOFF FAIL on it (sections 5 and 6). Every other check, the
 ``frozen`` table and both clock-arrival goals pass, and every own check
 passes on the grade's layout.
 
@@ -96,10 +194,10 @@ The worst hold of the grade is a scan link inside the loop filter, at
 +8.6 ps, and ``scan_en`` keeps +30.1 ps of hold at every SE pin, where
 release 1.2 held +5.1 ps on ECO 1's scan link and +5.4 ps from
 ``scan_en``. The register skew misses the tree's aim of 20 ps by 0.6 ps
-(section 5).
+(section 6).
 
 --------------
-2 Release 1.2
+3 Release 1.2
 --------------
 
 Release 1.2 hands Burgundy-FSE to chip integration with ECO 1, the first
@@ -125,7 +223,7 @@ release 1.1 are unchanged, the RTL and test changes stand as the patch
 in sign-off run S7 on the same single item, the general mutant bar, with the
 same five survivors, none in the logic that ECO 1 touches. The release bars
 allow no open item, so release run R3, from the release commit 6a602c6,
-ends in SIGNOFF FAIL on that item for both (sections 4 and 5).
+ends in SIGNOFF FAIL on that item for both (sections 5 and 6).
 
 The figures of the two layouts are compared below, both from run S7, which
 built release 1.1 and then ECO 1 on it. Clock slew and skew come from the
@@ -157,12 +255,23 @@ The paths of the new count keep at least +159.5 ps of setup at SS in the
 ECO stage's timing.
 
 ----------------
-3 Hand-off files
+4 Hand-off files
 ----------------
 
 ``make release-notes`` writes the checksum table of a views build, ``make
-eco1-release-notes`` that of release 1.2 and ``make fse_1200-release-notes``
-that of release 1.3. The table of release 1.3 comes from the views of the
+eco1-release-notes`` that of release 1.2, ``make fse_1200-release-notes``
+that of release 1.3 and ``make fse_lanes2-release-notes`` that of release
+1.4. The table of release 1.4 comes from the views of the derivative's
+layout in run S9, built in a clean clone of commit a37eb61. Every view is
+new, the abstract included, since the outline, pins and M9 straps are the
+derivative's own. Its constraint sources are the block's
+``fse_common.sdc``, ``fse_func.sdc`` and ``fse_shift.sdc``. The reference
+model of release 1.4 is the model of ``build/fse_lanes2/src``, release
+1.2's with the lane-aware generator and tests.
+
+.. include:: release_checksums_1_4.rst
+
+The table of release 1.3 comes from the views of the
 grade's layout in run S8, built in a clean clone of commit 28b857f. The
 abstract ``fse.lef`` is the same file as that of releases 1.0, 1.1 and 1.2,
 and the netlists, parasitics, resolved constraints, timing models and GDS
@@ -193,13 +302,13 @@ checksums are kept as ``make release-notes`` wrote them then.
 .. include:: release_checksums_1_0.rst
 
 ------------------
-4 Sign-off verdict
+5 Sign-off verdict
 ------------------
 
 The verdicts of the last whole sign-off runs and of the release bars are
 given below. Every run was made in a clean clone with ``make signoff`` at
 the pinned thread counts (``FLOW_CPUS=0-3``, 4 layout threads, ``-j 8``).
-S8 and R4 ran beside the locked limits, testbench and patch, so their
+S8, R4 and S9 ran beside the locked limits, testbench and patch, so their
 ``lock`` item passes where earlier runs had it not applicable.
 
 .. list-table::
@@ -209,6 +318,22 @@ S8 and R4 ran beside the locked limits, testbench and patch, so their
    * - Run
      - Command
      - Verdict
+   * - S9, commit a37eb61 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
+       applicable: frozen, antenna, levels, faults, record
+   * - S9, commit a37eb61 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF OPEN fse_eco1 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
+   * - S9, commit a37eb61 (1.3)
+     - the same run, configuration of the speed grade
+     - SIGNOFF OPEN fse_1200 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
+   * - S9, commit a37eb61 (1.4)
+     - the same run, configuration of the derivative
+     - SIGNOFF PASS fse_lanes2: 29 passed; not applicable: frozen, antenna,
+       levels, faults, record
    * - R4, commit f87d1c5 (1.1)
      - ``make signoff SIGNOFF_ARGS=--release``
      - SIGNOFF FAIL fse (not signed off): 29 passed; failed: mutants; not
@@ -279,28 +404,40 @@ R2, S7 and R3: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
 bench-checks and views-check, and on the ECO's layout also eco1-equiv (run
 records "Sign-off run S4", "Release run R1", "Sign-off run S5", "Release
 run R2" and "ECO 1 in metal, trials X1 to X5, runs S6 and S7"). R2 rebuilt
-every view of release 1.1 with the checksums of section 3, and its record
+every view of release 1.1 with the checksums of section 4, and its record
 check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
 and figures, and R3, from the release commit 6a602c6 of 1.2, rebuilt the
-views of both releases with the checksums of section 3, with both record
+views of both releases with the checksums of section 4, with both record
 checks passing.
+
+S9 ran every own check on the four layouts, with the derivative's count of
+SRAMs added on its own, and every one passes (run record "Sign-off run
+S9"). It rebuilt all 46 views of releases 1.1, 1.2 and 1.3 with the
+checksums of section 4, its figures of the three equal those of S8, and the
+derivative's figures equal those of run T7 in the working checkout. The
+make target ``signoff`` reported a failure for the derivative although its
+verdict was SIGNOFF PASS and every own check passed, because it compared the
+whole verdict line with the words SIGNOFF PASS. The comparison now takes the
+first two words.
 
 S8 ran every own check on the three layouts of releases 1.1, 1.2 and 1.3,
 with exceptions-report added on each, and every one passes (run record
 "Sign-off run S8"). It rebuilt every view of releases 1.1 and 1.2 with the
-checksums of section 3, and its figures of both equal those of S7. R4, from
+checksums of section 4, and its figures of both equal those of S7. R4, from
 the release commit f87d1c5 of 1.3, rebuilt all 46 views of the three
-releases with the checksums of section 3, with the three record checks and
+releases with the checksums of section 4, with the three record checks and
 every own check passing (run record "Release run R4").
 
 ------------
-5 Open items
+6 Open items
 ------------
 
-The items below are open in releases 1.3, 1.2 and 1.1, with the figures
-of run S8 for each release. The first stands in ``signoff/pending`` for the
-three configurations, and the others are margins or limits of the design
-that no check of the command fails on.
+The items below are open in releases 1.4, 1.3, 1.2 and 1.1, with the
+figures of runs S8 and S9 for each release. The first stands in
+``signoff/pending`` for the configurations of releases 1.1 to 1.3, and the
+others are margins or limits of the design that no check of the command
+fails on. Release 1.4 passes the mutant bar, and its survivors are listed
+below with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +458,26 @@ that no check of the command fails on.
        proof leaves them undecided and its testbench may not reach inside
        the block, so ``make bench-checks`` stands in, on the sources and at
        the period of each release.
+   * - Mutant survivors, release 1.4
+     - 26 of 30 (met)
+     - 26 of 30, 18 of 20 control
+     - The derivative's draw leaves four general survivors, 8, 13 and 14 of
+       the kinds above and 15, one SRAM's write clock inverted, and control
+       mutants 92 and 98 in the fit accumulators' loop and load logic. The
+       item passes, and no test was added for them.
+   * - South pins of releases 1.1 to 1.3
+     - 0.288 um, the pin pitch
+     - 0.192 um
+     - ``clk`` stands 0.192 um from ``scan_out[7]`` and 0.240 um from
+       ``scan_in[7]`` on M5, because the centre pins were placed without
+       regard to the scan pair under the middle of the south edge. The
+       floorplan check found it when it began to judge pin pitch with the
+       derivative, and it reports the figure for the block. The routing and
+       DRC pass, and the released layouts stay as they are. Release 1.4
+       keeps every pin at 0.288 um or more.
    * - Register clock skew at SS
      - 20 ps, the tree's aim
-     - 21.6 ps (1.1, 1.2), 20.6 ps (1.3)
+     - 21.6 ps (1.1, 1.2), 20.6 ps (1.3), 15.6 ps (1.4, met)
      - The spread runs from capture registers of the fit engine to the tap
        registers and follows the placement around the tap strip. The tree
        builder's settings did not balance it in release 1.1, so none was
@@ -364,7 +518,7 @@ The spare cells, which no fix had used in release 1.1, carry ECO 1 in
 release 1.2, and 460 of the 495 remain free.
 
 ------------------------------
-6 Estimates and partial checks
+7 Estimates and partial checks
 ------------------------------
 
 The figures below rest on estimates or on checks that ran in part, and they
@@ -375,9 +529,10 @@ stay so in the release unless the kit changes.
   The sign-off counts each SRAM at its Liberty power plus 2.0 mW, above the
   2.0 mW of the requirements, so the IR drop of 0.52% on VDD and 0.47% on
   VSS is an upper bound, and it holds for the contact plan of the
-  integration notes, section 6.1.
-- The platform has no SRAM layout, so the GDS holds nine empty SRAM cells,
-  and DRC and LVS treat the SRAMs as black boxes.
+  integration notes, section 6.1. The derivative's drop of 0.58% and 0.51%
+  holds for its own plan (integration notes, section 11.3).
+- The platform has no SRAM layout, so the GDS holds nine empty SRAM cells
+  (six in release 1.4), and DRC and LVS treat the SRAMs as black boxes.
 - The sign-off DRC of ASAP7 checks a die of this size on a sample of its
   windows (44 of 216), and its LVS traces metal and vias to the cells' pins
   without extracting devices, because the kit has no LVS deck.
@@ -385,7 +540,7 @@ stay so in the release unless the kit changes.
   same parasitics.
 
 --------------
-7 Release 1.1
+8 Release 1.1
 --------------
 
 Release 1.1 hands Burgundy-FSE to chip integration again as a hard macro,
@@ -399,7 +554,7 @@ from its commit 29887e7.
 **Release 1.1 is not signed off.** Sign-off run S5 ends in SIGNOFF OPEN on
 the same single item as release 1.0, the general mutant bar, and the
 release bars of the sign-off command allow no open item, so release run R2
-ends in SIGNOFF FAIL on that item (sections 4 and 5).
+ends in SIGNOFF FAIL on that item (sections 5 and 6).
 
 The changes are listed below with their reasons.
 
@@ -457,5 +612,5 @@ Wire length                                   297,827 um                304,764 
 
 Setup fell because the stages now repair to their margins on estimates that
 match the sign-off, and because of the tap inputs' wire. The register skew
-rose above the tree's aim of 20 ps, which no limit binds (section 5).
+rose above the tree's aim of 20 ps, which no limit binds (section 6).
 

@@ -2063,6 +2063,7 @@ registers of the fit engine at the early end, and is listed as open in the
 release notes. No limit binds it, and the port registers lie within 11.9 ps
 of the mean.
 
+----------------------
 11 Two-lane derivative
 ----------------------
 
@@ -2108,7 +2109,21 @@ The derivative has its own design description (``build/fse_lanes2/design.json``,
 written by ``scripts/eco_design.py`` and ``scripts/grade_design.py``), whose
 runs point at the two-lane vectors, and its own mutant draw, coverage and
 equivalence proof against its patched RTL. Its constraints are the block's
-(``constraints/fse_func.sdc`` and ``fse_shift.sdc``).
+(``constraints/fse_func.sdc`` and ``fse_shift.sdc``). Its own files are
+listed below.
+
+========================================  ===================================================
+File                                      Content
+========================================  ===================================================
+``eco/fse_lanes2.patch``                  ``LANES`` = 2 in the RTL and the internal checks,
+                                          the lane-aware generator and model tests
+``tests/cases_lanes2``                    the two-lane vectors, 29 cases
+``flow/fse_lanes2.tcl``                   the derivative's layout settings, read after the
+                                          block's
+``flow/fse_lanes2_two_columns.tcl``       the two-column arrangement, for the comparison
+``signoff/fse_lanes2.toml``               sign-off with the derivative's limits
+``signoff/fse_lanes2_contacts.toml``      the contact plan, written from the derivative's DEF
+========================================  ===================================================
 
 11.2 Outline
 ============

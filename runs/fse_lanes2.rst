@@ -161,7 +161,7 @@ T7 ran ``make signoff-fse_lanes2`` on F3 in 14 minutes::
 
 The record item fails because ``runs/signoff.csv`` had no row for the
 derivative before a run with ``--record``. The mutant item passes with 26 of
-30 mutants killed (86.7%) and 9 of 10 control mutants (90%). Its survivors
+30 mutants killed (86.7%) and 18 of 20 control mutants (90%). Its survivors
 are 8, 13 and 14, of the same kind as the block's undecided survivors
 (``signoff/pending``), 15, the write clock of one SRAM inverted, which the
 port-level bench cannot see, and control mutants 92 and 98 of the fit

@@ -9,7 +9,7 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S8 are whole sign-off runs, each in a clean checkout of the commit
+Runs S1 to S9 are whole sign-off runs, each in a clean checkout of the commit
 named with it, and R1 to R4 are the release runs of releases 1.0, 1.1, 1.2
 and 1.3. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
@@ -599,6 +599,39 @@ sign-off judges.
      - 0
      - 12,289, 63
 
+   * - S9 (a37eb61), fse
+     - sign-off, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - S9 (a37eb61), fse_eco1
+     - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - S9 (a37eb61), fse_1200
+     - sign-off, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+   * - S9 (a37eb61), fse_lanes2
+     - sign-off, derivative
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+
    * - F1
      - final database, derivative, lane regions by drivers
      - +69.5
@@ -903,6 +936,10 @@ The runs that decided something have a record of their own.
      - S8, R4
      - the three configurations of release 1.3, open on the mutant item
        alone, every view equal to the release notes' checksums
+   * - ``signoff_s9.rst``
+     - S9
+     - the four configurations, the derivative signed off, every view of
+       releases 1.1 to 1.3 equal to the release notes' checksums
    * - ``fse_lanes2.rst``
      - N8, F0 to F3, T7
      - the two-lane derivative: three SRAM columns by lane and statistic

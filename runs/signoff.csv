@@ -41,3 +41,17 @@ fse_eco1,setup_slack_ns,0.04719
 fse_eco1,synth_cells,50819
 fse_eco1,timed_endpoints,71562
 fse_eco1,wire_length_um,305272
+fse_lanes2,bench_fit_cycles,889
+fse_lanes2,cell_area_um2,8094.15
+fse_lanes2,core_area_um2,15847.2
+fse_lanes2,die_area_um2,16411.2
+fse_lanes2,excepted_endpoints,24478
+fse_lanes2,exceptions,8
+fse_lanes2,hold_slack_ns,0.008489
+fse_lanes2,max_delays_ns,10.889
+fse_lanes2,period_ns,0.889
+fse_lanes2,power_mw,67.6368
+fse_lanes2,setup_slack_ns,0.071234
+fse_lanes2,synth_cells,41855
+fse_lanes2,timed_endpoints,60121
+fse_lanes2,wire_length_um,233729

@@ -1,4 +1,4 @@
-# Burgundy-FSE, release 1.3
+# Burgundy-FSE, release 1.4
 
 Burgundy-FSE is the front-end skew estimator of an 800G coherent DSP. It taps
 the chromatic-dispersion FFT of the neighbouring equalizer, forms three
@@ -7,32 +7,38 @@ fits the phase slope of each, and drives the four 12-bit delay words of the
 receiver's fractional-delay filters. It is a flat ASAP7 macro with a core clock
 of 1.125 GHz, an APB3 port on its own 100 MHz clock, three product lanes and
 nine 128x64 two-port SRAMs. The chip carries two copies. Release 1.3 is its
-speed grade at 1.2 GHz for a faster bin of the DSP.
+speed grade at 1.2 GHz for a faster bin of the DSP, and release 1.4 its
+two-lane derivative with six SRAMs for a second chip.
 
-<img src="doc/fse_1200_layout.png" width="200" alt="Routed layout">
+<img src="doc/fse_lanes2_layout.png" width="200" alt="Routed layout of the two-lane derivative">
 
-The picture shows the routed layout of release 1.3 (run S8), the speed
-grade: the fit engine in the north band, and from west to east lane 0,
-lane 2 and lane 1, each beside its column of three SRAMs, in the same places
-as in release 1.2. `doc/fse_eco1_spares.png` shows the 33 clusters of spare
-cells of release 1.2, with the 35 cells that ECO 1 uses in a second colour.
+The picture shows the routed layout of release 1.4 (runs T7 and S9), the
+two-lane derivative: the fit engine in the north band, and from west to
+east lane 0 beside its XIQ and YIQ SRAMs, the Stokes logic of both lanes
+beside their SXY SRAMs, and lane 1 beside its own, in three columns at the
+chip's contact pitch. `doc/fse_1200_layout.png` shows the speed grade and
+`doc/fse_eco1_spares.png` the 33 clusters of spare cells of release 1.2,
+with the 35 cells that ECO 1 uses in a second colour.
 
-**Status: release 1.3, not signed off.** Three layouts are built and signed
-off, each with its own configuration: release 1.1 from the frozen RTL and
-scripts, release 1.2 as ECO 1 in metal on release 1.1's routed database, and
-release 1.3, the speed grade `fse_1200`, which is release 1.2's RTL laid out
-again at a `clk` period of 0.833 ns in release 1.2's slot. The table below
-gives the verdicts of sign-off run S8 (commit 28b857f, a clean checkout,
-`make signoff SIGNOFF_ARGS=--record`).
+**Status: release 1.4 signed off; releases 1.1 to 1.3 not signed off.**
+Four layouts are built and signed off, each with its own configuration:
+release 1.1 from the frozen RTL and scripts, release 1.2 as ECO 1 in metal
+on release 1.1's routed database, release 1.3, the speed grade `fse_1200`,
+which is release 1.2's RTL laid out again at a `clk` period of 0.833 ns in
+release 1.2's slot, and release 1.4, the two-lane derivative `fse_lanes2`,
+release 1.2's RTL at `LANES` = 2 in its own outline. The table below gives
+the verdicts of sign-off run S9 (commit a37eb61, a clean checkout, `make
+signoff SIGNOFF_ARGS=--record`).
 
-| Configuration | Layout | S8 verdict | Open |
+| Configuration | Layout | S9 verdict | Open |
 |---|---|---|---|
 | `signoff/fse.toml` | release 1.1, `build/flow` | SIGNOFF OPEN, 28 passed | general mutant bar, 25 of 30 (the command's) |
 | `signoff/fse_eco1.toml` | release 1.2, `build/eco1/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
 | `signoff/fse_1200.toml` | release 1.3, `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_lanes2.toml` | release 1.4, `build/fse_lanes2/flow` | SIGNOFF PASS, 29 passed | none |
 
-In all three, every check but the general mutant bar passes, and every own
-check passes on each layout. The mutant bar catches 25 of 30 where 26 are
+Every own check passes on each of the four layouts. In the first three,
+every check but the general mutant bar passes. The mutant bar catches 25 of 30 where 26 are
 needed, with the same five survivors in each draw. They change no output of
 the block, the sign-off command cannot decide them on this design, and its
 testbench may not reach inside the block, so the item stands in
@@ -42,14 +48,40 @@ checks"). The release run R4 repeated the three configurations at the
 release bars from a clean clone of the release commit f87d1c5, rebuilt
 every view of the three releases with the checksums of the release notes,
 and ends in SIGNOFF FAIL on the mutant item for each (29, 30 and 30 checks
-passed). The release notes (`doc/release_notes.rst`) give the hand-off files of releases 1.3, 1.2, 1.1
-and 1.0 with their checksums, the verdicts and every open item.
+passed). The derivative's draw passes the bar with 26 of 30. The release notes
+(`doc/release_notes.rst`) give the hand-off files of releases 1.4, 1.3,
+1.2, 1.1 and 1.0 with their checksums, the verdicts and every open item.
 
 The RTL of release 1.1 is frozen at commit 3c06f63, with `LANES` = 3, and
 the outline at 111.942 x 179.010 um (20,039 um2). Release 1.1 added 33
 clusters of spare cells, has every layout stage estimate and extract with
 the sign-off's resistances, and holds both clock trees to 60 ps of slew
 (specification, sections 6.5, 7.6 and 8).
+
+## Two-lane derivative
+
+Release 1.4 takes the estimator at the size that the requirements first
+planned: two lanes and six SRAMs, every group of bin pairs with about W/2
+additions a window, at the block's clock and port budgets (specification,
+section 11). Its sources are release 1.2's with `eco/fse_lanes2.patch`,
+which sets the default of `LANES` to 2 in the RTL and in the internal
+checks and makes the vector generator lane-aware. The patched model writes
+every case of release 1.2 at two lanes into `tests/cases_lanes2`. The
+derivative has its own design description, settings (`flow/fse_lanes2.tcl`,
+read after the block's), contact plan (`signoff/fse_lanes2_contacts.toml`,
+written from its DEF) and sign-off configuration, and the block's flow
+scripts build it in `build/fse_lanes2`. Its views are committed in
+`views/fse_lanes2`.
+
+The outline, 101.304 x 162.000 um, follows from the two-lane netlist at
+53%. The six SRAMs stand in three columns of two at the chip's contact
+pitch of 32.4 um, by lane and statistic, which leaves an 80 um north band
+for the fit engine, and a column of the chip's contacts stands over each.
+The 324 tap pins span 93.3 um at the minimum pitch. The run record
+"Two-lane derivative, netlist N8, layouts F1 to F3 and sign-off run T7"
+gives the trials, the comparison with two columns of three and the figures
+against release 1.2, and section "Review of the two-lane derivative" of the
+design review the faults that the review found and what covers each.
 
 ## Speed grade 1200
 
@@ -120,37 +152,39 @@ windows of balanced traffic.
 
 ## Targets and results
 
-The figures are those of sign-off run S8 (`make signoff
-SIGNOFF_ARGS=--record` on commit 28b857f, built from a clean checkout), from
-the configurations of the speed grade (release 1.3) and of ECO 1 (release
-1.2), and from the project's own checks on the same layouts. Release 1.1's
-configuration gave the figures of S5 and S7 again in the same run. `runs/`
-records each run, `runs/fse_1200.rst` the grade and `runs/eco1.rst` ECO 1.
+The figures are those of sign-off run S9 (`make signoff
+SIGNOFF_ARGS=--record` on commit a37eb61, built from a clean checkout),
+from the configurations of the derivative (release 1.4), the speed grade
+(release 1.3) and ECO 1 (release 1.2), and from the project's own checks on
+the same layouts. The figures of releases 1.1 to 1.3 equal those of S8.
+`runs/` records each run, `runs/fse_lanes2.rst` the derivative,
+`runs/fse_1200.rst` the grade and `runs/eco1.rst` ECO 1.
 
-| Target | Specification | Release 1.3 (S8, `fse_1200`) | Release 1.2 (S8, `fse_eco1`) | Status |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.833 ns (1.3), 0.889 ns (1.2) | setup slack +18.8 ps (SS), +146.3 ps (FF) | +47.2 ps (SS), +169.6 ps (FF) | met |
-| Tap budget, delay-word budget | 542 / 375 ps (1.3), 578 / 400 ps (1.2) | worst path a tap input | worst path a tap input | met |
-| Hold at SS and FF, 8 ps uncertainty, func and shift | >= 0 | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
-| Slew, capacitance, port buffers | Liberty and SDC | no violation | no violation | met |
-| Fit time, last beat to dly_valid | <= 960 cycles | 889 cycles | 889 cycles | met |
-| Cells (planned about 52,000) | <= 104,000 | 51,122 synthesized, 58,785 placed with 495 spare cells | 50,819 synthesized, 58,611 placed, 35 spares used by ECO 1 | met |
-| Spare cells, register to nearest cluster | <= 28.5 um (1.3), 29 um (1.2) | 33 clusters, 26.6 um | 33 clusters, 26.4 um | met |
-| Slot of release 1.2: ports, pins, pin order, outline, M8/V8/M9 | unchanged (`frozen`) | unchanged, abstract the same file | — | met |
-| Clock offset, mean `clk` insertion SS / FF | within 10 ps of 290.2 / 171.5 ps | 289.9 / 172.3 ps | 290.2 / 171.5 ps | met |
-| SLVT share | <= 35% | 0.5% (272 of 58,785 cells) | 0.4% (238 of 58,611 cells) | met |
-| Outline, 1.6 tall to 1 wide, 53% starting utilization | 19,900 to 20,040 um2 | 111.942 x 179.010 um (20,039 um2), 54.5% at the floorplan | the same outline, 54.4% | met |
-| Signals on M1 to M7, grid on M8 and M9 | | routing check passes | routing check passes | met |
-| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.53% (3.74 mV) VDD, 0.46% (3.25 mV) VSS | 0.52% VDD, 0.47% VSS | met, estimate |
-| Power at the workload, TT | | 103.2 mW, leakage 1.17 mW | 98.08 mW, leakage 1.17 mW | recorded |
-| Port registers against the mean clock arrival | <= 30 ps | 11.9 ps | 13.1 ps | met |
-| Clock slew at every tree pin, every corner and mode | <= 60 ps | 54.4 ps (SS) | 53.8 ps (SS) | met |
-| Register clock skew at SS | 20 ps (the tree's aim) | 20.6 ps | 21.6 ps | missed by 0.6 and 1.6 ps, no limit |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | the same | met |
-| Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass at 0.833 ns, 99.4% lines, 98.6% branches | pass, 99.4%, 98.6% | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | open (command) |
-| Equivalence and RTL match of the final netlist | proof | pass | pass, against the patched RTL | met |
-| Committed LEF and Liberty equal to the rebuilt ones | equal, Liberty within 1% | pass (`views/fse_1200`) | pass (`views/eco1`) | met |
+| Target | Specification | Release 1.4 (`fse_lanes2`) | Release 1.3 (`fse_1200`) | Release 1.2 (`fse_eco1`) | Status |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns (1.4, 1.2), 0.833 ns (1.3) | setup +71.2 ps (SS), +179.3 ps (FF) | +18.8 ps (SS), +146.3 ps (FF) | +47.2 ps (SS), +169.6 ps (FF) | met |
+| Tap budget, delay-word budget | 578 / 400 ps (1.4, 1.2), 542 / 375 ps (1.3) | worst path a tap input | worst path a tap input | worst path a tap input | met |
+| Hold at SS and FF, 8 ps uncertainty, func and shift | >= 0 | +34.5 ps SS, +8.5 ps FF | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
+| Slew, capacitance, port buffers | Liberty and SDC | no violation | no violation | no violation | met |
+| Fit time, last beat to dly_valid | <= 960 cycles | 889 cycles | 889 cycles | 889 cycles | met |
+| Cells (planned about 52,000) | <= 104,000 | 41,855 synthesized, 47,595 placed, six SRAMs | 51,122 synthesized, 58,785 placed | 50,819 synthesized, 58,611 placed | met |
+| Spare cells, register to nearest cluster | <= 29 um (1.4, 1.2), 28.5 um (1.3) | 31 clusters, 26.8 um | 33 clusters, 26.6 um | 33 clusters, 26.4 um | met |
+| Outline, 1.6 tall to 1 wide, 53% starting utilization | 16,250 to 16,600 um2 (1.4), 19,900 to 20,040 um2 | 101.304 x 162.000 um (16,411 um2), 53.0% | 111.942 x 179.010 um (20,039 um2), 54.5% | the same outline, 54.4% | met |
+| Slot of release 1.2 (1.3 only) | unchanged (`frozen`) | — | unchanged, abstract the same file | — | met |
+| Clock offset, mean `clk` insertion SS / FF | 1.4: its own; 1.3: within 10 ps of 1.2 | 251.3 / 144.3 ps | 289.9 / 172.3 ps | 290.2 / 171.5 ps | met |
+| SLVT share | <= 35% | 0.03% (14 of 47,595 cells) | 0.5% (272 of 58,785) | 0.4% (238 of 58,611) | met |
+| Pins on tracks, at least 0.288 um apart | every edge (1.4) | west 0.288, south 0.288 um, west span 93.3 um | south 0.192 um | south 0.192 um | met (1.4), open (1.1 to 1.3) |
+| Signals on M1 to M7, grid on M8 and M9 | | routing check passes | routing check passes | routing check passes | met |
+| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.58% VDD, 0.51% VSS | 0.53% VDD, 0.46% VSS | 0.52% VDD, 0.47% VSS | met, estimate |
+| Power at the workload, TT | | 67.6 mW, leakage 0.78 mW | 103.2 mW, leakage 1.17 mW | 98.08 mW, leakage 1.17 mW | recorded |
+| Port registers against the mean clock arrival | <= 30 ps | 6.5 ps | 11.9 ps | 13.1 ps | met |
+| Clock slew at every tree pin, every corner and mode | <= 60 ps | 53.3 ps (SS) | 54.4 ps (SS) | 53.8 ps (SS) | met |
+| Register clock skew at SS | 20 ps (the tree's aim) | 15.6 ps | 20.6 ps | 21.6 ps | met (1.4), missed by 0.6 and 1.6 ps, no limit |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | the same | the same | met |
+| Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass on the two-lane vectors, 99.4% lines, 98.6% branches | pass at 0.833 ns, 99.4%, 98.6% | pass, 99.4%, 98.6% | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | met (1.4), open (command) |
+| Equivalence and RTL match of the final netlist | proof | pass, against the derivative's RTL | pass | pass, against the patched RTL | met |
+| Committed LEF and Liberty equal to the rebuilt ones | equal, Liberty within 1% | pass (`views/fse_lanes2`) | pass (`views/fse_1200`) | pass (`views/eco1`) | met |
 
 No timing exception covers a tap, fit-loop or SRAM path in any
 configuration (`make exceptions-report`, specification, section 8.1), and
@@ -176,16 +210,23 @@ runs the sign-off command's early constraint check on the placed DEF, and
 proves the placed netlist equal to the RTL. It then applies the patch of
 ECO 1 to a copy of the sources and runs the patched model's tests, the
 check of the patched vectors, the patched testbench with its coverage and
-mutants, and the new cases on the frozen RTL, where they must fail. Last,
-it runs the speed grade's `lock`, `design` and `bench` items, so the
-patched testbench runs at 0.833 ns.
+mutants, and the new cases on the frozen RTL, where they must fail. It
+runs the speed grade's `lock`, `design` and `bench` items, so the patched
+testbench runs at 0.833 ns. Last, it applies the derivative's patch, checks
+the two-lane vectors against a fresh run of the patched model, and runs the
+derivative's `lock`, `design` and `bench` items on its two-lane RTL. A
+dry run of CI in a fresh clone with an empty home folder took 19 min 44 s
+(commit 93ef145).
 
 CI leaves to `make signoff` everything after global placement of release
-1.1: routing, ECO 1's layout and the grade's synthesis and layout, every
-timing, layout, power, DRC and LVS item of the sign-off command on the three
-layouts, the grade's coverage, mutants, `frozen` table and goals, and the
-own checks on the routed layouts (clock report, scan shift, reset
-simulation, SLVT share, views check and exceptions report).
+1.1: routing, ECO 1's layout, the synthesis and layout of the grade and of
+the derivative, every timing, layout, power, DRC and LVS item of the
+sign-off command on the four layouts, the coverage and mutants of the grade
+and of the derivative, the grade's `frozen` table and goals, the
+derivative's model tests and proof, and the own checks on the routed
+layouts (floorplan check of the grade and the derivative, clock report,
+scan shift, reset simulation, SLVT share, views check, exceptions report
+and the derivative's SRAM count).
 
 The other targets are listed below.
 
@@ -198,7 +239,7 @@ The other targets are listed below.
 | `make place`, `make route`, `make eco`, `make final`, `make gds` | layout stages into `build/flow/`, each restarted when its inputs' content changes |
 | `make views`, `make views-update`, `make views-check` | hand-off views in `build/views/`, the committed views in `views/` written again, the timing models checked against the block |
 | `make release-notes` | checksums of the views of release 1.1 in `doc/release_checksums_1_1.rst` |
-| `make signoff` | release 1.1, ECO 1 and the speed grade to GDS and views, the sign-off run of each configuration and every own check on each layout. `make signoff-fse`, `signoff-eco1` and `signoff-fse_1200` run one configuration |
+| `make signoff` | release 1.1, ECO 1, the speed grade and the derivative to GDS and views, the sign-off run of each configuration and every own check on each layout. `make signoff-fse`, `signoff-eco1`, `signoff-fse_1200` and `signoff-fse_lanes2` run one configuration |
 | `make path-classes`, `make exceptions-report` | the worst setup and hold of each class of paths, and the endpoints that each timing exception covers |
 | `make eco1-src`, `make eco1-synth`, `make eco1-equiv` | the patched sources in `build/eco1/src`, their synthesis and its proof |
 | `make eco1`, `make eco1-gds`, `make eco1-views`, `make eco1-picture` | ECO 1 on the routed 1.1 database, its GDS, views and picture in `build/eco1` |
@@ -210,6 +251,13 @@ The other targets are listed below.
 | `make fse_1200-bench` | the grade's `lock`, `design` and `bench` items |
 | `make fse_1200-check CHECK=name` | one own check on the grade's layout |
 | `make fse_1200-views-update`, `make fse_1200-release-notes` | the committed views of release 1.3 and their checksums |
+| `make fse_lanes2-src`, `make fse_lanes2-cases`, `make fse_lanes2-cases-check`, `make fse_lanes2-model` | the derivative's patched sources in `build/fse_lanes2/src`, its vectors written again or checked, its model tests |
+| `make fse_lanes2-synth`, `make fse_lanes2-equiv` | the derivative's synthesis at two lanes into `build/fse_lanes2/synth` and its proof against its RTL |
+| `make fse_lanes2-place`, `make fse_lanes2`, `make fse_lanes2-gds`, `make fse_lanes2-views`, `make fse_lanes2-picture` | the derivative's layout stages, GDS, views and picture in `build/fse_lanes2` |
+| `make fse_lanes2-compare` | the three-column and two-column floorplans at their first global placement |
+| `make fse_lanes2-contacts` | the derivative's contact plan written again from its DEF |
+| `make fse_lanes2-bench`, `make fse_lanes2-mutants`, `make fse_lanes2-check CHECK=name` | the derivative's testbench and mutants through the sign-off command, one own check on its layout |
+| `make fse_lanes2-views-update`, `make fse_lanes2-release-notes` | the committed views of release 1.4 and their checksums |
 | `make bad-checks` | every own check run on bad inputs, each of which must fail |
 
 Make `build/` a link to a folder outside the checkout if builds should be
@@ -242,7 +290,12 @@ and requires each used spare flop to be on a scan chain with `scan_en` on
 its SE, the scan shift runs through the longer chains, and the reset
 simulation runs on the patched RTL. On the speed grade the clock report
 also holds the mean `clk` insertion within 10 ps of release 1.2's, and
-the floorplan check holds the grade's spare reach of 28.5 um.
+the floorplan check holds the grade's spare reach of 28.5 um. On the
+derivative the floorplan check takes the SRAM columns by lane and
+statistic, the regions and the column pitch from its settings and holds
+every pin edge to the minimum pitch and the west pins to their span, and
+`make fse_lanes2-srams` counts six SRAMs in its RTL, synthesized netlist
+and final netlist.
 `scripts/exception_endpoints.tcl` lists the endpoints that each timing
 exception covers, in each mode, and fails where one is a tap, fit-loop or
 SRAM endpoint. Each check was seen to fail on bad inputs (`make bad-checks`, run record "Own
