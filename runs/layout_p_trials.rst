@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Parasitics, clock slew and tap hold, trials P1 to P6
-==================================================
+====================================================
 
 Trials P1 to P6 rebuilt the layout of release 1.0 from its frozen netlist N5
 (commit 3c06f63) with the stage scripts changed one step at a time. Each ran
@@ -159,13 +159,13 @@ from the worst-slack lines of its logs, which take both corners, and the
 sign-off figure from run S4. The P6 row is from its figure reports and run
 SO-P6. Placement has ideal clocks and loads the slow corner alone.
 
-=======  =========  ===========  ===========  ===========  ===========  ============
-Layout   Placement  Clock tree   Global       Detailed     ECO          Sign-off
-                                 route        route
-=======  =========  ===========  ===========  ===========  ===========  ============
-S4       +41.2 / -  +25.1 / 3.9  +49.6 / -0.5 +58.7 / 4.1  +79.4 / 4.1  +79.0 / 3.4
-P6       +40.4 / -  +14.0 / 7.9  +22.5 / 10.0 +31.1 / 9.1  +40.8 / 9.1  +36.9 / 9.2
-=======  =========  ===========  ===========  ===========  ===========  ============
+=======  =========  ===========  ============  ===========  ===========  ============
+Layout   Placement  Clock tree   Global        Detailed     ECO          Sign-off
+                                 route         route
+=======  =========  ===========  ============  ===========  ===========  ============
+S4       +41.2 / -  +25.1 / 3.9  +49.6 / -0.5  +58.7 / 4.1  +79.4 / 4.1  +79.0 / 3.4
+P6       +40.4 / -  +14.0 / 7.9  +22.5 / 10.0  +31.1 / 9.1  +40.8 / 9.1  +36.9 / 9.2
+=======  =========  ===========  ============  ===========  ===========  ============
 
 The ECO and the sign-off now agree within 4 ps of setup and 0.1 ps of
 hold. The earlier stages differ by more than 10 ps in setup, and the worst

@@ -118,12 +118,12 @@ more.
 
 Each stage's worst setup at SS and hold at FF, beside the sign-off:
 
-=========  ===========  ===========  ===========  ===========  ============
-Placement  Clock tree   Global       Detailed     ECO          Sign-off
+=========  ===========  ===========  ============  ============  ============
+Placement  Clock tree   Global       Detailed      ECO           Sign-off
                         route        route
-=========  ===========  ===========  ===========  ===========  ============
-+42.5 / -  +17.0 / 5.1  +26.9 / 6.8  +33.5 /10.2  +49.2 / 10.2 +46.9 / 8.9
-=========  ===========  ===========  ===========  ===========  ============
+=========  ===========  ===========  ============  ============  ============
++42.5 / -  +17.0 / 5.1  +26.9 / 6.8  +33.5 / 10.2  +49.2 / 10.2  +46.9 / 8.9
+=========  ===========  ===========  ============  ============  ============
 
 The ECO stage reads the sign-off's setup within 2.3 ps and its hold within
 1.3 ps. The earlier stages read setup 14 to 30 ps lower, for the causes
