@@ -65,9 +65,10 @@ release 1.2 are listed below.
        only for the floorplan, pins and M9 offset
 
 **Release 1.4 is signed off.** The derivative's configuration ends in
-SIGNOFF PASS in sign-off run S9, with every own check passing on its
-layout (section 5). It is the first configuration of the project that the
-command signs off. Its mutant draw passes the bar
+SIGNOFF PASS in sign-off run S9 and at the release bars in release run R5,
+from the release commit 9d97ee6, with every own check passing on its layout
+(section 5). It is the first configuration of the project that the command
+signs off. Its mutant draw passes the bar
 with 26 of 30 (section 6 lists the survivors).
 
 The derivative is compared with release 1.2 below, both from run S9, which
@@ -318,6 +319,22 @@ S8, R4 and S9 ran beside the locked limits, testbench and patch, so their
    * - Run
      - Command
      - Verdict
+   * - R5, commit 9d97ee6 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF FAIL fse (not signed off): 29 passed; failed: mutants; not
+       applicable: frozen, antenna, levels, faults
+   * - R5, commit 9d97ee6 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF FAIL fse_eco1 (not signed off): 30 passed; failed: mutants;
+       not applicable: antenna, levels, faults
+   * - R5, commit 9d97ee6 (1.3)
+     - the same run, configuration of the speed grade
+     - SIGNOFF FAIL fse_1200 (not signed off): 30 passed; failed: mutants;
+       not applicable: antenna, levels, faults
+   * - R5, commit 9d97ee6 (1.4)
+     - the same run, configuration of the derivative
+     - SIGNOFF PASS fse_lanes2: 30 passed; not applicable: frozen, antenna,
+       levels, faults
    * - S9, commit a37eb61 (1.1)
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
@@ -409,6 +426,10 @@ check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
 and figures, and R3, from the release commit 6a602c6 of 1.2, rebuilt the
 views of both releases with the checksums of section 4, with both record
 checks passing.
+
+R5, from the release commit 9d97ee6 of 1.4, rebuilt all 61 views of the
+four releases with the checksums of section 4, with the four record checks
+and every own check passing (run record "Release run R5").
 
 S9 ran every own check on the four layouts, with the derivative's count of
 SRAMs added on its own, and every one passes (run record "Sign-off run

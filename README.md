@@ -44,11 +44,11 @@ the block, the sign-off command cannot decide them on this design, and its
 testbench may not reach inside the block, so the item stands in
 `signoff/pending` as a fault of the command for each configuration, and
 `make bench-checks` stands in with checks on internal signals (section "Own
-checks"). The release run R4 repeated the three configurations at the
-release bars from a clean clone of the release commit f87d1c5, rebuilt
-every view of the three releases with the checksums of the release notes,
-and ends in SIGNOFF FAIL on the mutant item for each (29, 30 and 30 checks
-passed). The derivative's draw passes the bar with 26 of 30. The release notes
+checks"). The release run R5 repeated the four configurations at the release bars
+from a clean clone of the release commit 9d97ee6, rebuilt every view of the
+four releases with the checksums of the release notes, and ends in SIGNOFF
+PASS for the derivative (30 passed) and in SIGNOFF FAIL on the mutant item
+alone for releases 1.1 to 1.3 (29, 30 and 30 passed). The derivative's draw passes the bar with 26 of 30. The release notes
 (`doc/release_notes.rst`) give the hand-off files of releases 1.4, 1.3,
 1.2, 1.1 and 1.0 with their checksums, the verdicts and every open item.
 
