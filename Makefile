@@ -32,9 +32,11 @@ model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_skews_cases.py
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_skews_cases.py --check
 
 # ----------------------------------------------------------------------------
 # Testbench, mutants and coverage
@@ -50,14 +52,16 @@ coverage:
 
 # Every run of design.json on the RTL, with the internal checks bound into the
 # testbench. The sign-off command judges the testbench at the ports alone, so
-# these checks of clock gates, SRAM clocks and the APB reset run here.
-# BENCH_DESIGN, BENCH_FILES, BENCH_TB and BENCH_ARGS point the checks at
-# another copy of the sources, such as an ECO's.
+# these checks of clock gates, SRAM clocks and the APB reset run here. Each
+# run takes its plusargs from design.json, its vector folder among them.
+# BENCH_DESIGN, BENCH_FILES and BENCH_TB point the checks at another copy of
+# the sources, such as an ECO's, and BENCH_ONLY names some runs alone.
 BENCH_DESIGN ?= design.json
 BENCH_FILES  ?= rtl/files.f
 BENCH_TB     ?= tb
 BENCH_ARGS   ?=
-BENCH_RUNS    = $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0][len('+test='):] for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
+BENCH_ONLY   ?=
+BENCH_RUNS    = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 BENCH_PERIOD  = $(shell $(PYTHON) -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
 CHECKS_DIR   ?= build/bench-checks
 CHECKS_BENCH  = $(BENCH_TB)/fse_tb.sv $(BENCH_TB)/fse_checks.sv $(SIM_OWN_MODELS)
@@ -65,10 +69,13 @@ CHECKS_BENCH  = $(BENCH_TB)/fse_tb.sv $(BENCH_TB)/fse_checks.sv $(SIM_OWN_MODELS
 bench-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@test -n "$(BENCH_RUNS)" || { echo "no runs in design.json"; exit 1; }
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
+	@status=0; ran=0; \
+	for entry in $(BENCH_RUNS); do \
+	  run=$${entry%%,*}; run=$${run#+test=}; \
+	  if [ -n "$(BENCH_ONLY)" ] && ! echo " $(BENCH_ONLY) " | grep -q " $$run "; then continue; fi; \
+	  ran=$$((ran + 1)); \
 	  log=$(CHECKS_DIR)/$$run.log; \
-	  taskset -c $(FLOW_CPUS) $(call SIMULATE_RTL,fse_tb,$(CHECKS_BENCH),$(BENCH_FILES),+test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)) \
+	  taskset -c $(FLOW_CPUS) $(call SIMULATE_RTL,fse_tb,$(CHECKS_BENCH),$(BENCH_FILES),$$(echo $$entry | tr , ' ') $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)) \
 	    > $$log 2>&1 || status=1; \
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS $$run: $$(grep '^internal checks' $$log)"; \
@@ -76,6 +83,7 @@ bench-checks:
 	    echo "FAIL $$run: $$(grep -m1 'BENCH FAIL' $$log)"; status=1; \
 	  fi; \
 	done; \
+	if [ $$ran = 0 ]; then echo "no run of design.json matches $(BENCH_ONLY)"; status=1; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

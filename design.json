@@ -52,12 +52,13 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_skews"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=skews",
+      "+test=skews +cases=tests/cases_skews",
       "+test=degenerate",
       "+test=windows",
       "+test=frames",

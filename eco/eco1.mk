@@ -43,6 +43,7 @@ eco1-model: eco1-src
 
 eco1-cases-check: eco1-src
 	cd $(ECO1_SRC) && $(PYTHON) model/gen_cases.py --check
+	cd $(ECO1_SRC) && $(PYTHON) model/gen_skews_cases.py --check
 
 eco1-bench: eco1-src
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/eco1_bench
@@ -151,7 +152,7 @@ ECO1_CHECK_VARS = \
   RESET_RTL=$(ECO1_DIR)/files.f RESET_NETLIST=$(ECO1_FLOW)/final.v \
   SLVT_LAYOUT=$(ECO1_FLOW)/final.def \
   BENCH_DESIGN=$(ECO1_DIR)/design.json BENCH_FILES=$(ECO1_DIR)/files.f BENCH_TB=$(ECO1_SRC)/tb \
-  BENCH_ARGS=+cases=$(ECO1_SRC)/tests/cases CHECKS_DIR=$(ECO1_DIR)/bench-checks \
+  CHECKS_DIR=$(ECO1_DIR)/bench-checks \
   VIEWS_DIR=$(ECO1_DIR)/views VIEWS_DB=$(ECO1_FLOW)/final.odb VIEWS_GDS=$(ECO1_FLOW)/final.gds
 
 # ----------------------------------------------------------------------------

@@ -104,7 +104,7 @@ GRADE_CHECK_VARS = \
   EXC_SDC_PREFIX=fse_1200_ \
   RESET_RTL=$(ECO1_DIR)/files.f \
   BENCH_DESIGN=$(GRADE_DIR)/design.json BENCH_FILES=$(ECO1_DIR)/files.f BENCH_TB=$(ECO1_SRC)/tb \
-  BENCH_ARGS=+cases=$(ECO1_SRC)/tests/cases CHECKS_DIR=$(GRADE_DIR)/bench-checks \
+  CHECKS_DIR=$(GRADE_DIR)/bench-checks \
   VIEWS_DIR=$(GRADE_DIR)/views
 
 # One own check on the grade's layout, for example make fse_1200-check CHECK=scan-shift

@@ -56,9 +56,11 @@ fse_lanes2-src: eco1-src $(LANES2_DIR)/design.json $(LANES2_DIR)/files.f
 # the derivative's own folder, and checks it by writing it again.
 fse_lanes2-cases: fse_lanes2-src
 	cd $(LANES2_SRC) && $(PYTHON) model/gen_cases.py --dir $(CURDIR)/$(LANES2_CASES)
+	cd $(LANES2_SRC) && $(PYTHON) model/gen_skews_cases.py --dir $(CURDIR)/$(LANES2_CASES)_skews
 
 fse_lanes2-cases-check: fse_lanes2-src
 	cd $(LANES2_SRC) && $(PYTHON) model/gen_cases.py --check --dir $(CURDIR)/$(LANES2_CASES)
+	cd $(LANES2_SRC) && $(PYTHON) model/gen_skews_cases.py --check --dir $(CURDIR)/$(LANES2_CASES)_skews
 
 fse_lanes2-model: fse_lanes2-src
 	cd $(LANES2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -168,7 +170,7 @@ LANES2_CHECK_VARS = \
   CHECK_BUILD=$(LANES2_DIR)/checks \
   RESET_RTL=$(LANES2_DIR)/files.f \
   BENCH_DESIGN=$(LANES2_DIR)/design.json BENCH_FILES=$(LANES2_DIR)/files.f BENCH_TB=$(LANES2_SRC)/tb \
-  BENCH_ARGS=+cases=$(LANES2_CASES) CHECKS_DIR=$(LANES2_DIR)/bench-checks \
+  CHECKS_DIR=$(LANES2_DIR)/bench-checks \
   VIEWS_DIR=$(LANES2_DIR)/views
 
 # One own check on the derivative's layout, for example make fse_lanes2-check CHECK=scan-shift

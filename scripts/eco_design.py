@@ -9,10 +9,32 @@ import os
 import sys
 
 
+DEFAULT_CASES = "tests/cases"
+
+
 def moved(path, source):
     # A path of the project moves into the copy where the copy holds it.
     candidate = os.path.join(source, path)
     return candidate if os.path.exists(candidate) else path
+
+
+def release_folder(path, cases, source):
+    # A vector folder named after the default one (tests/cases_NAME) takes the
+    # release's folder as its stem (CASES_NAME), so that a run with a folder of
+    # its own reads the vectors written for the release's lane count.
+    path = path.rstrip("/")
+    if path == DEFAULT_CASES or path.startswith(DEFAULT_CASES + "_"):
+        path = cases.rstrip("/") + path[len(DEFAULT_CASES):]
+    return moved(path, source).rstrip("/")
+
+
+def run_words(words, cases, source):
+    # A run that names its own folder keeps it, every other run takes the release's.
+    parts = words.split()
+    if not any(part.startswith("+cases=") for part in parts):
+        return "%s +cases=%s" % (words, release_folder(DEFAULT_CASES, cases, source))
+    return " ".join("+cases=" + release_folder(part[len("+cases="):], cases, source)
+                    if part.startswith("+cases=") else part for part in parts)
 
 
 def main():
@@ -29,10 +51,8 @@ def main():
     design["files"] = [moved(path, args.source) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
-    cases = moved(args.cases, args.source).rstrip("/")
-    bench["data"] = [cases if path.rstrip("/") == "tests/cases" else moved(path, args.source)
-                     for path in bench["data"]]
-    bench["plusargs"] = ["%s +cases=%s" % (words, cases) for words in bench["plusargs"]]
+    bench["data"] = [release_folder(path, args.cases, args.source) for path in bench["data"]]
+    bench["plusargs"] = [run_words(words, args.cases, args.source) for words in bench["plusargs"]]
     design["model"] = moved(design["model"], args.source)
 
     missing = [path for path in design["files"] + bench["files"] + bench["data"] if not os.path.exists(path)]
