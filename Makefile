@@ -9,6 +9,7 @@ include flow/flow.mk
 include eco/eco1.mk
 include flow/fse_1200.mk
 include flow/fse_lanes2.mk
+include flow/fse_lp.mk
 
 LANES    ?= 3
 PYTHON   ?= python3
