@@ -81,7 +81,7 @@ RESET_RTL     ?= rtl/files.f
 RESET_NETLIST ?= $(FLOW_BUILD)/final.v
 RESET_ARGS    ?=
 RESET_DIR      = $(CHECK_BUILD)/reset
-RESET_BENCH    = tests/reset/fse_reset_tb.sv
+RESET_BENCH    = tests/reset/fse_reset_tb.sv tests/reset/fse_reset_srams.sv
 RESET_SOURCES  = $(RESET_BENCH) $(RESET_NETLIST) $(SIM_OWN_MODELS)
 
 reset-x: $(FLOW_BUILD)/final.odb $(SIM_CELLS)
@@ -221,16 +221,29 @@ release-notes: $(VIEWS_ALL)
 	mv $(RELEASE_CHECKSUMS).new $(RELEASE_CHECKSUMS)
 
 # ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+# The sign-off's instance power of one configuration at the workload, by
+# SRAM, unit, clock tree, clock gates and other gates, with the clock edges
+# of each SRAM port, for example make power-groups POWER_LEVEL=build/signoff/fse_lp
+POWER_LEVEL     ?= build/signoff/fse
+POWER_INSTANCES ?=
+
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(POWER_LEVEL) $(if $(POWER_INSTANCES),--instances $(POWER_INSTANCES))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # make signoff builds release 1.1 to GDS and its views, then ECO 1 on it,
-# speed grade 1200 and the two-lane derivative, and signs off the four
-# layouts. For each, the sign-off command and every own check run to the
-# end, and build/checks/signoff.rpt, build/eco1/checks/signoff.rpt,
-# build/fse_1200/checks/signoff.rpt and build/fse_lanes2/checks/signoff.rpt
-# list the results. The target passes only on SIGNOFF PASS for all four with
-# every own check passed. signoff-fse, signoff-eco1, signoff-fse_1200 and
-# signoff-fse_lanes2 run one configuration each.
+# speed grade 1200, the two-lane derivative and the low-power respin, and
+# signs off the five layouts. For each, the sign-off command and every own
+# check run to the end, and build/checks/signoff.rpt and the signoff.rpt in
+# the checks folder of build/eco1, build/fse_1200, build/fse_lanes2 and
+# build/fse_lp list the results. The target passes only on SIGNOFF PASS for
+# all five with every own check passed. signoff-fse, signoff-eco1,
+# signoff-fse_1200, signoff-fse_lanes2 and signoff-fse_lp run one
+# configuration each.
 SIGNOFF_CHECKS ?= check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
                   exceptions-report
 SIGNOFF_KEEP   ?=
@@ -243,6 +256,7 @@ signoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse_1200 || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse_lanes2 || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-fse_lp || status=1; \
 	exit $$status
 
 signoff-fse: final gds views

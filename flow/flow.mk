@@ -161,14 +161,17 @@ CHECK_FLOORPLAN ?= $(FLOW_BUILD)/1_floorplan.def
 CHECK_PLACED    ?= $(FLOW_BUILD)/6_place.def
 CHECK_SETTINGS  ?= flow/settings.tcl
 CHECK_ROUTED    ?=
+CHECK_SRAM_REFERENCE ?=
 
 # CHECK_ROUTED names the routed DEF of a metal-only change of the placed
-# layout, whose chains and spare cells are then checked.
+# layout, whose chains and spare cells are then checked, and
+# CHECK_SRAM_REFERENCE a released layout whose SRAM places this one keeps.
 check-floorplan: $(FLOW_BUILD)/6_place.odb
 	$(FLOW_ENV) $(PYTHON) scripts/check_floorplan.py \
 	  --floorplan $(CHECK_FLOORPLAN) \
 	  --placed    $(CHECK_PLACED) \
-	  --settings  $(CHECK_SETTINGS) $(if $(CHECK_ROUTED),--routed $(CHECK_ROUTED))
+	  --settings  $(CHECK_SETTINGS) $(if $(CHECK_ROUTED),--routed $(CHECK_ROUTED)) \
+	  $(if $(CHECK_SRAM_REFERENCE),--sram-reference $(CHECK_SRAM_REFERENCE))
 
 # ----------------------------------------------------------------------------
 # Clock tree on the final layout

@@ -1073,12 +1073,36 @@ def spare_clock(netlist, component):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def check_sram_places(report, placed, reference, reference_path, settings):
+    master = settings["sram_master"]
+    ours = {name: component for name, component in placed["components"].items() if component["master"] == master}
+    theirs = {name: component for name, component in reference["components"].items()
+              if component["master"] == master}
+    if not theirs:
+        report.result("sram places", False, "no %s in %s" % (master, reference_path))
+        return
+    moved = []
+    for name in sorted(set(ours) | set(theirs)):
+        if name not in ours or name not in theirs:
+            moved.append("%s only in %s" % (name, "the reference" if name in theirs else "this layout"))
+            continue
+        here = (ours[name]["x"] / placed["units"], ours[name]["y"] / placed["units"], ours[name]["orient"])
+        there = (theirs[name]["x"] / reference["units"], theirs[name]["y"] / reference["units"],
+                 theirs[name]["orient"])
+        if here != there:
+            moved.append("%s at (%.3f, %.3f) %s, reference (%.3f, %.3f) %s" % ((name,) + here + there))
+    report.result("sram places", not moved,
+                  "%d SRAMs as placed in %s" % (len(theirs), reference_path) if not moved
+                  else "%d differ, first %s" % (len(moved), moved[0]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the floorplan and scan targets of a placed DEF.")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--routed", help="routed DEF of an ECO on this placement, for the scan and spare checks")
+    parser.add_argument("--sram-reference", help="DEF of a released layout whose SRAM places this one keeps")
     arguments = parser.parse_args()
 
     report = Report()
@@ -1088,6 +1112,7 @@ def main():
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
         designs = [(floorplan, arguments.floorplan), (placed, arguments.placed)]
+        reference = read_def(arguments.sram_reference) if arguments.sram_reference else None
         routed = None
         if arguments.routed:
             routed = read_def(arguments.routed)
@@ -1104,6 +1129,8 @@ def main():
         check_halos(report, placed, macros, settings, sram_boxes, pin_edges)
         check_pins(report, placed, settings, sram_boxes)
         check_grid(report, placed)
+        if reference is not None:
+            check_sram_places(report, placed, reference, arguments.sram_reference, settings)
 
         # An ECO's spares in use are judged on its routed DEF.
         scan_layout = placed if routed is None else routed

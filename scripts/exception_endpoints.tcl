@@ -2,7 +2,8 @@
 # exception_endpoints.tcl  Endpoints that each timing exception of a mode covers
 # ============================================================================
 # Runs in a session of its own for one mode, and exits 1 when an exception
-# covers a tap, fit-loop or SRAM endpoint, or when no report can be made.
+# covers a tap, fit-loop, SRAM or clock-gate endpoint, or when no report can
+# be made.
 
 set design_db  $::env(EXC_DB)
 set mode       $::env(EXC_MODE)
@@ -183,6 +184,9 @@ proc protected_class {name role} {
   if {$role eq "SRAM input" || [dict exists $::sram_registers $instance]} {
     return SRAM
   }
+  if {$role eq "gate enable"} {
+    return "clock gate"
+  }
   return ""
 }
 
@@ -276,7 +280,7 @@ foreach exception $exceptions {
     note [format "  %6d  %-12s %s" $classes($key) [lindex $key 0] [lindex $key 1]]
   }
   if {[llength $hits]} {
-    fail "exception $index at $place covers [llength $hits] tap, fit-loop or SRAM endpoints"
+    fail "exception $index at $place covers [llength $hits] tap, fit-loop, SRAM or clock-gate endpoints"
     foreach line [lrange [lsort $hits] 0 19] {
       note $line
     }
@@ -302,8 +306,10 @@ if {!$timed} {
 # Result
 # ----------------------------------------------------------------------------
 note ""
-set protected_sizes [list tap [dict size $tap_registers] "fit loop" $fit_loop_registers SRAM [dict size $sram_registers]]
-note [format "protected: tap %d, fit loop %d, SRAM %d registers (behind the tap inputs, in the loops, behind the read data)" \
+set gate_enables [llength [get_pins -hierarchical -filter "lib_pin_name == ENA" *]]
+set protected_sizes [list tap [dict size $tap_registers] "fit loop" $fit_loop_registers SRAM [dict size $sram_registers] \
+  "clock gate" $gate_enables]
+note [format "protected: tap %d, fit loop %d, SRAM %d registers (behind the tap inputs, in the loops, behind the read data), %d clock gate enables" \
   {*}[dict values $protected_sizes]]
 foreach {class size} $protected_sizes {
   if {!$size} {
@@ -314,6 +320,6 @@ note "timed endpoints: $timed in mode $mode"
 note "exceptions: [llength $exceptions], covering $covered_total endpoints ([array size covered] distinct)"
 note "scan pins of protected registers covered: [array size scan_pins_protected] (scan_in and scan_en paths)"
 if {!$failures} {
-  note "PASS protected: no tap, fit-loop or SRAM endpoint among them"
+  note "PASS protected: no tap, fit-loop, SRAM or clock-gate endpoint among them"
 }
 finish

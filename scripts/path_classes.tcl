@@ -66,6 +66,7 @@ set classes [list \
   "solver"              [list -to [registers_named u_fit.u_solve.*]] \
   "loop filter"         [list -to [registers_named u_fit.u_loop.*]] \
   "APB and registers"   [list -to [concat [registers_named u_apb.*] [registers_named u_regs.*]]] \
+  "clock-gate enables"  [list -to [get_pins -hierarchical -filter "lib_pin_name == ENA" *]] \
   "all"                 {}]
 
 # ----------------------------------------------------------------------------

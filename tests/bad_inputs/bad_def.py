@@ -130,6 +130,13 @@ def turn(layout, arguments):
     return "%s turned from %s to %s at (%d %d)" % (plain(words[1]), orient, arguments.orient, x, y)
 
 
+def shift(layout, arguments):
+    index, words = layout.component(arguments.instance)
+    x, y, orient = location(words)
+    layout.set_component(index, x + arguments.dx, y + arguments.dy, orient)
+    return "%s moved from (%d %d) to (%d %d)" % (plain(words[1]), x, y, x + arguments.dx, y + arguments.dy)
+
+
 def into_halo(layout, arguments):
     _, macro = layout.component(arguments.macro)
     macro_x, macro_y, _ = location(macro)
@@ -271,6 +278,12 @@ def main():
     command.add_argument("--instance", required=True)
     command.add_argument("--orient", required=True, choices=["N", "S", "FN", "FS"])
     command.set_defaults(edit=turn)
+
+    command = commands.add_parser("shift", help="move a component by a distance in database units")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--dx", type=int, default=0)
+    command.add_argument("--dy", type=int, default=0)
+    command.set_defaults(edit=shift)
 
     command = commands.add_parser("into-halo", help="move a cell just west of a macro's edge")
     command.add_argument("--cell", required=True)

@@ -10,6 +10,8 @@ BAD_SRAM    := g_lane[0].u_accum.g_stat[1].u_sram.u_macro
 BAD_SPARES  := $(shell sed -n 's/^set spare_prefix  *//p' flow/settings.tcl)
 BAD_ECO     ?= build/eco1/flow
 BAD_LANES2  ?= build/fse_lanes2
+BAD_LP      ?= build/fse_lp
+BAD_POWER   ?= build/signoff/fse_lp
 
 .PHONY: bad-inputs bad-checks
 
@@ -65,9 +67,36 @@ $(BAD_DIR)/srams_dropped/fse.v: $(BAD_LANES2)/synth/fse.v
 	@mkdir -p $(@D)
 	awk '!done && /^ *$(LANES2_SRAM_MASTER) / {done = 1; next} {print}' $< > $@
 
+# Release 1.2's routed layout with one SRAM a row higher, as the reference
+# whose SRAM places a respin must keep
+$(BAD_DIR)/sram_moved/final.def: $(BAD_ECO)/final.odb $(BAD_SCRIPTS)/bad_def.py
+	@mkdir -p $(@D)
+	$(BAD_DEF) shift --instance '$(BAD_SRAM)' --dy 270 $(BAD_ECO)/final.def $@ > $(@D)/edit.log
+
+# The respin's RTL with one SRAM write gate's enable unknown whenever the port
+# is idle, so that its clock pin is unknown after reset
+$(BAD_DIR)/sram_clock_unknown/files.f: $(BAD_LP)/design.json
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp -r $(BAD_LP)/src/rtl $(@D)/
+	sed -i 's/\.en   (wr_en)/.en   (wr_en | 1'"'"'bx)/' $(@D)/rtl/fse_sram.sv
+	grep -q "wr_en | 1'bx" $(@D)/rtl/fse_sram.sv
+	sed 's|^rtl/|$(@D)/rtl/|' $(BAD_LP)/src/rtl/files.f > $@
+
+# The instance power table of the respin's sign-off, cut in mid-line
+$(BAD_DIR)/power_table_cut/instances.tsv: $(BAD_POWER)/power/instances.tsv
+	@mkdir -p $(@D)
+	head -c 9000000 $< > $@
+
 $(BAD_DIR)/def_cut/6_place.def: $(FLOW_BUILD)/6_place.odb
 	@mkdir -p $(@D)
 	head -n -50 $(FLOW_BUILD)/6_place.def > $@
+
+$(BAD_DIR)/exception_on_gate/fse_func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	cp constraints/*.sdc $(@D)
+	printf '\n# Bad input: a lane clock gate enable cut from timing\nset_false_path -to [get_pins {g_lane[0].u_icg.u_cell/ENA}]\n' \
+	  >> $(@D)/fse_common.sdc
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -144,7 +173,8 @@ $(BAD_DIR)/reset_cut/final.v: $(FLOW_BUILD)/final.odb
 BAD_CASES := sram_turned cell_in_halo pin_west chain_broken_def spares_dropped spare_unstitched cells_removed \
              utilization_setting def_cut clock_slew clock_pin_root clock_db_cut slvt_swapped slvt_cut \
              slvt_def_cut scan_flop_skipped scan_report_cut reset_tied_off reset_cut exception_on_tap \
-             clock_offset pin_pitch_setting pin_span_setting srams_dropped
+             clock_offset pin_pitch_setting pin_span_setting srams_dropped sram_moved sram_clock_unknown \
+             exception_on_gate power_table_cut
 
 BAD_INPUT_sram_turned         := 6_place.def
 BAD_INPUT_cell_in_halo        := 6_place.def
@@ -170,6 +200,10 @@ BAD_INPUT_clock_offset        := offset.txt
 BAD_INPUT_pin_pitch_setting   := settings.tcl
 BAD_INPUT_pin_span_setting    := settings.tcl
 BAD_INPUT_srams_dropped       := fse.v
+BAD_INPUT_sram_moved          := final.def
+BAD_INPUT_sram_clock_unknown  := files.f
+BAD_INPUT_exception_on_gate   := fse_func.sdc
+BAD_INPUT_power_table_cut     := instances.tsv
 
 bad_input = $(BAD_DIR)/$(1)/$(BAD_INPUT_$(1))
 
@@ -194,12 +228,18 @@ BAD_RUN_reset_tied_off      = reset-x RESET_NETLIST=$(call bad_input,reset_tied_
 BAD_RUN_reset_cut           = reset-x RESET_NETLIST=$(call bad_input,reset_cut) CHECK_BUILD=$(BAD_DIR)/reset_cut/checks
 BAD_RUN_exception_on_tap    = exceptions-report EXC_CONSTRAINTS=$(BAD_DIR)/exception_on_tap \
                               EXC_DIR=$(BAD_DIR)/exception_on_tap/exceptions
+BAD_RUN_exception_on_gate   = exceptions-report EXC_CONSTRAINTS=$(BAD_DIR)/exception_on_gate \
+                              EXC_DIR=$(BAD_DIR)/exception_on_gate/exceptions
+BAD_RUN_power_table_cut     = power-groups POWER_LEVEL=$(BAD_POWER) POWER_INSTANCES=$(call bad_input,power_table_cut)
 BAD_RUN_clock_offset        = clock-report CLOCK_OFFSET="$$(cat $(call bad_input,clock_offset))" \
                               CLOCK_DIR=$(BAD_DIR)/clock_offset/clock
 
 BAD_RUN_pin_pitch_setting   = check-floorplan CHECK_SETTINGS=$(call bad_input,pin_pitch_setting)
 BAD_RUN_pin_span_setting    = check-floorplan CHECK_SETTINGS=$(call bad_input,pin_span_setting)
 BAD_RUN_srams_dropped       = fse_lanes2-srams LANES2_SRAMS_SYNTH=$(call bad_input,srams_dropped)
+BAD_RUN_sram_moved          = check-floorplan CHECK_SRAM_REFERENCE=$(call bad_input,sram_moved)
+BAD_RUN_sram_clock_unknown  = reset-x RESET_RTL=$(call bad_input,sram_clock_unknown) \
+                              CHECK_BUILD=$(BAD_DIR)/sram_clock_unknown/checks
 
 bad-inputs: $(foreach case,$(BAD_CASES),$(call bad_input,$(case)))
 

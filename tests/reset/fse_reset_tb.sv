@@ -113,6 +113,20 @@ module fse_reset_tb;
     end
   endfunction
 
+  // SRAM clock pins, watched by a checker bound into every SRAM model
+  int    sram_pins    = 0;
+  int    sram_unknown = 0;
+  real   sram_first_time;
+  string sram_first;
+
+  function automatic void note_sram(input string where);
+    if (sram_unknown == 0) begin
+      sram_first_time = $realtime;
+      sram_first      = where;
+    end
+    sram_unknown++;
+  endfunction
+
   function automatic string padded(input string text, input int width);
     string result = text;
     while (result.len() < width) begin
@@ -197,10 +211,16 @@ module fse_reset_tb;
     end
     $display("%0d samples over %.0f ns after reset", samples, idle_ns);
     $display("%0d passed, %0d failed", OUTPUTS - failed, failed);
+    $display("SRAM clock pins: %0d watched, %0d unknown values after reset%s", sram_pins, sram_unknown,
+             (sram_unknown == 0) ? "" : $sformatf(", first at %.3f ns in %s", sram_first_time, sram_first));
     if (!power_up_unknown) begin
       $error("reset: no output was unknown before reset, so the run did not start from unknown state");
     end else if (failed != 0) begin
       $error("reset: %0d of %0d outputs unknown after reset", failed, OUTPUTS);
+    end else if (sram_pins == 0) begin
+      $error("reset: no SRAM clock pin was watched");
+    end else if (sram_unknown != 0) begin
+      $error("reset: %0d unknown values on SRAM clock pins after reset", sram_unknown);
     end else begin
       $display("reset: PASS");
     end
