@@ -13,28 +13,58 @@ set db [ord::get_db]
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers. Their clock pins leave the net now and get leaf
-# buffers of their own once the register tree stands.
+# buffers of their own once the register tree stands. With gated ports, each
+# pin keeps its gate, and the gate's clock input leaves the net instead, so
+# that the tree builder meets neither.
 set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  set clock_net ""
-  foreach pin $sram_clock_pins {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "SRAM [$inst getName] has no net on $pin"
+set port_gates {}
+if {$sram_port_gates} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
     }
-    if {$clock_net ne "" && $net ne $clock_net} {
-      error "SRAM [$inst getName] has its clock pins on different nets"
+    foreach pin $sram_clock_pins {
+      set gate ""
+      foreach other [[[$inst findITerm $pin] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set gate [$other getInst]
+        }
+      }
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "SRAM [$inst getName] has no clock gate on $pin"
+      }
+      set clock_iterm [$gate findITerm CLK]
+      set clock_net [$clock_iterm getNet]
+      if {$clock_net eq "NULL"} {
+        error "clock gate [$gate getName] of [$inst getName] has no clock"
+      }
+      $clock_iterm disconnect
+      lappend port_gates [list $inst $pin $gate [$clock_net getName]]
     }
-    set clock_net $net
-    $iterm disconnect
   }
-  lappend srams [list $inst [$clock_net getName]]
+  puts "CTS: [llength $port_gates] SRAM port gates taken off the clock nets"
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set clock_net ""
+    foreach pin $sram_clock_pins {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "SRAM [$inst getName] has no net on $pin"
+      }
+      if {$clock_net ne "" && $net ne $clock_net} {
+        error "SRAM [$inst getName] has its clock pins on different nets"
+      }
+      set clock_net $net
+      $iterm disconnect
+    }
+    lappend srams [list $inst [$clock_net getName]]
+  }
+  puts "CTS: [llength $srams] SRAMs taken off the clock nets"
 }
-puts "CTS: [llength $srams] SRAMs taken off the clock nets"
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -110,6 +140,57 @@ proc place_beside {inst x y} {
 }
 
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+# Where the chip's clock offset is given (cts_insertion_target, the mean
+# arrival at the registers of clk at this stage in the released layout),
+# delay cells go in between the clock port and the tree's root buffer until
+# the mean comes within half a cell's delay of it.
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+if {$cts_insertion_target > 0} {
+  set root [$block findInst $cts_root_name]
+  if {$root eq "NULL"} {
+    error "no root buffer $cts_root_name"
+  }
+  set root_input [$root findITerm A]
+  lassign [$root getLocation] root_x root_y
+  set delay_master [$db findMaster $cts_insertion_cell]
+  set arrival [register_mean]
+  set start $arrival
+  set cells 0
+  set step 0.0
+  while {$arrival < $cts_insertion_target - $step / 2.0 && $cells < $sram_clock_chain_max} {
+    set previous $arrival
+    set cell [odb::dbInst_create $block $delay_master "clock_root_delay_$cells"]
+    set cell_net [odb::dbNet_create $block "clock_root_$cells"]
+    $cell_net setSigType CLOCK
+    set above [$root_input getNet]
+    $root_input disconnect
+    [$cell findITerm A] connect $above
+    [$cell findITerm Y] connect $cell_net
+    $root_input connect $cell_net
+    place_beside $cell $root_x $root_y
+    incr cells
+    estimate_parasitics -placement
+    set arrival [register_mean]
+    set step [expr {$arrival - $previous}]
+  }
+  puts [format "CTS: mean arrival at the registers of clk from %.1f to %.1f ps with %d delay cells at the root, target %.1f ps" \
+    $start $arrival $cells $cts_insertion_target]
+}
 
 array unset tree_nets
 foreach net [$block getNets] {
@@ -222,6 +303,100 @@ foreach entry $srams {
   }
   puts [format "CTS: %s on %s with %d delay cells, pins at %.1f ps, mean %.1f ps, beside %s" \
     [$leaf getName] [$parent getName] $cells $arrival $target [$sram getName]]
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# SRAM port gates
+# ----------------------------------------------------------------------------
+# Each gate hangs on the nearest tree net of its clock that arrives early
+# enough, through a wire cell beside the net's driver, and drives its pin
+# through a leaf buffer of its own. Delay cells go in between the gate and
+# the leaf, beside the gate, until the pin comes within half a cell's delay
+# of the mean, so that they switch only when the port is used. A pin that
+# comes later than the tolerance with no delay cell moves its gate one level
+# up the tree.
+set gate_leaf_master [$db findMaster $sram_gate_leaf]
+foreach entry $port_gates {
+  lassign $entry sram pin gate net_name
+  if {![info exists tree_nets($net_name)]} {
+    error "no clock tree on net $net_name for [$gate getName]"
+  }
+  lassign [$gate getLocation] gate_x gate_y
+
+  set parent ""
+  set best 0.0
+  foreach net $tree_nets($net_name) {
+    if {[net_arrival $net] > $target - $sram_gate_delay} {
+      continue
+    }
+    set distance [net_distance $net $gate_x $gate_y]
+    if {$parent eq "" || $distance < $best} {
+      set parent $net
+      set best $distance
+    }
+  }
+  if {$parent eq ""} {
+    error "no net of $net_name arrives $sram_gate_delay ps before the mean for [$gate getName]"
+  }
+
+  set wire [odb::dbInst_create $block $wire_master "sram_gate_wire_$index"]
+  set wire_net [odb::dbNet_create $block "sram_gate_clock_$index"]
+  $wire_net setSigType CLOCK
+  [$wire findITerm A] connect $parent
+  [$wire findITerm Y] connect $wire_net
+  [$gate findITerm CLK] connect $wire_net
+  place_beside $wire {*}[tree_point $parent $gate_x $gate_y]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+
+  set pin_iterm [$sram findITerm $pin]
+  set leaf [odb::dbInst_create $block $gate_leaf_master "sram_gate_leaf_$index"]
+  set leaf_net [odb::dbNet_create $block "sram_gate_pin_$index"]
+  $leaf_net setSigType CLOCK
+  set gate_net [$pin_iterm getNet]
+  $pin_iterm disconnect
+  [$leaf findITerm A] connect $gate_net
+  [$leaf findITerm Y] connect $leaf_net
+  $pin_iterm connect $leaf_net
+  place_beside $leaf $gate_x $gate_y
+
+  set sram_pin [get_pins "[$sram getName]/$pin"]
+  set leaf_input [$leaf findITerm A]
+  set cells 0
+  set step 0.0
+  while 1 {
+    estimate_parasitics -placement
+    set arrival [get_property $sram_pin arrival_max_rise]
+    if {$cells > 0} {
+      set step [expr {$arrival - $previous}]
+    }
+    set driver [driver_iterm $parent]
+    if {$cells == 0 && $arrival > $target + $sram_clock_tolerance && $driver ne ""
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      [$wire findITerm A] disconnect
+      [$wire findITerm A] connect $parent
+      place_beside $wire {*}[tree_point $parent $gate_x $gate_y]
+      continue
+    }
+    if {$arrival >= $target - $step / 2.0 || $cells >= $sram_clock_chain_max} {
+      break
+    }
+    set previous $arrival
+    set cell [odb::dbInst_create $block $delay_master "sram_gate_delay_${index}_$cells"]
+    set cell_net [odb::dbNet_create $block "sram_gate_clock_${index}_$cells"]
+    $cell_net setSigType CLOCK
+    set above [$leaf_input getNet]
+    $leaf_input disconnect
+    [$cell findITerm A] connect $above
+    [$cell findITerm Y] connect $cell_net
+    $leaf_input connect $cell_net
+    place_beside $cell $gate_x $gate_y
+    incr cells
+  }
+  puts [format "CTS: %s on %s with %d delay cells below, %s/%s at %.1f ps, gate at %.1f ps, mean %.1f ps" \
+    [$gate getName] [$parent getName] $cells [$sram getName] $pin $arrival \
+    [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise] $target]
   incr index
 }
 global_connect

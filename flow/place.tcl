@@ -58,6 +58,44 @@ if {$step eq "final"} {
   }
 
   # --------------------------------------------------------------------------
+  # SRAM port gates
+  # --------------------------------------------------------------------------
+  # Each gate goes beside its macro's clock pin, outside the halo on the pin
+  # side, and is held there once legalized.
+  set port_gates {}
+  if {$sram_port_gates} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+      }
+      set sram_box [$inst getBBox]
+      foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        set gate ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set gate [$other getInst]
+          }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+          error "SRAM [$inst getName] has no clock gate on $pin"
+        }
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[$pin_box xMin] > ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+          set pin_x [expr {[$sram_box xMax] + [ord::microns_to_dbu $sram_halo]}]
+        } else {
+          set pin_x [expr {[$sram_box xMin] - [ord::microns_to_dbu $sram_halo] - [[$gate getMaster] getWidth]}]
+        }
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        lappend port_gates $gate
+      }
+    }
+    puts "Place: [llength $port_gates] SRAM port gates beside their pins"
+  }
+
+  # --------------------------------------------------------------------------
   # Port buffers and electrical repair
   # --------------------------------------------------------------------------
   # scan_en is held at 0 in func, and the resizer leaves nets under a case
@@ -123,6 +161,9 @@ if {$step eq "final"} {
   # Detailed placement
   # --------------------------------------------------------------------------
   detailed_placement
+  foreach gate $port_gates {
+    $gate setPlacementStatus FIRM
+  }
   improve_placement
 
   # Tap buffers nearer than tap_buffer_wire to their flop move north along

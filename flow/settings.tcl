@@ -291,6 +291,14 @@ set cts_wire_layers  {M5}
 set cts_max_skew     20
 set cts_max_slew     60
 
+# Mean arrival (ps) at the registers of clk at the tree stage that delay
+# cells at the root make up to, or 0 for the tree as built (the block). The
+# cells go in ahead of the root buffer that the tree builder names. There a
+# BUFx6f adds about 15 ps, and a BUFx4 or BUFx2 more than 20.
+set cts_insertion_target 0
+set cts_insertion_cell   BUFx6f_ASAP7_75t_L
+set cts_root_name        clkbuf_0_clk
+
 # Each SRAM's clock pins (25 fF each) get a leaf buffer of their own on the
 # register tree, placed beside them on the pin edge. A BUFx12f there drove
 # its output to 61 ps of slew at the slow corner, so the leaf is a BUFx16f. It hangs on a tree net
@@ -310,6 +318,18 @@ set sram_clock_tolerance  15
 # is sized for it. A BUFx2 there gave the leaf's input up to 117 ps of slew
 # at the slow corner.
 set sram_clock_wire_cell  BUFx6f_ASAP7_75t_L
+
+# Gated SRAM ports (1 where each clock pin of an SRAM has a clock gate of its
+# own, 0 in the block). The gate stands beside its pin and drives it through
+# a leaf buffer. An ICGx1 on the pin's 25 fF gave 310 ps of slew at the slow
+# corner, and a BUFx8 takes the one pin and its short wire. The gate hangs on
+# a tree net through a wire cell beside the net's driver, and the delay cells
+# go below it, so that they switch only in the port's enabled cycles. The
+# tree net arrives at least the expected delay (ps) of the wire cell, gate
+# and leaf before the mean of the registers.
+set sram_port_gates 0
+set sram_gate_leaf  BUFx8_ASAP7_75t_L
+set sram_gate_delay 90
 
 # Margins of the repair after the tree, in ps. Hold is repaired at both
 # corners, and the SRAM inputs take the 50 ps hold of the macro's view.

@@ -1,0 +1,149 @@
+# ============================================================================
+# fse_lp.toml  Sign-off configuration of the low-power respin
+# ============================================================================
+
+# The respin's own limits, with its power goal, and the chip's contacts on
+# the M9 straps of release 1.2, which the respin keeps.
+include = ["signoff/fse_lp.limits.toml", "signoff/fse_contacts.toml"]
+design  = "build/fse_lp/design.json"
+
+[files]
+synth = "build/fse_lp/synth/fse.v"
+def   = "build/fse_lp/flow/final.def"
+gds   = "build/fse_lp/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Slot of release 1.2
+# ----------------------------------------------------------------------------
+# The respin is laid out afresh in release 1.2's slot. What the chip sees of
+# the block keeps release 1.2's state: ports, pin shapes and order, outline,
+# and the M8 and M9 grid with its V8 cuts, on which the supply contacts land.
+[frozen]
+start  = "build/eco1/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "the respin drops into release 1.2's slot of the chip floorplan"
+
+# The clock offset that the chip applies is release 1.2's mean insertion
+# delay, 0.267 ns at SS and 0.159 ns at FF by this command's count, so the
+# respin's stays within 10 ps of it.
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min    = 0.257
+max    = 0.277
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min    = 0.149
+max    = 0.169
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fse_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Committed views of release 1.5, written by make fse_lp-views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/fse_lp/fse.lef"
+built     = "build/fse_lp/views/fse.lef"
+
+[[rebuilt]]
+committed = "views/fse_lp/fse_slow.lib"
+built     = "build/fse_lp/views/fse_slow.lib"
+
+[[rebuilt]]
+committed = "views/fse_lp/fse_typical.lib"
+built     = "build/fse_lp/views/fse_typical.lib"
+
+[[rebuilt]]
+committed = "views/fse_lp/fse_fast.lib"
+built     = "build/fse_lp/views/fse_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack"]
+reason = "toggle request and acknowledge of the register handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst.rst_n_meta", "u_core_rst_apb.rst_n_meta"]
+reason = "core reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_rst.rst_n_meta", "u_apb_rst_core.rst_n_meta"]
+reason = "APB reset pin, synchronized into both clocks"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+to     = ["u_apb.rdata"]
+reason = "read data held by the core end and taken only when the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "address, data and direction held by the APB end until the acknowledge returns, taken when the synchronized request toggles"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addresses only, and no register field above bit 20"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_fit.u_loop.*"]
+reason    = "synthesis merges the loop filter's carry-save rows, so they have no one-to-one partner; the synthesized netlist is proved equal to the RTL with registers free (make fse_lp-equiv)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench's runs of the patched sources carry the folder of their vectors,
+# which names them
+[power]
+workload = "test=workload,cases=cases"
