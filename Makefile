@@ -114,7 +114,7 @@ early: $(FLOW_BUILD)/6_place.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model cases-check mutants bench-checks check-floorplan early equiv-placed eco1-ci fse_1200-ci fse_lanes2-ci
+ci: model cases-check mutants bench-checks check-floorplan early equiv-placed eco1-ci fse_1200-ci fse_lanes2-ci fse_lp-ci
 
 test: ci
 
