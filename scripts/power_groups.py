@@ -307,7 +307,7 @@ def main():
     try:
         run(level, power_folder, instances, config, arguments.csv)
     except Failure as failure:
-        print(f"power_groups: FAIL: {failure}", file=sys.stderr)
+        print(f"power groups: FAIL {failure}", file=sys.stderr)
         return 1
     return 0
 
