@@ -96,6 +96,21 @@ fse_lp-gds: fse_lp
 fse_lp-picture: fse_lp
 	$(LP_MAKE) routed-picture
 
+# The routed layout with the SRAM port gates, their wire cells, delay cells
+# and leaves marked, and the README's copy at 320 pixels in 256 colours
+$(LP_FLOW)/port_gates.txt: $(LP_FLOW)/final.odb
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\(u_read_gate\|u_write_gate\|sram_gate_\)[^ ]*\) .*/\1/p' \
+	  $(LP_FLOW)/final.def > $@
+	@test -s $@ || { echo "no SRAM port gates in $(LP_FLOW)/final.def"; exit 1; }
+
+$(LP_FLOW)/gates.png: $(LP_FLOW)/port_gates.txt flow/picture.tcl
+	$(FLOW_ENV) $(LP_VARS) FLOW_PICTURE_DEF=$(LP_FLOW)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=600 \
+	  FLOW_PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" FLOW_PICTURE_MARK=$(LP_FLOW)/port_gates.txt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(LP_FLOW)/gates_png.log 2>&1
+
+doc/fse_lp_layout.png: $(LP_FLOW)/gates.png
+	convert $< -resize 320x -colors 256 $@
+
 fse_lp-views: fse_lp-gds
 	$(LP_MAKE) VIEWS_DIR=$(LP_DIR)/views views
 

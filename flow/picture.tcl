@@ -61,6 +61,16 @@ if {[info exists ::env(FLOW_PICTURE_SPARES)] && $::env(FLOW_PICTURE_SPARES)} {
     }
     incr colour
   }
+
+  # Cells that FLOW_PICTURE_MARK lists, such as the SRAM port gates, on top
+  # of the units in a colour of their own
+  if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
+    set mark [open $::env(FLOW_PICTURE_MARK)]
+    foreach name [split [string trim [read $mark]] \n] {
+      select -type Inst -name $name -highlight 7
+    }
+    close $mark
+  }
 }
 
 set die [[ord::get_db_block] getDieArea]
