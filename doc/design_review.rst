@@ -758,3 +758,96 @@ The outline, the north bands of both arrangements, the pin room on the east
 and south edges, the fit time, the accumulator range at W = 1,024, the lane
 crossings, the port budgets, the SRAM read path, the clock tree, the 29 µm
 spare reach and the cell ceiling were found sound by reading.
+
+-----------------------------------
+7 Review of the low-power respin
+-----------------------------------
+
+The plan of the low-power respin (specification, section 12) and its limits
+were reviewed by reading the plan, the requirements, the specification's
+accumulation, window control, reset, clock-gating, scan, clock-tree and
+budget sections, the SRAM wrapper, the accumulator, the clock-gate wrapper,
+the top level, the internal checks, the flow's clock scripts, the
+constraints, the speed grade's configuration and the SRAM's Liberty view.
+The first draft opened the read register's gate in the cycles in which its
+port reads, left the new gates under the rule that every gate is open in
+reset, keyed the closed lane gate to the fit's state, and held the SRAM
+places by the ``[frozen]`` table. Rows P1 to P4 come from that review. Run
+T9 is the sign-off of the respin's layout L4 in a working checkout (run
+record "Low-power respin, netlist N9, layouts L1 to L4 and sign-off run
+T9").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The port reads on ``m2_read``, and the read register loads zero on
+       ``m3_clear`` or the SRAM's word one edge after the read. A gate open
+       only in the read cycles never clears the register for the first
+       sweep, so each first write adds the word that the last fit read, and
+       keyed to the port's enable it passes the read edge, so the fit
+       would take pair p - 2's word.
+     - serious
+     - The read register's gate is open in the cycle after each read of its
+       port (``read_done``) and in the cycle of a first-sweep clear.
+     - the locked testbench on the patched RTL and both netlists, and the
+       internal check of read register edges with the copies
+       ``word_gate_early`` and ``word_gate_no_clear``
+     - passes in T9: bench 16 of 16, gate-level runs 24 of 24, 82,944 read
+       register edges checked in the workload. Both copies fail the check
+   * - P2
+     - The synchronized reset ORed into every gate's enable (sections 7.2
+       and 7.4) gives at least four SRAM clock edges with both enables low
+       in each reset of the minimum length, which breaks the check of no
+       edge outside an enabled cycle.
+     - minor
+     - The SRAM port gates take no reset term, and section 12.2 amends
+       the rule for them.
+     - the internal check of one edge per enabled cycle through every reset
+       of the testbench, the copy ``sram_gate_reset``, and the four-state
+       reset simulation of the SRAM clock pins
+     - passes in T9. The check runs from the third edge of the first core
+       reset through every later reset, the copy fails it, and no SRAM
+       clock pin is unknown after reset on the RTL or the final netlist
+   * - P3
+     - The testbench sets its fit state as the window's last beat is
+       driven, while the lane gate must pass edges 0 to 8 of that beat, the
+       last of which writes the last word. A rule keyed to the fit state
+       fails in every window.
+     - minor
+     - The lane gate is judged closed from the cycle after the fit's start
+       (edge 8 of the last beat) to ``dly_valid``.
+     - the internal lane check on every window, and the copy
+       ``lane_gate_open``
+     - passes in T9 (7,048 fit edges with the lanes shut in the workload).
+       The copy with release 1.2's lane gate fails at edge 10
+   * - P4
+     - The ``[frozen]`` table reaches the SRAMs only through its placement
+       item, which fails on any start cell moved, and the respin moves the
+       read registers and rebuilds the SRAM clock leaves.
+     - minor
+     - The table keeps the speed grade's items (ports, pins, pin order,
+       outline, M8, V8 and M9), and the floorplan check holds the SRAM
+       places against release 1.2's DEF.
+     - the respin's ``frozen`` item and the floorplan check's ``sram
+       places``, with the bad input ``sram_moved``
+     - passes in T9: frozen 7 of 7, nine SRAMs as placed in release 1.2.
+       The bad input fails
+
+The power figure (5.38 pJ of clock a cycle and 0.13 mW of leakage a macro,
+each port clocked in 8,192 of about 17,900 workload cycles, 2.90 mW a
+macro, 68.5 mW for the block against the 72 mW goal), the gate enables'
+setup at SS and hold at FF, the area of 27 gates in the slot's headroom, the
+shift of the mean insertion when 576 read registers move behind their gates
+(about 1 ps), the lane gate's closing after the last write, a ``WINDOW``
+write mid-window, scan shift with the gates open by ``scan_en``, and each
+reset alone were found sound by reading. The shift of the mean insertion
+came out larger in the layout, for another cause: the tree as a whole was
+built 16 ps shorter (specification, section 12.6).

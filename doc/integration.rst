@@ -859,3 +859,110 @@ Figure                                        SS      TT     FF
 ``scan_en`` setup to ``clk``               835.8   586.4  444.5
 ``scan_en`` hold to ``clk``                139.2   102.3   83.5
 ========================================  ======  ======  =====
+
+------------------------------------
+12 Low-power respin, release 1.5
+------------------------------------
+
+Release 1.5 is the low-power respin ``fse_lp``: the function, RTL
+registers, ports, latencies and firmware interface of release 1.2, with
+each SRAM port's clock gated by its enable, the read register beside each
+macro on a gate of its own, and the lane gates closed for the fit
+(specification, section 12). It takes release 1.2's slot of the chip
+floorplan unchanged. Its abstract ``views/fse_lp/fse.lef`` is the same file
+as release 1.2's, so the outline, the pin shapes and pin order and the M9
+supply straps with their pins are equal, and the placement grid, halo and
+contact plan of sections 2 and 6.1 hold as written. The netlist,
+parasitics, timing models, constraints and GDS are new and must be read by
+the chip's timing and LVS. The views come from run T9, in which ``make
+fse_lp-views`` built them from the respin's layout.
+
+12.1 Power at the workload
+==========================
+
+The figures of one copy at the typical corner, at the power of the
+workload run (eight windows of W = 16 frames back to back), are given below
+from sign-off run T9, counted as in section 6.2, with the contact plan of
+section 6.1.
+
+==============================================  ==========================  ==========================
+Figure                                          Release 1.2, S9             Respin, T9
+==============================================  ==========================  ==========================
+Power, each SRAM at Liberty plus 2.0 mW         98.1 mW, 140.1 mA at 0.7 V  64.1 mW, 91.5 mA at 0.7 V
+of which the nine SRAMs                         73.7 mW                     44.2 mW
+Power, each SRAM at exactly 2.0 mW              42.4 mW, 60.6 mA at 0.7 V   37.9 mW, 54.2 mA at 0.7 V
+Leakage                                         1.17 mW                     1.17 mW
+Static IR drop, VDD                             3.64 mV (0.52%)             3.22 mV (0.46%)
+Static IR drop, VSS                             3.27 mV (0.47%)             2.94 mV (0.42%)
+==============================================  ==========================  ==========================
+
+The two copies draw about 128 mW at the sign-off's count, against 196 mW
+with release 1.2.
+
+The saving depends on the window. At W = 16 the fit takes 889 of every
+1,913 cycles of a window and each SRAM port is clocked in 46% of the
+workload's cycles. At W = 1024 a window is 65,536 accumulation cycles and
+889 fit cycles, every SRAM port is used in nearly every cycle, and the lanes
+are busy for all but 1.3% of the time, so the gates save little. An
+estimate at W = 1024, which was not simulated, puts release 1.2 at about
+100.6 mW and the respin at about 99.7 mW. It was made from the workload's
+activity of run S9: each gate's open share was scaled to the longer window
+(lane gates open throughout, the fit gate 1.3% of the time, the slot gates
+as the frame pattern gives), the flops' power was split into a clock part
+(1.19 fJ an edge, from the spare flops) and a data part scaled with the
+share of accumulation or fit cycles, each gate followed the unit of the
+flops it feeds, and the SRAM view, leakage and the 2.0 mW count were kept.
+The accumulators' upper bits toggle more over 1,024 frames than over 16, so
+the estimate is more likely 1 to 2 mW low than high. The SRAM figures rest
+on the SRAM's typical-only view and are estimates.
+
+12.2 Clock offset
+=================
+
+The chip may keep the clock offset of release 1.2 (section 5.3), because
+the respin's mean ``clk`` insertion lies within 4.8 ps of it at SS and
+2.4 ps at FF. The clock report gives the figures below on the layout of T9,
+in ps.
+
+=======  ===================================  ===================================
+Corner   ``clk`` min / mean / max             ``apb_pclk`` min / mean / max
+=======  ===================================  ===================================
+SS       286.0 / 295.0 / 313.9                106.4 / 107.6 / 108.6
+TT       210.5 / 217.5 / 231.4                78.8 / 79.7 / 80.6
+FF       167.7 / 173.9 / 184.7                62.7 / 63.4 / 64.3
+=======  ===================================  ===================================
+
+The ``apb_pclk`` tree is 39 ps shorter at SS than release 1.2's (146.9 ps
+mean), which the 4.5 ns budgets of the APB ports absorb. The registers
+behind the tap and delay-word pins lie within 11.4 ps of the mean arrival
+of ``clk`` at every corner, and every pin of both trees has at most 56.7 ps
+of slew at SS.
+
+12.3 Timing models and constraints
+==================================
+
+The budgets are those of section 5.3, at a ``clk`` period of 0.889 ns. The
+timing models ``views/fse_lp/fse_slow.lib``, ``fse_typical.lib`` and
+``fse_fast.lib`` are written each in a session of its own corner, and hold
+mode ``func``. The resolved constraints of the views are the block's. The
+figures below are those of the models as the views check reads them on the
+layout of T9, with 20 ps on every input and 3 fF on every output, in ps.
+Every one of 950 figures a corner agreed with the block's own timing within
+1.1 ps.
+
+========================================  ======  ======  =====
+Figure                                        SS      TT     FF
+========================================  ======  ======  =====
+``tap_xk_i[0]`` setup                     -105.4   -89.8  -81.6
+``tap_xk_i[0]`` hold                       195.0   150.5  127.0
+``tap_grp[0]`` clock-to-output, late       443.8   322.3  251.7
+``tap_grp[0]`` clock-to-output, early      382.6   280.0  219.7
+``dly_xi[0]`` clock-to-output, late        493.3   350.6  268.8
+``dly_xi[0]`` clock-to-output, early       415.2   299.2  231.7
+``apb_psel`` setup                         656.0   427.9  307.6
+``apb_psel`` hold                            3.6    11.6   14.1
+``apb_prdata[0]`` clock-to-output, late    692.1   480.9  359.7
+``apb_prdata[0]`` clock-to-output, early   381.7   260.0  189.3
+``scan_en`` setup to ``clk``              1369.3   930.4  687.3
+``scan_en`` hold to ``clk``                190.8   138.0  110.8
+========================================  ======  ======  =====

@@ -2265,3 +2265,207 @@ Fit time in the workload                       889 cycles
 Hold is met with 3.5 ps beyond the 5 ps margin, and the skew meets its aim.
 The SRAM clock pins lie within the 15 ps that the tree stage allows a leaf
 with a one-cell chain.
+
+-------------------
+12 Low-power respin
+-------------------
+
+The respin ``fse_lp`` is release 1.2 with its SRAM clocks gated by access,
+for the chip's production stepping, whose power budget is tighter. It keeps
+release 1.2's function, ports, latency at every port and register, outline,
+pin positions, grid and clock offset at 0.889 ns, and is released as 1.5.
+Releases 1.1 to 1.4 are built unchanged beside it.
+
+12.1 Where the power goes
+=========================
+
+The sign-off's instance power of release 1.2 at the workload (run S9) is
+grouped below by ``scripts/power_groups.py``. The workload is the testbench's
+run ``test=workload``, eight windows of 16 frames back to back, in 17,880
+``clk`` cycles at the typical corner. Each SRAM port is enabled in 8,192 of
+them and was clocked in all 17,880.
+
+=================================  ========  =======
+Group                              Cells     mW
+=================================  ========  =======
+SRAMs, their own view              9         55.67
+SRAMs, counted at 2.0 mW each      9         18.00
+Flops, fit engine                  7,006     4.37
+Flops, lanes 0, 1 and 2            6,168     9.02
+Flops, tap, registers and rest     1,035     1.08
+Clock-tree buffers                 599       5.47
+Clock gates                        10        0.02
+Other gates                        42,822    4.46
+Total                                        98.08
+=================================  ========  =======
+
+The SRAM view charges 1.345 pJ at each rising and each falling edge of
+``rclk`` and of ``wclk``, which is 6.05 of the 6.19 mW of each SRAM's own
+view. Clocked only in its enabled cycles, each SRAM would draw 2.91 mW, and
+the block about 68.6 mW. The lane gates were open for the whole fit, 889 of
+every 1,913 cycles of a window of 16 frames, because the read registers
+were behind them, and the lanes' flops and tree draw about 4.8 mW in those
+cycles. These two are the only groups worth a change. The fit engine's own
+flops are already behind its gate, and the tap's behind the slot gates.
+
+12.2 Gated SRAM ports
+=====================
+
+Each SRAM port's clock passes through a clock gate of its own in the SRAM
+wrapper (``u_sram.u_read_gate`` and ``u_sram.u_write_gate``), enabled by the
+port's enable in the same cycle. The gate passes exactly the rising edge at
+which the port reads or writes, and a port whose enable is low does nothing
+at an edge, so no result changes. This amends section 2.3, whose clock pins
+take ``clk`` itself. The write of edge 8 and the read of edge 4 keep their
+edges, and the phase of both pins follows ``clk``.
+
+The port gates take no reset term, which amends the rule of sections 7.2
+and 7.4 for them. Nothing behind them is reset, and both enables are low in
+the core reset from its third edge on (the write enable after one lane
+edge, the read enable after the fit's registered unit reset), so a port
+takes no edge in reset. ``scan_en`` drives the SE pin as on every other
+gate, so that the ports clock in every shift cycle.
+
+12.3 Read registers
+===================
+
+The read register beside each macro loads one edge after each read of its
+port, accumulation and fit alike, and loads zero at the first sweep's clear
+(``m3_clear``), when it reads nothing. It has a gate of its own
+(``g_stat[s].u_word_gate``) on ``clk``, open in the cycle after each read and
+in the cycle of a first-sweep clear. A register ``read_done`` on ``clk``
+holds the port's read enable for the cycle after the read. Neither takes a
+reset, since the read enable is low in reset.
+
+12.4 Lane gates
+===============
+
+With the read registers on gates of their own, no lane register needs a
+clock during the fit, and the lane gate's enable is the core reset or a beat
+in flight. The lane gates close from the cycle after the fit's start, which
+edge 8 of the window's last beat gives (section 2.3), to ``dly_valid``, and
+stay open for every beat in flight as before.
+
+12.5 Gates and their open cycles
+================================
+
+The respin's gates are listed below with the cycles in which each is open.
+Rows not listed are those of section 7.4, unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Gate
+     - Open in the cycles
+   * - Lane l (``g_lane[l].u_icg``)
+     - a beat taken by the window is in the tap's pin register or in one of
+       the seven lane stages after it, and the core reset
+   * - SRAM read port (``g_lane[l].u_accum.g_stat[s].u_sram.u_read_gate``)
+     - the cycle in which the port reads (an accumulation read at edge 4 or
+       a fit read), and in ``shift``
+   * - SRAM write port (``g_lane[l].u_accum.g_stat[s].u_sram.u_write_gate``)
+     - the cycle in which the port writes (edge 8), and in ``shift``
+   * - Read register (``g_lane[l].u_accum.g_stat[s].u_word_gate``)
+     - the cycle after each read of its port, and the cycle of a
+       first-sweep clear
+
+The internal checks of the respin's copy of ``tb/fse_checks.sv`` hold every
+gate to its table. Each SRAM port takes one rising edge in every cycle whose
+enable is high and none in any other, reset included, judged from the third
+edge of the first core reset. Each read register takes an edge in exactly
+the cycles after a read of its port and at a first-sweep clear. No lane
+clock edge comes after edge 8 of a window's last beat until ``dly_valid``.
+Each check was seen to fail on a hand-made copy of the RTL (``make
+fse_lp-gate-copies``), listed below with the first report of each.
+
+==========================  =================================================
+Copy                        Fault
+==========================  =================================================
+``sram_gate_open``          the SRAM write gates held open
+``word_gate_early``         the read register's gate open in the cycle of
+                            the read instead of the cycle after
+``word_gate_no_clear``      the read register's gate without the first
+                            sweep's clear
+``sram_gate_reset``         the SRAM write gates with the core reset as a
+                            term
+``lane_gate_open``          the lane gates open for the whole fit, as in
+                            release 1.2
+==========================  =================================================
+
+The four-state reset simulation watches every SRAM clock pin through a
+checker bound into the SRAM model and fails on an unknown value after
+reset.
+
+12.6 Layout in release 1.2's slot
+=================================
+
+The respin is laid out again by the block's flow with the settings of
+``flow/fse_lp.tcl``, read after the block's. The outline, pin shapes and pin
+order and the M8, V8 and M9 grid are held to release 1.2's DEF by the
+sign-off's ``[frozen]`` table, the SRAM places by the floorplan check
+against the same DEF, and the mean ``clk`` insertion by goals on the
+command's clock arrivals (0.257 to 0.277 ns at SS and 0.149 to 0.169 ns at
+FF) and by the clock report's offset check (release 1.2's 290.2 and
+171.5 ps, within 10 ps). Placement, sizing, the lower grid layers and the
+clock tree below the root change. The spare clusters are laid out again at
+the block's reach of 29 um.
+
+Each SRAM port gate is placed beside its macro's clock pin, outside the
+halo, and held there once legalized. The tree builder meets neither the
+gates nor the SRAM pins. Once the register tree stands, each gate hangs on
+the nearest net of the ungated tree that arrives at least 90 ps before the
+mean of the registers, through a BUFx6f beside that net's driver, and
+drives its pin through a BUFx8 leaf of its own. An ICGx1 on the pin's
+25 fF gave 310 ps of slew. Delay cells (BUFx2) go in between the gate and
+the leaf until the pin comes within half a cell's delay of the mean, so that
+they switch only when the port is used, and a pin that comes more than
+15 ps late with no delay cell moves its gate one level up. The read register
+gates and the lane gates are nodes of the register tree as built.
+
+The respin's tree came out 16.4 ps shorter than release 1.2's at the tree
+stage, in every subtree, which put its mean insertion 10.7 ps below the
+chip's clock offset at sign-off. A BUFx6f between the clock port and the
+tree's root buffer brings the tree stage's mean up to release 1.2's
+299.0 ps there (``cts_insertion_target``). The block's settings leave the
+port gates and the root cell out, so releases 1.1 to 1.4 build unchanged.
+
+Hold is repaired at FF in both modes with the flow's margin of 5 ps beyond
+the 8 ps uncertainty. No timing exception is added, and the exceptions
+report finds no tap, fit-loop, SRAM or clock-gate endpoint under one. Each
+gate's enable is timed by the sign-off's clock-gating checks at SS and FF in
+both modes. The write word, address and enable keep their setup to the gated
+``wclk``, and the read register its hold from the gated ``rclk``.
+
+12.7 Results
+============
+
+The figures below are those of the respin's layout L4 in run T9 (run
+record "Low-power respin, netlist N9, layouts L1 to L4 and sign-off run
+T9"), the sign-off's for slack, power and IR drop and the clock report's for
+the tree.
+
+=============================================  ======================  ======================
+Figure                                         Release 1.2, S9         Respin, T9
+=============================================  ======================  ======================
+Power at the workload, TT                      98.08 mW                64.07 mW
+of which the SRAMs' own view                   55.67 mW                26.16 mW
+Setup slack, ``func``, SS                      +47.2 ps                +46.5 ps
+Hold slack at FF, ``func`` / ``shift``         +5.1 / +5.1 ps          +10.6 / +7.3 ps
+Clock-gate enables of the new gates, SS / FF   —                       +196.7 / +75.8 ps
+Mean ``clk`` insertion, SS / FF                290.2 / 171.5 ps        295.0 / 173.9 ps
+Register skew at SS                            21.6 ps                 27.9 ps
+Largest clock-tree slew at SS                  53.8 ps                 56.7 ps
+SRAM clock pins from the mean at SS            -5.7 to +7.0 ps         -7.1 to +14.2 ps
+Static IR drop, VDD / VSS                      0.52% / 0.47%           0.46% / 0.42%
+Leakage                                        1.17 mW                 1.17 mW
+SLVT share                                     0.4%                    0.1%
+Fit time in the workload                       889 cycles              889 cycles
+=============================================  ======================  ======================
+
+The SRAM clock pins lie within the 15 ps that the tree stage allows, and
+their spread is the rounding to whole delay cells plus the difference
+between the tree stage's estimate and extraction. The register skew misses
+the 20 ps aim: the tree builder hangs the small read register gates at its
+leaf level and builds a subtree below each, so their registers arrive up to
+19 ps after the mean, and the fit engine's 5 ps before it.

@@ -141,14 +141,17 @@ The four stay survivors of the sign-off draw, which the general bar allows
 4 Survivor 98
 =============
 
-Mutant 98 (97 in S3) loads bits 12 to 17 of both S2 rows in every cycle,
-not only when a term is valid. The readout reads the 768 accumulators
+Mutant 98 (97 in S3) loads bits 12 to 17 of the S2 sum row (not the carry
+row, as first written here) in every cycle, not only when a term is valid. The readout reads the 768 accumulators
 without a gap, so inside a statistic every cycle carries a valid term. The
 extra loads fall in the cycles before the first term of a fit, which the
 first term of each statistic clears, and in the cycle after the last term,
 in which the conversion takes the rows as they stood before that edge. No
 input reaches a difference, and no test can catch it. The proof of the
-sign-off command did not decide it within its time.
+sign-off command did not decide it within its time. The same fault, number
+98, stands in the control draws of releases 1.1 to 1.5, and a hand-made copy
+with it passes all 12 runs with the internal checks in each configuration
+(run record "Low-power respin", section 7).
 
 5 Not run and weak points
 =========================

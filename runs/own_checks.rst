@@ -374,3 +374,51 @@ The global-route stage of the flow now stops when its last route leaves a
 congested gcell edge, since the incremental route ends without an error on
 one. It stopped on no layout of releases 1.1 to 1.3, whose rebuilt views
 kept their checksums.
+
+8 Checks added for the low-power respin
+=======================================
+
+The checks below came with the respin. They were run on bad inputs with
+the other 24 cases in the working checkout from which commit 87c8e5b was
+made (``make bad-checks``, 28 cases, every one failing as it must), the
+floorplan case
+on release 1.1's layout against an edited copy of release 1.2's DEF, the
+reset case on the respin's RTL, the exceptions case on release 1.1's layout
+and the power case on the table of run T9. ``power_table_cut`` first exited
+1 without a line that the case runner reads as a failure; the script's
+message now reads as the other checks'.
+
+- The floorplan check holds the SRAM places (name, origin and orientation)
+  to a released DEF where ``CHECK_SRAM_REFERENCE`` names one, release 1.2's
+  for the respin. Case ``sram_moved`` moves one SRAM of the reference a row
+  up::
+
+     sram_moved          exit 1  FAIL sram places  1 differ, first g_lane\[0\].u_accum.g_stat\[1\].u_sram.u_macro
+                                 at (33.210, 46.560) N, reference (33.210, 46.830) N
+
+- The four-state reset simulation binds a checker into every SRAM model and
+  fails on an unknown value at an SRAM clock pin after reset, or when no pin
+  was watched. Case ``sram_clock_unknown`` is the respin's RTL with one
+  write gate's enable unknown whenever the port is idle::
+
+     sram_clock_unknown  exit 1  FAIL reset-x
+
+- The exceptions report also counts clock-gate enables (ENA pins) among the
+  protected endpoints, and fails where no gate is found. Case
+  ``exception_on_gate`` cuts a lane gate's enable from timing::
+
+     exception_on_gate   exit 1  FAIL exception 7 at fse_common.sdc:123 covers 1 tap, fit-loop, SRAM or clock-gate endpoints
+
+- ``make power-groups`` fails where the groups do not add up to the
+  command's figure, a line of the table does not parse or a column is
+  missing. Case ``power_table_cut`` cuts the table in mid-line::
+
+     power_table_cut     exit 1  power groups: FAIL build/bad/power_table_cut/instances.tsv:178195: 1 fields, the header has 6
+
+- The respin's internal checks are run on five hand-made copies of its RTL
+  by ``make fse_lp-gate-copies``, outside ``make bad-checks`` (run record
+  "Low-power respin", section 2).
+
+The path classes report gained the clock-gate enables as a class of their
+own, and the reset simulation's SRAM watch passes on releases 1.1 to 1.4,
+whose SRAM clocks are ``clk`` itself.

@@ -60,6 +60,13 @@ checkout with 4 threads, F0 the two-column arrangement placed once for
 comparison, and T7 the sign-off run of F3 there (run record "Two-lane
 derivative, netlist N8, layouts F1 to F3 and sign-off run T7").
 
+N9 is the RTL of N6 with the respin's patch, the SRAM ports and read
+registers gated (``make fse_lp-synth``). L1 to L4 are the respin's layouts,
+N9 through the block's flow with four stages of the respin's settings, in a
+working checkout with 4 threads, T8 the sign-off run of L2 there and T9
+that of L4 (run record "Low-power respin, netlist N9, layouts L1 to L4 and
+sign-off run T9").
+
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
 that of S3, a die of 111.942 x 179.010 µm (20,039 µm²) around a core of
@@ -698,6 +705,55 @@ sign-off judges.
      - 0
      - 9,779, 62
 
+   * - L1
+     - global route, respin, gates driving the SRAM pins
+     - +31.2
+     - 0
+     - +6.7
+     - 0
+     - —
+     - —
+   * - L2
+     - final database, respin, a leaf below each gate
+     - +39.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - —
+   * - T8, fse_lp
+     - sign-off of L2, working checkout, clock offset -10.7 ps
+     - +52.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 12,288, 63
+   * - L3
+     - final database, respin, BUFx4 at the root
+     - +32.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - —
+   * - L4
+     - final database, respin, BUFx6f at the root
+     - +45.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - —
+   * - T9, fse_lp
+     - sign-off of L4, working checkout
+     - +46.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,285, 63
+
    * - X1
      - ECO 1 routed, count at stage e
      - -83.4
@@ -754,7 +810,8 @@ patch of ECO 1 (``make eco1-synth``), synthesized from the patched copy in
 ``build/eco1/src``. N7 is the same RTL synthesized at 0.833 ns under
 ``constraints/fse_1200_func.sdc`` (``make fse_1200-synth``). N8 is the
 derivative's RTL at two lanes, from the copy in ``build/fse_lanes2/src``
-(``make fse_lanes2-synth``).
+(``make fse_lanes2-synth``). N9 is the respin's RTL, from the copy in
+``build/fse_lp/src`` (``make fse_lp-synth``).
 
 .. list-table::
    :header-rows: 1
@@ -813,6 +870,12 @@ derivative's RTL at two lanes, from the copy in ``build/fse_lanes2/src``
      - 11,950
      - 8,361
      - ``3c32f1b0594c``
+   * - N9
+     - ``6d6cd951735e``
+     - 51,106
+     - 14,125
+     - 10,534
+     - ``71f8f57f58b4``
 
 3 Equivalence runs
 ==================
@@ -869,6 +932,11 @@ both sides (the make target ``equiv-placed``).
      - RTL ``020b8d9410f6``, registers free, six SRAMs as boxes
      - equivalent
      - 10 s
+   * - EQ-09
+     - N9, the respin's synthesized netlist (``make fse_lp-equiv``)
+     - RTL ``6d6cd951735e``, registers free, nine SRAMs as boxes
+     - equivalent
+     - 11 s
 
 4 Records
 =========
@@ -983,3 +1051,8 @@ The runs that decided something have a record of their own.
      - the two-lane derivative: three SRAM columns by lane and statistic
        against two, a Stokes region by loads, the tap strip, its sign-off
        against release 1.2
+   * - ``fse_lp.rst``
+     - N9, L1 to L4, T8, T9
+     - the low-power respin: release 1.2's power by group, SRAM ports and
+       read registers gated, a leaf below each port gate, a delay cell at
+       the root for the clock offset, its sign-off against release 1.2
