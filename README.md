@@ -1,4 +1,4 @@
-# Burgundy-FSE, release 1.4
+# Burgundy-FSE, release 1.5
 
 Burgundy-FSE is the front-end skew estimator of an 800G coherent DSP. It taps
 the chromatic-dispersion FFT of the neighbouring equalizer, forms three
@@ -7,56 +7,92 @@ fits the phase slope of each, and drives the four 12-bit delay words of the
 receiver's fractional-delay filters. It is a flat ASAP7 macro with a core clock
 of 1.125 GHz, an APB3 port on its own 100 MHz clock, three product lanes and
 nine 128x64 two-port SRAMs. The chip carries two copies. Release 1.3 is its
-speed grade at 1.2 GHz for a faster bin of the DSP, and release 1.4 its
-two-lane derivative with six SRAMs for a second chip.
+speed grade at 1.2 GHz for a faster bin of the DSP, release 1.4 its
+two-lane derivative with six SRAMs for a second chip, and release 1.5 its
+low-power respin, with every SRAM port clocked only when it is used.
 
-<img src="doc/fse_lanes2_layout.png" width="200" alt="Routed layout of the two-lane derivative">
+<img src="doc/fse_lp_layout.png" width="200" alt="Routed layout of the low-power respin">
 
-The picture shows the routed layout of release 1.4 (runs T7 and S9), the
-two-lane derivative: the fit engine in the north band, and from west to
-east lane 0 beside its XIQ and YIQ SRAMs, the Stokes logic of both lanes
-beside their SXY SRAMs, and lane 1 beside its own, in three columns at the
-chip's contact pitch. `doc/fse_1200_layout.png` shows the speed grade and
+The picture shows the routed layout of release 1.5 (run T9), the
+low-power respin: the fit engine in the north band, the three lanes beside
+their SRAM columns, and the SRAM port gates with their leaves and delay
+cells marked beside each macro's clock pins. `doc/fse_lanes2_layout.png`
+shows the derivative, `doc/fse_1200_layout.png` the speed grade and
 `doc/fse_eco1_spares.png` the 33 clusters of spare cells of release 1.2,
 with the 35 cells that ECO 1 uses in a second colour.
 
-**Status: release 1.4 signed off; releases 1.1 to 1.3 not signed off.**
-Four layouts are built and signed off, each with its own configuration:
-release 1.1 from the frozen RTL and scripts, release 1.2 as ECO 1 in metal
-on release 1.1's routed database, release 1.3, the speed grade `fse_1200`,
+**Status: release 1.4 signed off; release 1.5 passes every item but the
+record in its working run T9; releases 1.1 to 1.3 not signed off.** Five
+layouts are built and signed off, each with its own configuration: release
+1.1 from the frozen RTL and scripts, release 1.2 as ECO 1 in metal on
+release 1.1's routed database, release 1.3, the speed grade `fse_1200`,
 which is release 1.2's RTL laid out again at a `clk` period of 0.833 ns in
-release 1.2's slot, and release 1.4, the two-lane derivative `fse_lanes2`,
-release 1.2's RTL at `LANES` = 2 in its own outline. The table below gives
-the verdicts of sign-off run S9 (commit a37eb61, a clean checkout, `make
-signoff SIGNOFF_ARGS=--record`).
+release 1.2's slot, release 1.4, the two-lane derivative `fse_lanes2`,
+release 1.2's RTL at `LANES` = 2 in its own outline, and release 1.5, the
+low-power respin `fse_lp`, release 1.2's RTL with gated SRAM clocks in
+release 1.2's slot. The table below gives the verdicts of sign-off run S9
+(commit a37eb61, a clean checkout, `make signoff SIGNOFF_ARGS=--record`)
+for releases 1.1 to 1.4, and of run T9 (the respin's layout L4 in a
+working checkout at commit 7295657) for release 1.5.
 
-| Configuration | Layout | S9 verdict | Open |
+| Configuration | Layout | Verdict | Open |
 |---|---|---|---|
-| `signoff/fse.toml` | release 1.1, `build/flow` | SIGNOFF OPEN, 28 passed | general mutant bar, 25 of 30 (the command's) |
-| `signoff/fse_eco1.toml` | release 1.2, `build/eco1/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
-| `signoff/fse_1200.toml` | release 1.3, `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
-| `signoff/fse_lanes2.toml` | release 1.4, `build/fse_lanes2/flow` | SIGNOFF PASS, 29 passed | none |
+| `signoff/fse.toml` | release 1.1, `build/flow` | S9: SIGNOFF OPEN, 28 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_eco1.toml` | release 1.2, `build/eco1/flow` | S9: SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_1200.toml` | release 1.3, `build/fse_1200/flow` | S9: SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_lanes2.toml` | release 1.4, `build/fse_lanes2/flow` | S9: SIGNOFF PASS, 29 passed | none |
+| `signoff/fse_lp.toml` | release 1.5, `build/fse_lp/flow` | T9: SIGNOFF FAIL, 30 passed, failed `record` only | the record row, which a run with `--record` writes |
 
-Every own check passes on each of the four layouts. In the first three,
+Every own check passes on each of the five layouts. In the first three,
 every check but the general mutant bar passes. The mutant bar catches 25 of 30 where 26 are
 needed, with the same five survivors in each draw. They change no output of
 the block, the sign-off command cannot decide them on this design, and its
 testbench may not reach inside the block, so the item stands in
 `signoff/pending` as a fault of the command for each configuration, and
 `make bench-checks` stands in with checks on internal signals (section "Own
-checks"). The release run R5 repeated the four configurations at the release bars
-from a clean clone of the release commit 9d97ee6, rebuilt every view of the
-four releases with the checksums of the release notes, and ends in SIGNOFF
-PASS for the derivative (30 passed) and in SIGNOFF FAIL on the mutant item
-alone for releases 1.1 to 1.3 (29, 30 and 30 passed). The derivative's draw passes the bar with 26 of 30. The release notes
-(`doc/release_notes.rst`) give the hand-off files of releases 1.4, 1.3,
-1.2, 1.1 and 1.0 with their checksums, the verdicts and every open item.
+checks"). The release run R5 repeated the four configurations of releases
+1.1 to 1.4 at the release bars from a clean clone of the release commit
+9d97ee6, rebuilt every view of the four releases with the checksums of the
+release notes, and ends in SIGNOFF PASS for the derivative (30 passed) and
+in SIGNOFF FAIL on the mutant item alone for releases 1.1 to 1.3 (29, 30
+and 30 passed). The derivative's draw passes the bar with 26 of 30 and the
+respin's with 28 of 30. The release notes (`doc/release_notes.rst`) give
+the hand-off files of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 with their
+checksums, the verdicts and every open item.
 
 The RTL of release 1.1 is frozen at commit 3c06f63, with `LANES` = 3, and
 the outline at 111.942 x 179.010 um (20,039 um2). Release 1.1 added 33
 clusters of spare cells, has every layout stage estimate and extract with
 the sign-off's resistances, and holds both clock trees to 60 ps of slew
 (specification, sections 6.5, 7.6 and 8).
+
+## Low-power respin
+
+Release 1.5 recovers power from release 1.2 for the chip's production
+stepping: 64.1 mW at the workload instead of 98.1 mW, against a goal of at
+most 72 mW, with release 1.2's function, ports, latencies, outline, pins,
+grid and clock offset (specification, section 12). Each SRAM port's clock
+passes a clock gate of its own in the SRAM wrapper, enabled by the port's
+enable, so that it takes 8,192 of the workload's 17,880 edges. The read
+register beside each macro has a gate of its own, open in the cycle after
+each read and at a first-sweep clear, so that the lane gates close for the
+fit. Its sources are release 1.2's with `eco/fse_lp.patch`, which also
+gives the internal checks the open cycles of every new gate, and make
+applies it to a copy in `build/fse_lp/src`. It has its own design
+description, settings (`flow/fse_lp.tcl`, read after the block's) and
+sign-off configuration, with a `frozen` table against release 1.2's DEF and
+goals on the clock arrivals, and the block's flow scripts build it in
+`build/fse_lp`. Its views are committed in `views/fse_lp`.
+
+Each SRAM port gate stands beside its macro's clock pin and hangs on the
+register tree through a wire cell, with its delay cells and a leaf below
+it. The respin's tree came out 16 ps shorter than release 1.2's, so one
+delay cell at the root keeps the mean insertion within 4.8 ps of release
+1.2's. The run record "Low-power respin, netlist N9, layouts L1 to L4 and
+sign-off run T9" gives the power breakdown of release 1.2 that chose the
+changes, the trials and the figures against release 1.2, and section
+"Review of the low-power respin" of the design review the faults that the
+review found and what covers each.
 
 ## Two-lane derivative
 
@@ -152,43 +188,45 @@ windows of balanced traffic.
 
 ## Targets and results
 
-The figures are those of sign-off run S9 (`make signoff
-SIGNOFF_ARGS=--record` on commit a37eb61, built from a clean checkout),
-from the configurations of the derivative (release 1.4), the speed grade
-(release 1.3) and ECO 1 (release 1.2), and from the project's own checks on
-the same layouts. The figures of releases 1.1 to 1.3 equal those of S8.
-`runs/` records each run, `runs/fse_lanes2.rst` the derivative,
+The figures of releases 1.2 to 1.4 are those of sign-off run S9 (`make
+signoff SIGNOFF_ARGS=--record` on commit a37eb61, built from a clean
+checkout), and those of release 1.5 of run T9 (`make signoff-fse_lp` on the
+respin's layout L4 in a working checkout at commit 7295657), each from the
+sign-off command and the project's own checks on the same layouts. The
+figures of releases 1.1 to 1.3 equal those of S8. `runs/` records each
+run, `runs/fse_lp.rst` the respin, `runs/fse_lanes2.rst` the derivative,
 `runs/fse_1200.rst` the grade and `runs/eco1.rst` ECO 1.
 
-| Target | Specification | Release 1.4 (`fse_lanes2`) | Release 1.3 (`fse_1200`) | Release 1.2 (`fse_eco1`) | Status |
-|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns (1.4, 1.2), 0.833 ns (1.3) | setup +71.2 ps (SS), +179.3 ps (FF) | +18.8 ps (SS), +146.3 ps (FF) | +47.2 ps (SS), +169.6 ps (FF) | met |
-| Tap budget, delay-word budget | 578 / 400 ps (1.4, 1.2), 542 / 375 ps (1.3) | worst path a tap input | worst path a tap input | worst path a tap input | met |
-| Hold at SS and FF, 8 ps uncertainty, func and shift | >= 0 | +34.5 ps SS, +8.5 ps FF | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
-| Slew, capacitance, port buffers | Liberty and SDC | no violation | no violation | no violation | met |
-| Fit time, last beat to dly_valid | <= 960 cycles | 889 cycles | 889 cycles | 889 cycles | met |
-| Cells (planned about 52,000) | <= 104,000 | 41,855 synthesized, 47,595 placed, six SRAMs | 51,122 synthesized, 58,785 placed | 50,819 synthesized, 58,611 placed | met |
-| Spare cells, register to nearest cluster | <= 29 um (1.4, 1.2), 28.5 um (1.3) | 31 clusters, 26.8 um | 33 clusters, 26.6 um | 33 clusters, 26.4 um | met |
-| Outline, 1.6 tall to 1 wide, 53% starting utilization | 16,250 to 16,600 um2 (1.4), 19,900 to 20,040 um2 | 101.304 x 162.000 um (16,411 um2), 53.0% | 111.942 x 179.010 um (20,039 um2), 54.5% | the same outline, 54.4% | met |
-| Slot of release 1.2 (1.3 only) | unchanged (`frozen`) | — | unchanged, abstract the same file | — | met |
-| Clock offset, mean `clk` insertion SS / FF | 1.4: its own; 1.3: within 10 ps of 1.2 | 251.3 / 144.3 ps | 289.9 / 172.3 ps | 290.2 / 171.5 ps | met |
-| SLVT share | <= 35% | 0.03% (14 of 47,595 cells) | 0.5% (272 of 58,785) | 0.4% (238 of 58,611) | met |
-| Pins on tracks, at least 0.288 um apart | every edge (1.4) | west 0.288, south 0.288 um, west span 93.3 um | south 0.192 um | south 0.192 um | met (1.4), open (1.1 to 1.3) |
-| Signals on M1 to M7, grid on M8 and M9 | | routing check passes | routing check passes | routing check passes | met |
-| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.58% VDD, 0.51% VSS | 0.53% VDD, 0.46% VSS | 0.52% VDD, 0.47% VSS | met, estimate |
-| Power at the workload, TT | | 67.6 mW, leakage 0.78 mW | 103.2 mW, leakage 1.17 mW | 98.08 mW, leakage 1.17 mW | recorded |
-| Port registers against the mean clock arrival | <= 30 ps | 6.5 ps | 11.9 ps | 13.1 ps | met |
-| Clock slew at every tree pin, every corner and mode | <= 60 ps | 53.3 ps (SS) | 54.4 ps (SS) | 53.8 ps (SS) | met |
-| Register clock skew at SS | 20 ps (the tree's aim) | 15.6 ps | 20.6 ps | 21.6 ps | met (1.4), missed by 0.6 and 1.6 ps, no limit |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | the same | the same | met |
-| Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass on the two-lane vectors, 99.4% lines, 98.6% branches | pass at 0.833 ns, 99.4%, 98.6% | pass, 99.4%, 98.6% | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | met (1.4), open (command) |
-| Equivalence and RTL match of the final netlist | proof | pass, against the derivative's RTL | pass | pass, against the patched RTL | met |
-| Committed LEF and Liberty equal to the rebuilt ones | equal, Liberty within 1% | pass (`views/fse_lanes2`) | pass (`views/fse_1200`) | pass (`views/eco1`) | met |
+| Target | Specification | Release 1.5 (`fse_lp`, T9) | Release 1.4 (`fse_lanes2`, S9) | Release 1.3 (`fse_1200`, S9) | Release 1.2 (`fse_eco1`, S9) | Status |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns (1.5, 1.4, 1.2), 0.833 ns (1.3) | setup +46.5 ps (SS), +168.3 ps (FF) | +71.2 ps (SS), +179.3 ps (FF) | +18.8 ps (SS), +146.3 ps (FF) | +47.2 ps (SS), +169.6 ps (FF) | met |
+| Tap budget, delay-word budget | 578 / 400 ps (1.5, 1.4, 1.2), 542 / 375 ps (1.3) | worst path a tap input | worst path a tap input | worst path a tap input | worst path a tap input | met |
+| Hold at SS and FF, 8 ps uncertainty, func and shift | >= 0 | +33.5 ps SS, +7.3 ps FF | +34.5 ps SS, +8.5 ps FF | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
+| Clock-gating checks of the gates' enables, SS and FF, both modes | >= 0 | new gates +196.7 ps setup SS, +75.8 ps hold FF | pass | pass | pass | met |
+| Power at the workload, TT | <= 72.0 mW (1.5) | 64.07 mW, leakage 1.17 mW | 67.6 mW, leakage 0.78 mW | 103.2 mW, leakage 1.17 mW | 98.08 mW, leakage 1.17 mW | met (1.5), recorded |
+| Slew, capacitance, port buffers | Liberty and SDC | no violation | no violation | no violation | no violation | met |
+| Fit time, last beat to dly_valid | <= 960 cycles | 889 cycles | 889 cycles | 889 cycles | 889 cycles | met |
+| Cells (planned about 52,000) | <= 104,000 | 51,073 synthesized, 58,777 final | 41,855 synthesized, 47,595 placed, six SRAMs | 51,122 synthesized, 58,785 placed | 50,819 synthesized, 58,611 placed | met |
+| Spare cells, register to nearest cluster | <= 29 um (1.5, 1.4, 1.2), 28.5 um (1.3) | 33 clusters, 26.5 um | 31 clusters, 26.8 um | 33 clusters, 26.6 um | 33 clusters, 26.4 um | met |
+| Outline, 1.6 tall to 1 wide, 53% starting utilization | 16,250 to 16,600 um2 (1.4), 19,900 to 20,040 um2 | 111.942 x 179.010 um, 54.5% | 101.304 x 162.000 um (16,411 um2), 53.0% | 111.942 x 179.010 um (20,039 um2), 54.5% | the same outline, 54.4% | met |
+| Slot of release 1.2 (1.3 and 1.5) | unchanged (`frozen`), SRAM places held | unchanged, abstract the same file, nine SRAMs in place | — | unchanged, abstract the same file | — | met |
+| Clock offset, mean `clk` insertion SS / FF | 1.4: its own; 1.3 and 1.5: within 10 ps of 1.2 | 295.0 / 173.9 ps | 251.3 / 144.3 ps | 289.9 / 172.3 ps | 290.2 / 171.5 ps | met |
+| SLVT share | <= 35% | 0.1% (81 of 58,777) | 0.03% (14 of 47,595 cells) | 0.5% (272 of 58,785) | 0.4% (238 of 58,611) | met |
+| Pins on tracks, at least 0.288 um apart | every edge (1.4) | south 0.192 um | west 0.288, south 0.288 um, west span 93.3 um | south 0.192 um | south 0.192 um | met (1.4), open (1.1 to 1.3, 1.5) |
+| Signals on M1 to M7, grid on M8 and M9 | | routing check passes | routing check passes | routing check passes | routing check passes | met |
+| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.46% VDD, 0.42% VSS | 0.58% VDD, 0.51% VSS | 0.53% VDD, 0.46% VSS | 0.52% VDD, 0.47% VSS | met, estimate |
+| Port registers against the mean clock arrival | <= 30 ps | 11.4 ps | 6.5 ps | 11.9 ps | 13.1 ps | met |
+| Clock slew at every tree pin, every corner and mode | <= 60 ps | 56.7 ps (SS) | 53.3 ps (SS) | 54.4 ps (SS) | 53.8 ps (SS) | met |
+| Register clock skew at SS | 20 ps (the tree's aim) | 27.9 ps | 15.6 ps | 20.6 ps | 21.6 ps | met (1.4), missed, no limit |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | the same | the same | met |
+| Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass on release 1.2's vectors, 99.4% lines, 98.6% branches | pass on the two-lane vectors, 99.4%, 98.6% | pass at 0.833 ns, 99.4%, 98.6% | pass, 99.4%, 98.6% | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | met (1.5, 1.4), open (command) |
+| Equivalence and RTL match of the final netlist | proof | pass, against the respin's RTL | pass, against the derivative's RTL | pass | pass, against the patched RTL | met |
+| Committed LEF and Liberty equal to the rebuilt ones | equal, Liberty within 1% | pass (`views/fse_lp`) | pass (`views/fse_lanes2`) | pass (`views/fse_1200`) | pass (`views/eco1`) | met |
 
-No timing exception covers a tap, fit-loop or SRAM path in any
+No timing exception covers a tap, fit-loop, SRAM or clock-gate path in any
 configuration (`make exceptions-report`, specification, section 8.1), and
-the speed grade adds no exception.
+neither the speed grade nor the respin adds an exception.
 
 The SRAMs have a typical timing view only, so every path through them is an
 estimate, as are power and IR drop. The sign-off counts each SRAM at its
@@ -214,19 +252,23 @@ mutants, and the new cases on the frozen RTL, where they must fail. It
 runs the speed grade's `lock`, `design` and `bench` items, so the patched
 testbench runs at 0.833 ns. Last, it applies the derivative's patch, checks
 the two-lane vectors against a fresh run of the patched model, and runs the
-derivative's `lock`, `design` and `bench` items on its two-lane RTL. A
-dry run of CI in a fresh clone with an empty home folder took 19 min 44 s
-(commit 93ef145).
+derivative's `lock`, `design` and `bench` items on its two-lane RTL, and
+the respin's `lock`, `design` and `bench` items on its patched RTL. A dry
+run of CI in a fresh clone with an empty home folder took 20 min 40 s
+(commit 7295657, beside a sign-off run).
 
 CI leaves to `make signoff` everything after global placement of release
-1.1: routing, ECO 1's layout, the synthesis and layout of the grade and of
-the derivative, every timing, layout, power, DRC and LVS item of the
-sign-off command on the four layouts, the coverage and mutants of the grade
-and of the derivative, the grade's `frozen` table and goals, the
-derivative's model tests and proof, and the own checks on the routed
-layouts (floorplan check of the grade and the derivative, clock report,
-scan shift, reset simulation, SLVT share, views check, exceptions report
-and the derivative's SRAM count).
+1.1: routing, ECO 1's layout, the synthesis and layout of the grade, the
+derivative and the respin, every timing, layout, power, DRC and LVS item of
+the sign-off command on the five layouts, the coverage and mutants of the
+grade, the derivative and the respin, the `frozen` tables and goals of the
+grade and the respin, the derivative's model tests and proof, the
+internal checks of the respin's gates (`make fse_lp-check
+CHECK=bench-checks`), and the own checks on the routed layouts (floorplan
+check of the grade, the derivative and the respin, clock report, scan
+shift, reset simulation, SLVT share, views check, exceptions report and the
+derivative's SRAM count). `make fse_lp-gate-copies` and `make bad-checks`
+run outside both.
 
 The other targets are listed below.
 
@@ -239,7 +281,8 @@ The other targets are listed below.
 | `make place`, `make route`, `make eco`, `make final`, `make gds` | layout stages into `build/flow/`, each restarted when its inputs' content changes |
 | `make views`, `make views-update`, `make views-check` | hand-off views in `build/views/`, the committed views in `views/` written again, the timing models checked against the block |
 | `make release-notes` | checksums of the views of release 1.1 in `doc/release_checksums_1_1.rst` |
-| `make signoff` | release 1.1, ECO 1, the speed grade and the derivative to GDS and views, the sign-off run of each configuration and every own check on each layout. `make signoff-fse`, `signoff-eco1`, `signoff-fse_1200` and `signoff-fse_lanes2` run one configuration |
+| `make signoff` | release 1.1, ECO 1, the speed grade, the derivative and the respin to GDS and views, the sign-off run of each configuration and every own check on each layout. `make signoff-fse`, `signoff-eco1`, `signoff-fse_1200`, `signoff-fse_lanes2` and `signoff-fse_lp` run one configuration |
+| `make power-groups POWER_LEVEL=build/signoff/NAME` | the sign-off's instance power of one configuration by SRAM, unit, clock tree, gates and other cells, with the clock edges of each SRAM port |
 | `make path-classes`, `make exceptions-report` | the worst setup and hold of each class of paths, and the endpoints that each timing exception covers |
 | `make eco1-src`, `make eco1-synth`, `make eco1-equiv` | the patched sources in `build/eco1/src`, their synthesis and its proof |
 | `make eco1`, `make eco1-gds`, `make eco1-views`, `make eco1-picture` | ECO 1 on the routed 1.1 database, its GDS, views and picture in `build/eco1` |
@@ -258,6 +301,11 @@ The other targets are listed below.
 | `make fse_lanes2-contacts` | the derivative's contact plan written again from its DEF |
 | `make fse_lanes2-bench`, `make fse_lanes2-mutants`, `make fse_lanes2-check CHECK=name` | the derivative's testbench and mutants through the sign-off command, one own check on its layout |
 | `make fse_lanes2-views-update`, `make fse_lanes2-release-notes` | the committed views of release 1.4 and their checksums |
+| `make fse_lp-src`, `make fse_lp-synth`, `make fse_lp-equiv` | the respin's patched sources in `build/fse_lp/src`, its synthesis and its proof against its RTL |
+| `make fse_lp-place`, `make fse_lp`, `make fse_lp-gds`, `make fse_lp-views`, `make doc/fse_lp_layout.png` | the respin's layout stages, GDS, views and picture with the port gates marked in `build/fse_lp` |
+| `make fse_lp-bench`, `make fse_lp-mutants`, `make fse_lp-check CHECK=name` | the respin's testbench and mutants through the sign-off command, one own check on its layout |
+| `make fse_lp-gate-copies` | the internal checks of the new gates on five hand-made copies of the RTL, each of which must fail |
+| `make fse_lp-views-update`, `make fse_lp-release-notes` | the committed views of release 1.5 and their checksums |
 | `make bad-checks` | every own check run on bad inputs, each of which must fail |
 
 Make `build/` a link to a folder outside the checkout if builds should be
@@ -295,10 +343,16 @@ derivative the floorplan check takes the SRAM columns by lane and
 statistic, the regions and the column pitch from its settings and holds
 every pin edge to the minimum pitch and the west pins to their span, and
 `make fse_lanes2-srams` counts six SRAMs in its RTL, synthesized netlist
-and final netlist.
+and final netlist. On the respin the floorplan check holds the nine SRAM
+places to release 1.2's DEF, the clock report holds the mean `clk`
+insertion within 10 ps of release 1.2's, the reset simulation watches every
+SRAM clock pin, and the respin's copy of `tb/fse_checks.sv` holds each SRAM
+port to one clock edge in every enabled cycle and none in any other, each
+read register to the cycles after a read or a first-sweep clear, and the
+lane gates closed from the last beat's write to `dly_valid`.
 `scripts/exception_endpoints.tcl` lists the endpoints that each timing
-exception covers, in each mode, and fails where one is a tap, fit-loop or
-SRAM endpoint. Each check was seen to fail on bad inputs (`make bad-checks`, run record "Own
+exception covers, in each mode, and fails where one is a tap, fit-loop,
+SRAM or clock-gate endpoint. Each check was seen to fail on bad inputs (`make bad-checks`, run record "Own
 checks on bad inputs"). The block is flat, so no timing across a hierarchy
 is needed.
 
