@@ -3,7 +3,104 @@ Burgundy-FSE release notes
 ==========================
 
 --------------
-1 Release 1.4
+1 Release 1.5
+--------------
+
+Release 1.5 is the low-power respin ``fse_lp`` of release 1.2 for the
+chip's production stepping, whose power budget is tighter: release 1.2 with
+each SRAM port's clock gated by its enable, in release 1.2's slot at
+0.889 ns (specification, section 12, and integration notes, section 12).
+It draws 64.1 mW at the workload instead of 98.1 mW, against a goal of at
+most 72 mW. Releases 1.1 to 1.4 are unchanged, and ``make`` still builds
+them with the checksums of section 5.
+
+The respin's RTL is release 1.2's, the frozen sources with
+``eco/eco1.patch`` and ``eco/fse_lp.patch`` applied to a copy. Its function,
+ports, latency at every port and register, vectors and workload are
+release 1.2's. The changes against release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Changed in release 1.5
+     - Reason
+   * - A clock gate for each SRAM port in the SRAM wrapper, enabled by the
+       port's enable, with no reset term
+     - 5.4 of each SRAM's 5.5 pJ a cycle is clock, and each port is used in
+       8,192 of the workload's 17,880 cycles
+   * - A gate of its own for the read register beside each macro, open in
+       the cycle after each read and at a first-sweep clear
+     - the lane gates can close for the fit
+   * - Lane gates closed from the cycle after the fit's start to
+       ``dly_valid``
+     - the lanes' flops and tree drew 4.8 mW in the fit's cycles
+   * - SRAM port gates beside their clock pins, leaves and delay cells
+       below them, a delay cell at the tree's root
+     - the SRAM pins arrive with the registers' mean, the delay cells switch
+       only with their port, and the mean insertion stays at the chip's
+       clock offset
+   * - Netlist, placement, clock tree, routing, parasitics, timing models,
+       GDS
+     - a new layout, which the chip's timing and LVS must read
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Kept from release 1.2
+     - How it is held
+   * - Function, ports, latencies, registers, resets, modes, firmware
+       interface
+     - the locked testbench, release 1.2's vectors and workload, run
+       unchanged on the patched RTL and both netlists, and the equivalence
+       proof against the patched RTL
+   * - Outline, pins, pin order, M8, V8 and M9, SRAM places, abstract
+     - the ``[frozen]`` table against release 1.2's DEF, the floorplan check
+       of the SRAM places, and an abstract equal to release 1.2's file
+   * - Clock offset
+     - goals on the command's clock arrivals and the clock report's offset
+       check, within 10 ps of release 1.2's
+   * - Clock period, uncertainties, port budgets, grid, contact plan, 60 ps
+       clock slew, 16 scan chains, 29 um spare reach, 5 ps hold margin
+     - the block's constraints and settings, which the respin's settings
+       file extends only for the SRAM gates and the root
+
+The respin is compared with release 1.2 below, release 1.2 from run S9 and
+the respin from run T9 in a working checkout (run record "Low-power
+respin, netlist N9, layouts L1 to L4 and sign-off run T9"). Clock figures
+come from the project's clock report and the rest from the sign-off.
+
+============================================  ========================  ========================
+Figure                                        Release 1.2 (S9)          Release 1.5 (T9)
+============================================  ========================  ========================
+Power at the workload, TT                     98.08 mW                  64.07 mW
+SRAM clock edges a port in the workload       17,880                    8,192
+Cells synthesized / final                     50,796 / 58,611           51,073 / 58,777
+Setup slack, func, SS / FF                    +47.2 ps / +169.6 ps      +46.5 ps / +168.3 ps
+Setup slack, shift, SS                        +555.9 ps                 +554.7 ps
+Hold slack, func, SS / FF                     +34.5 ps / +5.1 ps        +38.7 ps / +10.6 ps
+Hold slack, shift, FF                         +5.1 ps                   +7.3 ps
+Largest clock-tree slew at SS                 53.8 ps                   56.7 ps
+Register clock skew at SS                     21.6 ps                   27.9 ps
+Mean ``clk`` insertion, SS / FF               290.2 ps / 171.5 ps       295.0 ps / 173.9 ps
+Static IR drop, VDD / VSS                     0.52% / 0.47%             0.46% / 0.42%
+Leakage, TT                                   1.17 mW                   1.17 mW
+SLVT share                                    0.4%                      0.1%
+Cell area                                     9,739 um2                 9,757 um2
+Wire length                                   305,272 um                307,568 um
+Fit time in the workload                      889 cycles                889 cycles
+============================================  ========================  ========================
+
+**Release 1.5 is signed off.** The respin's configuration ends in SIGNOFF
+PASS with 30 passed in sign-off run S10, from a clean clone of commit
+b172a67, with every own check passing on its layout (section 6). S10 built
+the same layout database and views as T9, and its figures equal T9's. Its
+mutant draw passes the general bar with 28 of 30. The register skew misses
+the tree's aim of 20 ps (section 7).
+
+--------------
+2 Release 1.4
 --------------
 
 Release 1.4 is the two-lane derivative ``fse_lanes2`` for a second chip,
@@ -12,7 +109,7 @@ in an outline of its own, at the block's clock and port budgets
 (specification, section 11, and integration notes, section 11). Every group
 of bin pairs takes about W/2 additions in a window of W frames. Releases
 1.1, 1.2 and 1.3 are unchanged, and ``make`` still builds them with the
-checksums of section 4.
+checksums of section 5.
 
 The derivative's RTL is release 1.2's, the frozen sources with
 ``eco/eco1.patch`` and ``eco/fse_lanes2.patch`` applied to a copy, which
@@ -67,9 +164,9 @@ release 1.2 are listed below.
 **Release 1.4 is signed off.** The derivative's configuration ends in
 SIGNOFF PASS in sign-off run S9 and at the release bars in release run R5,
 from the release commit 9d97ee6, with every own check passing on its layout
-(section 5). It is the first configuration of the project that the command
+(section 6). It is the first configuration of the project that the command
 signs off. Its mutant draw passes the bar
-with 26 of 30 (section 6 lists the survivors).
+with 26 of 30 (section 7 lists the survivors).
 
 The derivative is compared with release 1.2 below, both from run S9, which
 built release 1.1, ECO 1 on it, the grade and the derivative in a clean
@@ -102,7 +199,7 @@ delay is 39 ps shorter at SS, so the chip that carries it applies its own
 clock offset (integration notes, section 11.4).
 
 --------------
-2 Release 1.3
+3 Release 1.3
 --------------
 
 Release 1.3 is the speed grade ``fse_1200`` of release 1.2 for the faster
@@ -112,7 +209,7 @@ interface, closed at a ``clk`` period of 0.833 ns (1.2 GHz) in release
 (542 ps) and the delay-word budget at 45% (375 ps), and every other target
 is the block's (specification, section 10, and integration notes, section 10).
 Releases 1.1 and 1.2 are unchanged, and ``make`` still builds them with the
-checksums of section 4.
+checksums of section 5.
 
 The grade's RTL is release 1.2's, the frozen sources with ``eco/eco1.patch``
 applied to a copy, synthesized at 0.833 ns under the grade's own
@@ -161,7 +258,7 @@ from the new netlist, as listed below.
 **Release 1.3 is not signed off.** The grade's configuration ends in
 SIGNOFF OPEN in sign-off run S8 on one item, the general mutant bar, with
 the same five survivors as releases 1.1 and 1.2, and release run R4, from
-the release commit f87d1c5, ends in SIGNOFF FAIL on it (sections 5 and 6). Every other check, the
+the release commit f87d1c5, ends in SIGNOFF FAIL on it (sections 6 and 7). Every other check, the
 ``frozen`` table and both clock-arrival goals pass, and every own check
 passes on the grade's layout.
 
@@ -195,10 +292,10 @@ The worst hold of the grade is a scan link inside the loop filter, at
 +8.6 ps, and ``scan_en`` keeps +30.1 ps of hold at every SE pin, where
 release 1.2 held +5.1 ps on ECO 1's scan link and +5.4 ps from
 ``scan_en``. The register skew misses the tree's aim of 20 ps by 0.6 ps
-(section 6).
+(section 7).
 
 --------------
-3 Release 1.2
+4 Release 1.2
 --------------
 
 Release 1.2 hands Burgundy-FSE to chip integration with ECO 1, the first
@@ -224,7 +321,7 @@ release 1.1 are unchanged, the RTL and test changes stand as the patch
 in sign-off run S7 on the same single item, the general mutant bar, with the
 same five survivors, none in the logic that ECO 1 touches. The release bars
 allow no open item, so release run R3, from the release commit 6a602c6,
-ends in SIGNOFF FAIL on that item for both (sections 5 and 6).
+ends in SIGNOFF FAIL on that item for both (sections 6 and 7).
 
 The figures of the two layouts are compared below, both from run S7, which
 built release 1.1 and then ECO 1 on it. Clock slew and skew come from the
@@ -256,13 +353,23 @@ The paths of the new count keep at least +159.5 ps of setup at SS in the
 ECO stage's timing.
 
 ----------------
-4 Hand-off files
+5 Hand-off files
 ----------------
 
 ``make release-notes`` writes the checksum table of a views build, ``make
 eco1-release-notes`` that of release 1.2, ``make fse_1200-release-notes``
-that of release 1.3 and ``make fse_lanes2-release-notes`` that of release
-1.4. The table of release 1.4 comes from the views of the derivative's
+that of release 1.3, ``make fse_lanes2-release-notes`` that of release 1.4
+and ``make fse_lp-release-notes`` that of release 1.5. The table of release
+1.5 comes from the views of the respin's layout in run S10, built in a
+clean clone of commit b172a67, the same files as those of run T9 in the
+working checkout. The abstract ``fse.lef`` is the same file as that of
+releases 1.0 to 1.3, and the netlists, parasitics, resolved constraints,
+timing models and GDS are new. Its constraint sources are the block's. The
+reference model of release 1.5 is that of release 1.2.
+
+.. include:: release_checksums_1_5.rst
+
+The table of release 1.4 comes from the views of the derivative's
 layout in run S9, built in a clean clone of commit a37eb61. Every view is
 new, the abstract included, since the outline, pins and M9 straps are the
 derivative's own. Its constraint sources are the block's
@@ -303,7 +410,7 @@ checksums are kept as ``make release-notes`` wrote them then.
 .. include:: release_checksums_1_0.rst
 
 ------------------
-5 Sign-off verdict
+6 Sign-off verdict
 ------------------
 
 The verdicts of the last whole sign-off runs and of the release bars are
@@ -319,6 +426,26 @@ S8, R4 and S9 ran beside the locked limits, testbench and patch, so their
    * - Run
      - Command
      - Verdict
+   * - S10, commit b172a67 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
+       applicable: frozen, antenna, levels, faults, record
+   * - S10, commit b172a67 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF OPEN fse_eco1 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
+   * - S10, commit b172a67 (1.3)
+     - the same run, configuration of the speed grade
+     - SIGNOFF OPEN fse_1200 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
+   * - S10, commit b172a67 (1.4)
+     - the same run, configuration of the derivative
+     - SIGNOFF PASS fse_lanes2: 29 passed; not applicable: frozen, antenna,
+       levels, faults, record
+   * - S10, commit b172a67 (1.5)
+     - the same run, configuration of the respin
+     - SIGNOFF PASS fse_lp: 30 passed; not applicable: antenna, levels,
+       faults, record
    * - R5, commit 9d97ee6 (1.1)
      - ``make signoff SIGNOFF_ARGS=--release``
      - SIGNOFF FAIL fse (not signed off): 29 passed; failed: mutants; not
@@ -421,20 +548,26 @@ R2, S7 and R3: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
 bench-checks and views-check, and on the ECO's layout also eco1-equiv (run
 records "Sign-off run S4", "Release run R1", "Sign-off run S5", "Release
 run R2" and "ECO 1 in metal, trials X1 to X5, runs S6 and S7"). R2 rebuilt
-every view of release 1.1 with the checksums of section 4, and its record
+every view of release 1.1 with the checksums of section 5, and its record
 check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
 and figures, and R3, from the release commit 6a602c6 of 1.2, rebuilt the
-views of both releases with the checksums of section 4, with both record
+views of both releases with the checksums of section 5, with both record
 checks passing.
 
+S10 ran every own check on the five layouts, and every one passes (run
+record "Sign-off run S10"). It rebuilt all 61 views of releases 1.1 to 1.4
+with the checksums of section 5, its figures of the four equal those of S9,
+and the respin's views and figures equal those of run T9 in the working
+checkout.
+
 R5, from the release commit 9d97ee6 of 1.4, rebuilt all 61 views of the
-four releases with the checksums of section 4, with the four record checks
+four releases with the checksums of section 5, with the four record checks
 and every own check passing (run record "Release run R5").
 
 S9 ran every own check on the four layouts, with the derivative's count of
 SRAMs added on its own, and every one passes (run record "Sign-off run
 S9"). It rebuilt all 46 views of releases 1.1, 1.2 and 1.3 with the
-checksums of section 4, its figures of the three equal those of S8, and the
+checksums of section 5, its figures of the three equal those of S8, and the
 derivative's figures equal those of run T7 in the working checkout. The
 make target ``signoff`` reported a failure for the derivative although its
 verdict was SIGNOFF PASS and every own check passed, because it compared the
@@ -444,21 +577,21 @@ first two words.
 S8 ran every own check on the three layouts of releases 1.1, 1.2 and 1.3,
 with exceptions-report added on each, and every one passes (run record
 "Sign-off run S8"). It rebuilt every view of releases 1.1 and 1.2 with the
-checksums of section 4, and its figures of both equal those of S7. R4, from
+checksums of section 5, and its figures of both equal those of S7. R4, from
 the release commit f87d1c5 of 1.3, rebuilt all 46 views of the three
-releases with the checksums of section 4, with the three record checks and
+releases with the checksums of section 5, with the three record checks and
 every own check passing (run record "Release run R4").
 
 ------------
-6 Open items
+7 Open items
 ------------
 
-The items below are open in releases 1.4, 1.3, 1.2 and 1.1, with the
-figures of runs S8 and S9 for each release. The first stands in
-``signoff/pending`` for the configurations of releases 1.1 to 1.3, and the
-others are margins or limits of the design that no check of the command
-fails on. Release 1.4 passes the mutant bar, and its survivors are listed
-below with the rest.
+The items below are open in releases 1.5, 1.4, 1.3, 1.2 and 1.1, with the
+figures of runs S8, S9 and S10, which equal each other for releases 1.1 to
+1.4, and of runs T9 and S10 for release 1.5. The first stands in ``signoff/pending`` for the configurations of
+releases 1.1 to 1.3, and the others are margins or limits of the design that
+no check of the command fails on. Releases 1.4 and 1.5 pass the mutant bar,
+and their survivors are listed below with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +617,17 @@ below with the rest.
      - 26 of 30, 18 of 20 control
      - The derivative's draw leaves four general survivors, 8, 13 and 14 of
        the kinds above and 15, one SRAM's write clock inverted, and control
-       mutants 92 and 98 in the fit accumulators' loop and load logic. The
-       item passes, and no test was added for them.
-   * - South pins of releases 1.1 to 1.3
+       mutants 92 and 98 in the fit accumulators' loop and load logic. A
+       second window of ``skew_large`` in the skews run now catches 92 in
+       every configuration (19 of 20 control in the derivative's own mutant
+       run). No port shows 15 or 98 (run record "Low-power respin",
+       section 7).
+   * - Mutant survivors, release 1.5
+     - 26 of 30 (met)
+     - 28 of 30, 19 of 20 control
+     - The respin's draw leaves 8 and 17 of the kinds above and control
+       mutant 98. Its mutants on the new gates are caught.
+   * - South pins of releases 1.1 to 1.3 and 1.5
      - 0.288 um, the pin pitch
      - 0.192 um
      - ``clk`` stands 0.192 um from ``scan_out[7]`` and 0.240 um from
@@ -495,17 +636,22 @@ below with the rest.
        floorplan check found it when it began to judge pin pitch with the
        derivative, and it reports the figure for the block. The routing and
        DRC pass, and the released layouts stay as they are. Release 1.4
-       keeps every pin at 0.288 um or more.
+       keeps every pin at 0.288 um or more. Release 1.5 keeps release 1.2's
+       pins, so the item stands for it as well.
    * - Register clock skew at SS
      - 20 ps, the tree's aim
-     - 21.6 ps (1.1, 1.2), 20.6 ps (1.3), 15.6 ps (1.4, met)
+     - 21.6 ps (1.1, 1.2), 20.6 ps (1.3), 15.6 ps (1.4, met), 27.9 ps (1.5)
      - The spread runs from capture registers of the fit engine to the tap
        registers and follows the placement around the tap strip. The tree
        builder's settings did not balance it in release 1.1, so none was
        tried again for the grade. No limit of the specification or of the
        sign-off binds it, the sign-off's own count gives 19.2 ps for the
        grade, and the port registers lie within 11.9 ps of the mean
-       (13.1 ps in releases 1.1 and 1.2).
+       (13.1 ps in releases 1.1 and 1.2). In release 1.5 the tree builder
+       hangs the nine small read register gates at its leaf level, so their
+       registers arrive up to 19 ps after the mean, and the fit engine's
+       5 ps before it. The command counts 24.4 ps, and the port registers
+       lie within 11.4 ps of the mean. No trial against it was run.
    * - Hold at FF in ``func``, release 1.2
      - 0
      - +5.1 ps
@@ -539,7 +685,7 @@ The spare cells, which no fix had used in release 1.1, carry ECO 1 in
 release 1.2, and 460 of the 495 remain free.
 
 ------------------------------
-7 Estimates and partial checks
+8 Estimates and partial checks
 ------------------------------
 
 The figures below rest on estimates or on checks that ran in part, and they
@@ -551,7 +697,12 @@ stay so in the release unless the kit changes.
   2.0 mW of the requirements, so the IR drop of 0.52% on VDD and 0.47% on
   VSS is an upper bound, and it holds for the contact plan of the
   integration notes, section 6.1. The derivative's drop of 0.58% and 0.51%
-  holds for its own plan (integration notes, section 11.3).
+  holds for its own plan (integration notes, section 11.3). The respin's
+  64.07 mW and its drop of 0.46% and 0.42% rest on the same view, whose
+  clock energy the gates save.
+- The respin's power at W = 1024, about 99.7 mW against about 100.6 mW for
+  release 1.2, is an estimate from the activity of the W = 16 workload and
+  was not simulated (integration notes, section 12.1).
 - The platform has no SRAM layout, so the GDS holds nine empty SRAM cells
   (six in release 1.4), and DRC and LVS treat the SRAMs as black boxes.
 - The sign-off DRC of ASAP7 checks a die of this size on a sample of its
@@ -561,7 +712,7 @@ stay so in the release unless the kit changes.
   same parasitics.
 
 --------------
-8 Release 1.1
+9 Release 1.1
 --------------
 
 Release 1.1 hands Burgundy-FSE to chip integration again as a hard macro,
@@ -575,7 +726,7 @@ from its commit 29887e7.
 **Release 1.1 is not signed off.** Sign-off run S5 ends in SIGNOFF OPEN on
 the same single item as release 1.0, the general mutant bar, and the
 release bars of the sign-off command allow no open item, so release run R2
-ends in SIGNOFF FAIL on that item (sections 5 and 6).
+ends in SIGNOFF FAIL on that item (sections 6 and 7).
 
 The changes are listed below with their reasons.
 
@@ -633,5 +784,5 @@ Wire length                                   297,827 um                304,764 
 
 Setup fell because the stages now repair to their margins on estimates that
 match the sign-off, and because of the tap inputs' wire. The register skew
-rose above the tree's aim of 20 ps, which no limit binds (section 6).
+rose above the tree's aim of 20 ps, which no limit binds (section 7).
 

@@ -9,9 +9,9 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S9 are whole sign-off runs, each in a clean checkout of the commit
-named with it, and R1 to R5 are the release runs of releases 1.0, 1.1, 1.2,
-1.3 and 1.4. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
+Runs S1 to S10 are whole sign-off runs, each in a clean checkout of the
+commit named with it, and R1 to R5 are the release runs of releases 1.0,
+1.1, 1.2, 1.3 and 1.4. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
 hold in both modes and buffers every port. S4 took a layout built from N5 by
 the flow of its own commit, with the grid closed against the chip's contact
@@ -639,6 +639,47 @@ sign-off judges.
      - 0
      - 9,779, 62
 
+   * - S10 (b172a67), fse
+     - sign-off, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - S10 (b172a67), fse_eco1
+     - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - S10 (b172a67), fse_1200
+     - sign-off, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+   * - S10 (b172a67), fse_lanes2
+     - sign-off, derivative
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+   * - S10 (b172a67), fse_lp
+     - sign-off, respin
+     - +46.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,285, 63
+
    * - R5 (9d97ee6), fse
      - release bars, release 1.1
      - +46.9
@@ -1051,6 +1092,11 @@ The runs that decided something have a record of their own.
      - the two-lane derivative: three SRAM columns by lane and statistic
        against two, a Stokes region by loads, the tap strip, its sign-off
        against release 1.2
+   * - ``signoff_s10.rst``
+     - S10
+     - the five configurations, the derivative and the respin signed off,
+       every view of releases 1.1 to 1.4 equal to the release notes'
+       checksums, the respin's equal to T9's
    * - ``fse_lp.rst``
      - N9, L1 to L4, T8, T9
      - the low-power respin: release 1.2's power by group, SRAM ports and

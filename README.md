@@ -13,7 +13,7 @@ low-power respin, with every SRAM port clocked only when it is used.
 
 <img src="doc/fse_lp_layout.png" width="200" alt="Routed layout of the low-power respin">
 
-The picture shows the routed layout of release 1.5 (run T9), the
+The picture shows the routed layout of release 1.5 (runs T9 and S10), the
 low-power respin: the fit engine in the north band, the three lanes beside
 their SRAM columns, and the SRAM port gates with their leaves and delay
 cells marked beside each macro's clock pins. `doc/fse_lanes2_layout.png`
@@ -21,27 +21,25 @@ shows the derivative, `doc/fse_1200_layout.png` the speed grade and
 `doc/fse_eco1_spares.png` the 33 clusters of spare cells of release 1.2,
 with the 35 cells that ECO 1 uses in a second colour.
 
-**Status: release 1.4 signed off; release 1.5 passes every item but the
-record in its working run T9; releases 1.1 to 1.3 not signed off.** Five
-layouts are built and signed off, each with its own configuration: release
-1.1 from the frozen RTL and scripts, release 1.2 as ECO 1 in metal on
-release 1.1's routed database, release 1.3, the speed grade `fse_1200`,
-which is release 1.2's RTL laid out again at a `clk` period of 0.833 ns in
-release 1.2's slot, release 1.4, the two-lane derivative `fse_lanes2`,
-release 1.2's RTL at `LANES` = 2 in its own outline, and release 1.5, the
-low-power respin `fse_lp`, release 1.2's RTL with gated SRAM clocks in
-release 1.2's slot. The table below gives the verdicts of sign-off run S9
-(commit a37eb61, a clean checkout, `make signoff SIGNOFF_ARGS=--record`)
-for releases 1.1 to 1.4, and of run T9 (the respin's layout L4 in a
-working checkout at commit 7295657) for release 1.5.
+**Status: releases 1.5 and 1.4 signed off; releases 1.1 to 1.3 not signed
+off.** Five layouts are built and signed off, each with its own
+configuration: release 1.1 from the frozen RTL and scripts, release 1.2 as
+ECO 1 in metal on release 1.1's routed database, release 1.3, the speed
+grade `fse_1200`, which is release 1.2's RTL laid out again at a `clk`
+period of 0.833 ns in release 1.2's slot, release 1.4, the two-lane
+derivative `fse_lanes2`, release 1.2's RTL at `LANES` = 2 in its own
+outline, and release 1.5, the low-power respin `fse_lp`, release 1.2's RTL
+with gated SRAM clocks in release 1.2's slot. The table below gives the
+verdicts of sign-off run S10 (commit b172a67, a clean checkout, `make
+signoff SIGNOFF_ARGS=--record`).
 
-| Configuration | Layout | Verdict | Open |
+| Configuration | Layout | S10 verdict | Open |
 |---|---|---|---|
-| `signoff/fse.toml` | release 1.1, `build/flow` | S9: SIGNOFF OPEN, 28 passed | general mutant bar, 25 of 30 (the command's) |
-| `signoff/fse_eco1.toml` | release 1.2, `build/eco1/flow` | S9: SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
-| `signoff/fse_1200.toml` | release 1.3, `build/fse_1200/flow` | S9: SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
-| `signoff/fse_lanes2.toml` | release 1.4, `build/fse_lanes2/flow` | S9: SIGNOFF PASS, 29 passed | none |
-| `signoff/fse_lp.toml` | release 1.5, `build/fse_lp/flow` | T9: SIGNOFF FAIL, 30 passed, failed `record` only | the record row, which a run with `--record` writes |
+| `signoff/fse.toml` | release 1.1, `build/flow` | SIGNOFF OPEN, 28 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_eco1.toml` | release 1.2, `build/eco1/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_1200.toml` | release 1.3, `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed | general mutant bar, 25 of 30 (the command's) |
+| `signoff/fse_lanes2.toml` | release 1.4, `build/fse_lanes2/flow` | SIGNOFF PASS, 29 passed | none |
+| `signoff/fse_lp.toml` | release 1.5, `build/fse_lp/flow` | SIGNOFF PASS, 30 passed | none |
 
 Every own check passes on each of the five layouts. In the first three,
 every check but the general mutant bar passes. The mutant bar catches 25 of 30 where 26 are
@@ -188,16 +186,15 @@ windows of balanced traffic.
 
 ## Targets and results
 
-The figures of releases 1.2 to 1.4 are those of sign-off run S9 (`make
-signoff SIGNOFF_ARGS=--record` on commit a37eb61, built from a clean
-checkout), and those of release 1.5 of run T9 (`make signoff-fse_lp` on the
-respin's layout L4 in a working checkout at commit 7295657), each from the
-sign-off command and the project's own checks on the same layouts. The
-figures of releases 1.1 to 1.3 equal those of S8. `runs/` records each
-run, `runs/fse_lp.rst` the respin, `runs/fse_lanes2.rst` the derivative,
+The figures are those of sign-off run S10 (`make signoff
+SIGNOFF_ARGS=--record` on commit b172a67, built from a clean checkout), from
+the sign-off command and the project's own checks on each layout. They
+equal those of S9 for releases 1.2 to 1.4 and those of run T9 in the
+working checkout for release 1.5. `runs/` records each run,
+`runs/fse_lp.rst` the respin, `runs/fse_lanes2.rst` the derivative,
 `runs/fse_1200.rst` the grade and `runs/eco1.rst` ECO 1.
 
-| Target | Specification | Release 1.5 (`fse_lp`, T9) | Release 1.4 (`fse_lanes2`, S9) | Release 1.3 (`fse_1200`, S9) | Release 1.2 (`fse_eco1`, S9) | Status |
+| Target | Specification | Release 1.5 (`fse_lp`) | Release 1.4 (`fse_lanes2`) | Release 1.3 (`fse_1200`) | Release 1.2 (`fse_eco1`) | Status |
 |---|---|---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns (1.5, 1.4, 1.2), 0.833 ns (1.3) | setup +46.5 ps (SS), +168.3 ps (FF) | +71.2 ps (SS), +179.3 ps (FF) | +18.8 ps (SS), +146.3 ps (FF) | +47.2 ps (SS), +169.6 ps (FF) | met |
 | Tap budget, delay-word budget | 578 / 400 ps (1.5, 1.4, 1.2), 542 / 375 ps (1.3) | worst path a tap input | worst path a tap input | worst path a tap input | worst path a tap input | met |
