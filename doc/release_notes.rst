@@ -94,7 +94,9 @@ Fit time in the workload                      889 cycles                889 cycl
 
 **Release 1.5 is signed off.** The respin's configuration ends in SIGNOFF
 PASS with 30 passed in sign-off run S10, from a clean clone of commit
-b172a67, with every own check passing on its layout (section 6). S10 built
+b172a67, and with 31 passed at the release bars in release run R6, from the
+release commit a62bea5, with every own check passing on its layout in both
+(section 6). S10 built
 the same layout database and views as T9, and its figures equal T9's. Its
 mutant draw passes the general bar with 28 of 30. The register skew misses
 the tree's aim of 20 ps (section 7).
@@ -426,6 +428,26 @@ S8, R4 and S9 ran beside the locked limits, testbench and patch, so their
    * - Run
      - Command
      - Verdict
+   * - R6, commit a62bea5 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF FAIL fse (not signed off): 29 passed; failed: mutants; not
+       applicable: frozen, antenna, levels, faults
+   * - R6, commit a62bea5 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF FAIL fse_eco1 (not signed off): 30 passed; failed: mutants;
+       not applicable: antenna, levels, faults
+   * - R6, commit a62bea5 (1.3)
+     - the same run, configuration of the speed grade
+     - SIGNOFF FAIL fse_1200 (not signed off): 30 passed; failed: mutants;
+       not applicable: antenna, levels, faults
+   * - R6, commit a62bea5 (1.4)
+     - the same run, configuration of the derivative
+     - SIGNOFF PASS fse_lanes2: 30 passed; not applicable: frozen, antenna,
+       levels, faults
+   * - R6, commit a62bea5 (1.5)
+     - the same run, configuration of the respin
+     - SIGNOFF PASS fse_lp: 31 passed; not applicable: antenna, levels,
+       faults
    * - S10, commit b172a67 (1.1)
      - ``make signoff SIGNOFF_ARGS=--record``
      - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
@@ -553,6 +575,10 @@ check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
 and figures, and R3, from the release commit 6a602c6 of 1.2, rebuilt the
 views of both releases with the checksums of section 5, with both record
 checks passing.
+
+R6, from the release commit a62bea5 of 1.5, rebuilt all 76 views of the
+five releases with the checksums of section 5, with the five record checks
+and every own check passing (run record "Release run R6").
 
 S10 ran every own check on the five layouts, and every one passes (run
 record "Sign-off run S10"). It rebuilt all 61 views of releases 1.1 to 1.4

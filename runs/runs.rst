@@ -10,8 +10,8 @@ L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
 Runs S1 to S10 are whole sign-off runs, each in a clean checkout of the
-commit named with it, and R1 to R5 are the release runs of releases 1.0,
-1.1, 1.2, 1.3 and 1.4. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
+commit named with it, and R1 to R6 are the release runs of releases 1.0,
+1.1, 1.2, 1.3, 1.4 and 1.5. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
 hold in both modes and buffers every port. S4 took a layout built from N5 by
 the flow of its own commit, with the grid closed against the chip's contact
@@ -680,6 +680,47 @@ sign-off judges.
      - 0
      - 12,285, 63
 
+   * - R6 (a62bea5), fse
+     - release bars, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - R6 (a62bea5), fse_eco1
+     - release bars, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - R6 (a62bea5), fse_1200
+     - release bars, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+   * - R6 (a62bea5), fse_lanes2
+     - release bars, derivative
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+   * - R6 (a62bea5), fse_lp
+     - release bars, respin
+     - +46.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,285, 63
+
    * - R5 (9d97ee6), fse
      - release bars, release 1.1
      - +46.9
@@ -1097,6 +1138,11 @@ The runs that decided something have a record of their own.
      - the five configurations, the derivative and the respin signed off,
        every view of releases 1.1 to 1.4 equal to the release notes'
        checksums, the respin's equal to T9's
+   * - ``release_r6.rst``
+     - R6
+     - releases 1.5 and 1.4 signed off at the release bars, releases 1.1 to
+       1.3 failing on the mutant item alone, all 76 views equal to the
+       release notes' checksums
    * - ``fse_lp.rst``
      - N9, L1 to L4, T8, T9
      - the low-power respin: release 1.2's power by group, SRAM ports and

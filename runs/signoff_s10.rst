@@ -51,7 +51,7 @@ control, against 18 of 20 in S9).
 ============
 
 S10 built the respin in the clean clone with the same netlist (N9), the
-same layout database (SHA-256 ``51cc3ca03a04``) and the same 16 views as
+same layout database (SHA-256 ``51cc3ca03a04``) and the same 15 views as
 L4 and T9 in the working checkout, and every figure of its record equals
 T9's. Its checksums are the release notes' table of release 1.5, written
 by ``make fse_lp-release-notes`` in the clone. The run record "Low-power

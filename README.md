@@ -48,12 +48,12 @@ the block, the sign-off command cannot decide them on this design, and its
 testbench may not reach inside the block, so the item stands in
 `signoff/pending` as a fault of the command for each configuration, and
 `make bench-checks` stands in with checks on internal signals (section "Own
-checks"). The release run R5 repeated the four configurations of releases
-1.1 to 1.4 at the release bars from a clean clone of the release commit
-9d97ee6, rebuilt every view of the four releases with the checksums of the
-release notes, and ends in SIGNOFF PASS for the derivative (30 passed) and
-in SIGNOFF FAIL on the mutant item alone for releases 1.1 to 1.3 (29, 30
-and 30 passed). The derivative's draw passes the bar with 26 of 30 and the
+checks"). The release run R6 repeated the five configurations at the
+release bars from a clean clone of the release commit a62bea5, rebuilt
+every view of the five releases with the checksums of the release notes,
+and ends in SIGNOFF PASS for the respin (31 passed) and the derivative (30
+passed) and in SIGNOFF FAIL on the mutant item alone for releases 1.1 to
+1.3 (29, 30 and 30 passed). The derivative's draw passes the bar with 26 of 30 and the
 respin's with 28 of 30. The release notes (`doc/release_notes.rst`) give
 the hand-off files of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 with their
 checksums, the verdicts and every open item.
@@ -251,8 +251,8 @@ testbench runs at 0.833 ns. Last, it applies the derivative's patch, checks
 the two-lane vectors against a fresh run of the patched model, and runs the
 derivative's `lock`, `design` and `bench` items on its two-lane RTL, and
 the respin's `lock`, `design` and `bench` items on its patched RTL. A dry
-run of CI in a fresh clone with an empty home folder took 20 min 40 s
-(commit 7295657, beside a sign-off run).
+run of CI in a fresh clone with an empty home folder took 21 min 20 s
+(commit a62bea5, beside the release run R6).
 
 CI leaves to `make signoff` everything after global placement of release
 1.1: routing, ECO 1's layout, the synthesis and layout of the grade, the
