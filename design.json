@@ -53,12 +53,12 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "tests/cases_skews"
+      "tests/cases/skews"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=skews +cases=tests/cases_skews",
+      "+test=skews +cases=tests/cases/skews",
       "+test=degenerate",
       "+test=windows",
       "+test=frames",

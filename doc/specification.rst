@@ -2085,7 +2085,7 @@ bench accepts no override, so the derivative's sources are release 1.2's
 (``tb/fse_checks.sv``). Nothing else in the RTL changes. The same patch makes
 the vector generator's own checks follow the lane count, and the patched
 generator writes every case of release 1.2 at two lanes, the workload
-included, into ``tests/cases_lanes2``. Its checks at two lanes are listed
+included, into ``tests/cases/lanes2``. Its checks at two lanes are listed
 below. Release 1.2's vectors do not change.
 
 ==================  ===================================  ===================================
@@ -2117,7 +2117,8 @@ File                                      Content
 ========================================  ===================================================
 ``eco/fse_lanes2.patch``                  ``LANES`` = 2 in the RTL and the internal checks,
                                           the lane-aware generator and model tests
-``tests/cases_lanes2``                    the two-lane vectors, 29 cases
+``tests/cases/lanes2``                    the two-lane vectors, 29 cases
+``tests/cases/lanes2_skews``              the two-lane vectors of the skews run, 3 cases
 ``flow/fse_lanes2.tcl``                   the derivative's layout settings, read after the
                                           block's
 ``flow/fse_lanes2_two_columns.tcl``       the two-column arrangement, for the comparison

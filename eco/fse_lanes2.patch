@@ -25,8 +25,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def cases_folder(lanes):
-+    """Release 1.2's folder holds the three-lane cases, any other lane count has its own."""
-+    return CASES_DIR if lanes == 3 else CASES_DIR.with_name(f"cases_lanes{lanes}")
++    """Release 1.2's folder holds the three-lane cases, any other lane count has its own inside it."""
++    return CASES_DIR if lanes == 3 else CASES_DIR / f"lanes{lanes}"
  
  CLEAN = dict(rho_x=1.0, rho_y=1.0, noise=0.0)
  NOISY = dict(rho_x=0.9, rho_y=0.9, noise=0.05)
@@ -426,7 +426,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return case_list
  
  
-@@ -967,20 +1047,20 @@
+@@ -974,20 +1054,20 @@
      return problems
  
  
@@ -439,8 +439,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          scratch_root = BUILD_DIR
      with tempfile.TemporaryDirectory(dir=scratch_root) as scratch:
 -        generate(Path(scratch))
+-        return compare(folder, Path(scratch), OTHER_FOLDERS)
 +        generate(Path(scratch), lanes)
-         return compare(folder, Path(scratch))
++        return compare(folder, Path(scratch), OTHER_FOLDERS if lanes == 3 else ())
  
  
  def main():
@@ -453,25 +454,26 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN a/model/test_fse_model.py b/model/test_fse_model.py
 --- a/model/test_fse_model.py
 +++ b/model/test_fse_model.py
-@@ -919,8 +919,10 @@
- # ============================================================================
+@@ -943,12 +943,14 @@
+ 
  
  def test_committed_vectors_are_current():
--    folders = sorted(path for path in gen_cases.CASES_DIR.iterdir() if path.is_dir())
+-    folders = case_folders(gen_cases.CASES_DIR, gen_cases.OTHER_FOLDERS)
 -    assert [path.name for path in folders] == sorted(case.name for case in gen_cases.cases() + gen_cases.directed_cases())
 +    # Release 1.2's folder holds the three-lane cases, whatever the default lane count
 +    release = gen_cases.cases_folder(3)
-+    folders = sorted(path for path in release.iterdir() if path.is_dir())
++    folders = case_folders(release, gen_cases.OTHER_FOLDERS)
 +    assert [path.name for path in folders] == sorted(case.name for case in gen_cases.cases(3) + gen_cases.directed_cases(3))
      for folder in folders:
-         config = [int(line, 16) for line in (folder / "config.hex").read_text().split()]
-         beats = [int(line, 16) for line in (folder / "beats.hex").read_text().split()]
-@@ -934,15 +936,15 @@
-         assert len(starts) * fm.BEATS == len(beats)
-         assert starts == list(range(0, len(beats), fm.BEATS))
+-        check_case_files(folder, gen_cases.DEFAULT_LANES)
++        check_case_files(folder, 3)
  
 -    assert gen_cases.check(gen_cases.CASES_DIR) == []
 +    assert gen_cases.check(release, 3) == []
+ 
+ 
+ def test_skews_vectors_are_current():
+@@ -972,11 +974,11 @@
  
  
  def test_bench_cases_use_default_lanes():

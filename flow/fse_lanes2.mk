@@ -10,7 +10,7 @@ LANES2_PATCH    := eco/fse_lanes2.patch
 LANES2_CONFIG   := signoff/fse_lanes2.toml
 LANES2_SETTINGS := flow/fse_lanes2.tcl
 LANES2_LANES    := 2
-LANES2_CASES    := tests/cases_lanes2
+LANES2_CASES    := tests/cases/lanes2
 LANES2_SDC      := constraints/fse_func.sdc
 LANES2_SDC_FILES := constraints/fse_common.sdc constraints/fse_func.sdc constraints/fse_shift.sdc
 

@@ -812,15 +812,22 @@ def generate(destination):
 # Check against the committed vectors
 # ============================================================================
 
-def relative_files(folder):
-    return sorted(str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file())
+# Vector folders inside the release's folder that other runs and releases
+# own, with the lane count of the design that reads them. Their own
+# generators check them, so the release's check leaves them out.
+OTHER_FOLDERS = {"skews": 3, "lanes2": 2, "lanes2_skews": 2}
 
 
-def compare(reference, fresh):
+def relative_files(folder, skip=()):
+    return sorted(str(path.relative_to(folder)) for path in folder.rglob("*")
+                  if path.is_file() and path.relative_to(folder).parts[0] not in skip)
+
+
+def compare(reference, fresh, skip=()):
     problems = []
     if not reference.is_dir():
         return [f"{reference} is missing"]
-    committed = relative_files(reference)
+    committed = relative_files(reference, skip)
     generated = relative_files(fresh)
     for name in sorted(set(generated) - set(committed)):
         problems.append(f"missing: {name}")
@@ -844,7 +851,7 @@ def check(folder):
         scratch_root = BUILD_DIR
     with tempfile.TemporaryDirectory(dir=scratch_root) as scratch:
         generate(Path(scratch))
-        return compare(folder, Path(scratch))
+        return compare(folder, Path(scratch), OTHER_FOLDERS)
 
 
 def main():

@@ -29,8 +29,8 @@ TURN = 16384
 
 
 def default_folder():
-    lanes = "" if gc.DEFAULT_LANES == 3 else f"_lanes{gc.DEFAULT_LANES}"
-    return gc.CASES_DIR.with_name(f"cases{lanes}_skews")
+    lanes = "" if gc.DEFAULT_LANES == 3 else f"lanes{gc.DEFAULT_LANES}_"
+    return gc.CASES_DIR / f"{lanes}skews"
 
 
 # ============================================================================

@@ -785,23 +785,57 @@ def test_status_keeps_incoherent_apart_from_noslope():
 # Committed vectors
 # ============================================================================
 
+# Imported here and not at the top, whose import lines are context of
+# ECO 1's patch
+import gen_skews_cases
+
+
+def case_folders(folder, skip=()):
+    return sorted(path for path in folder.iterdir() if path.is_dir() and path.name not in skip)
+
+
+def check_case_files(folder, lanes):
+    config = [int(line, 16) for line in (folder / "config.hex").read_text().split()]
+    beats = [int(line, 16) for line in (folder / "beats.hex").read_text().split()]
+    expect = (folder / "expect.hex").read_text().split()
+    built_for = int(folder.name[5]) if folder.name.startswith("lanes") else lanes
+    assert len(config) == 10 and config[0] == built_for
+    assert config[8] < 1 << 14 and config[9] < 1 << 3
+    assert config[6] == len(beats) and len(expect) == 9 * config[5]
+    assert all(len(line) == 8 for line in expect)
+    assert all(word >> 321 == 0 for word in beats)
+    starts = [index for index, word in enumerate(beats) if word >> 320]
+    assert len(starts) * fm.BEATS == len(beats)
+    assert starts == list(range(0, len(beats), fm.BEATS))
+
+
 def test_committed_vectors_are_current():
-    folders = sorted(path for path in gen_cases.CASES_DIR.iterdir() if path.is_dir())
+    folders = case_folders(gen_cases.CASES_DIR, gen_cases.OTHER_FOLDERS)
     assert [path.name for path in folders] == sorted(case.name for case in gen_cases.cases() + gen_cases.directed_cases())
     for folder in folders:
-        config = [int(line, 16) for line in (folder / "config.hex").read_text().split()]
-        beats = [int(line, 16) for line in (folder / "beats.hex").read_text().split()]
-        expect = (folder / "expect.hex").read_text().split()
-        assert len(config) == 10 and 1 <= config[0] <= 3
-        assert config[8] < 1 << 14 and config[9] < 1 << 3
-        assert config[6] == len(beats) and len(expect) == 9 * config[5]
-        assert all(len(line) == 8 for line in expect)
-        assert all(word >> 321 == 0 for word in beats)
-        starts = [index for index, word in enumerate(beats) if word >> 320]
-        assert len(starts) * fm.BEATS == len(beats)
-        assert starts == list(range(0, len(beats), fm.BEATS))
+        check_case_files(folder, gen_cases.DEFAULT_LANES)
 
     assert gen_cases.check(gen_cases.CASES_DIR) == []
+
+
+def test_skews_vectors_are_current():
+    skews_folder = gen_skews_cases.default_folder()
+    folders = case_folders(skews_folder)
+    assert [path.name for path in folders] == sorted(gen_skews_cases.SKEWS_CASES)
+    for folder in folders:
+        check_case_files(folder, gen_cases.DEFAULT_LANES)
+
+    assert gen_skews_cases.check(skews_folder) == []
+
+
+# The other releases' folders are written by their own patched generators,
+# which check them. Here each is held to the format and its lane count.
+@pytest.mark.parametrize("name", sorted(gen_cases.OTHER_FOLDERS))
+def test_other_vector_folders_are_well_formed(name):
+    folders = case_folders(gen_cases.CASES_DIR / name)
+    assert folders and (gen_cases.CASES_DIR / name / "README.rst").is_file()
+    for folder in folders:
+        check_case_files(folder, gen_cases.OTHER_FOLDERS[name])
 
 
 def test_bench_cases_use_default_lanes():

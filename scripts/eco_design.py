@@ -19,12 +19,16 @@ def moved(path, source):
 
 
 def release_folder(path, cases, source):
-    # A vector folder named after the default one (tests/cases_NAME) takes the
-    # release's folder as its stem (CASES_NAME), so that a run with a folder of
-    # its own reads the vectors written for the release's lane count.
+    # The default folder becomes the release's. A run's own folder inside the
+    # default one (tests/cases/NAME) becomes the release's folder of that run,
+    # tests/cases/RELEASE_NAME for a release in tests/cases/RELEASE, so that
+    # the run reads the vectors written for the release's lane count.
     path = path.rstrip("/")
-    if path == DEFAULT_CASES or path.startswith(DEFAULT_CASES + "_"):
-        path = cases.rstrip("/") + path[len(DEFAULT_CASES):]
+    cases = cases.rstrip("/")
+    if path == DEFAULT_CASES:
+        path = cases
+    elif os.path.dirname(path) == DEFAULT_CASES and cases != DEFAULT_CASES:
+        path = "%s_%s" % (cases, os.path.basename(path))
     return moved(path, source).rstrip("/")
 
 

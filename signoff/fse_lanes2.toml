@@ -121,4 +121,4 @@ reason    = "synthesis merges the loop filter's carry-save rows, so they have no
 # The bench's runs of the patched sources carry the folder of their vectors,
 # which names them
 [power]
-workload = "test=workload,cases=cases_lanes2"
+workload = "test=workload,cases=lanes2"
