@@ -35,9 +35,12 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_skews_cases.py
 
+# CASES_DIR points the check at another copy of the vectors.
+CASES_DIR ?= tests/cases
+
 cases-check:
-	$(PYTHON) model/gen_cases.py --check
-	$(PYTHON) model/gen_skews_cases.py --check
+	$(PYTHON) model/gen_cases.py --check --dir $(CASES_DIR)
+	$(PYTHON) model/gen_skews_cases.py --check --dir $(CASES_DIR)/skews
 
 # ----------------------------------------------------------------------------
 # Testbench, mutants and coverage

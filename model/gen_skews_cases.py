@@ -155,8 +155,11 @@ def main():
     problems = check(arguments.dir)
     for problem in problems:
         print(problem)
-    print(f"{arguments.dir}: {'FAIL' if problems else 'PASS'}")
-    return 1 if problems else 0
+    if problems:
+        print(f"{arguments.dir}: FAIL on {len(problems)} files, first {problems[0]}")
+        return 1
+    print(f"{arguments.dir}: PASS")
+    return 0
 
 
 if __name__ == "__main__":

@@ -99,6 +99,17 @@ $(BAD_DIR)/exception_on_gate/fse_func.sdc: $(wildcard constraints/*.sdc)
 	  >> $(@D)/fse_common.sdc
 
 # ----------------------------------------------------------------------------
+# Vectors
+# ----------------------------------------------------------------------------
+# Release 1.1's vector folder with a case of the two-lane derivative moved
+# out of the derivative's folder into it
+$(BAD_DIR)/case_misplaced/cases: $(wildcard tests/cases/* tests/cases/*/* tests/cases/*/*/*)
+	@rm -rf $@
+	@mkdir -p $(@D)
+	cp -r tests/cases $@
+	mv $@/lanes2/x_only $@/x_only
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 $(BAD_DIR)/clock_slew/fse_func.sdc: $(wildcard constraints/*.sdc)
@@ -174,7 +185,7 @@ BAD_CASES := sram_turned cell_in_halo pin_west chain_broken_def spares_dropped s
              utilization_setting def_cut clock_slew clock_pin_root clock_db_cut slvt_swapped slvt_cut \
              slvt_def_cut scan_flop_skipped scan_report_cut reset_tied_off reset_cut exception_on_tap \
              clock_offset pin_pitch_setting pin_span_setting srams_dropped sram_moved sram_clock_unknown \
-             exception_on_gate power_table_cut
+             exception_on_gate power_table_cut case_misplaced
 
 BAD_INPUT_sram_turned         := 6_place.def
 BAD_INPUT_cell_in_halo        := 6_place.def
@@ -204,6 +215,7 @@ BAD_INPUT_sram_moved          := final.def
 BAD_INPUT_sram_clock_unknown  := files.f
 BAD_INPUT_exception_on_gate   := fse_func.sdc
 BAD_INPUT_power_table_cut     := instances.tsv
+BAD_INPUT_case_misplaced      := cases
 
 bad_input = $(BAD_DIR)/$(1)/$(BAD_INPUT_$(1))
 
@@ -240,6 +252,7 @@ BAD_RUN_srams_dropped       = fse_lanes2-srams LANES2_SRAMS_SYNTH=$(call bad_inp
 BAD_RUN_sram_moved          = check-floorplan CHECK_SRAM_REFERENCE=$(call bad_input,sram_moved)
 BAD_RUN_sram_clock_unknown  = reset-x RESET_RTL=$(call bad_input,sram_clock_unknown) \
                               CHECK_BUILD=$(BAD_DIR)/sram_clock_unknown/checks
+BAD_RUN_case_misplaced      = cases-check CASES_DIR=$(call bad_input,case_misplaced)
 
 bad-inputs: $(foreach case,$(BAD_CASES),$(call bad_input,$(case)))
 
