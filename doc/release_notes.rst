@@ -66,6 +66,30 @@ release 1.2's. The changes against release 1.2 are listed below.
      - the block's constraints and settings, which the respin's settings
        file extends only for the SRAM gates and the root
 
+The respin's sources stand in ``build/fse_lp/src``, where ``make`` applies
+``eco/fse_lp.patch`` to a copy of release 1.2's. The patch also gives the
+internal checks the open cycles of every new gate. The respin has its own
+design description, layout settings (``flow/fse_lp.tcl``, read after the
+block's) and sign-off configuration. The block's flow scripts build it in
+``build/fse_lp``, and its views are committed in ``views/fse_lp``.
+
+Each SRAM port gate stands beside its macro's clock pin and hangs on the
+register tree through a wire cell, with its delay cells and a leaf below it.
+The respin's tree came out 16.4 ps shorter than release 1.2's at the tree
+stage, so one delay cell at the root keeps the mean insertion within 4.8 ps
+of release 1.2's at SS (specification, section 12.6, and integration notes,
+section 12.2).
+
+On the respin's layout the reset simulation also watches every SRAM clock
+pin. The respin's copy of the internal checks holds each SRAM port to one
+clock edge in every enabled cycle and none in any other, each read register
+to the cycles after a read or a first-sweep clear, and the lane gates closed
+from the last beat's write to ``dly_valid``. The run record "Low-power
+respin, netlist N9, layouts L1 to L4 and sign-off run T9" gives the power
+breakdown of release 1.2 that chose the changes and the trials, and section
+"Review of the low-power respin" of the design review gives the faults that
+the review found and what covers each.
+
 The respin is compared with release 1.2 below, release 1.2 from run S9 and
 the respin from run T9 in a working checkout (run record "Low-power
 respin, netlist N9, layouts L1 to L4 and sign-off run T9"). Clock figures
@@ -131,7 +155,7 @@ release 1.2 are listed below.
    * - Outline 101.304 x 162.000 um (16,411 um2)
      - sized from the two-lane netlist at 53% (specification, section 11.2)
    * - Three SRAM columns of two, by lane and statistic, at the contact
-       pitch, with a Stokes region for both lanes' SXY logic
+       pitch of 32.4 um, with a Stokes region for both lanes' SXY logic
      - room for the fit engine in an 80 um north band, and a contact column
        over each SRAM column
    * - West pins over 93.312 um at 0.288 um, south centre pins clear of the
@@ -162,6 +186,21 @@ release 1.2 are listed below.
        skew aim, 16 scan chains, the 29 um spare reach, the 5 ps hold margin
      - the block's settings, which the derivative's settings file overrides
        only for the floorplan, pins and M9 offset
+
+The derivative has its own design description, layout settings
+(``flow/fse_lanes2.tcl``, read after the block's), contact plan
+(``signoff/fse_lanes2_contacts.toml``, written from its DEF) and sign-off
+configuration. The block's flow scripts build it in ``build/fse_lanes2``,
+and its views are committed in ``views/fse_lanes2``. On its layout the
+floorplan check takes the SRAM columns by lane and statistic, the regions
+and the column pitch from its settings, and holds every pin edge to the
+minimum pitch and the west pins to their span. ``make fse_lanes2-srams``
+counts six SRAMs in its RTL, synthesized netlist and final netlist. The run
+record "Two-lane derivative, netlist N8, layouts F1 to F3 and sign-off run
+T7" gives the trials, the comparison with two columns of three and the
+figures against release 1.2, and section "Review of the two-lane
+derivative" of the design review gives the faults that the review found and
+what covers each.
 
 **Release 1.4 is signed off.** The derivative's configuration ends in
 SIGNOFF PASS in sign-off run S9 and at the release bars in release run R5,
@@ -257,6 +296,18 @@ from the new netlist, as listed below.
    * - Netlist, parasitics, timing models, resolved constraints and GDS
      - a new layout, which the chip's timing and LVS must read
 
+The grade's design description ``build/fse_1200/design.json`` is written
+by ``scripts/grade_design.py``, and its layout settings ``flow/fse_1200.tcl``
+are read after the block's. The block's flow scripts build it in
+``build/fse_1200``, and its views are committed in ``views/fse_1200``. In
+its RTL the count of terms of ECO 1 is ordinary logic. Its first layout (K1)
+met every timing item, so no placement or sizing setting was changed. On its
+layout the floorplan check holds every register within the spare reach of
+28.5 um. The run record "Speed grade 1200, netlist N7, layout K1 and
+sign-off run T6" compares the grade with release 1.2 path class by path
+class, and section "Review of speed grade 1200" of the design review gives
+the faults that the review found and what covers each.
+
 **Release 1.3 is not signed off.** The grade's configuration ends in
 SIGNOFF OPEN in sign-off run S8 on one item, the general mutant bar, with
 the same five survivors as releases 1.1 and 1.2, and release run R4, from
@@ -309,6 +360,13 @@ register, field, reset value or port changes, and firmware written for
 release 1.1 runs unchanged. Software cannot tell a statistic that the count
 marked from one that the roughness marked.
 
+In release 1.1 a signal of three tones passed the XY test at W = 16 in 155
+of 200 windows of the reference model, 34 of them with a wrong slope of up
+to 6,461 units (specification, section 2.9.1). Release 1.2 marks a statistic
+INCOHERENT where its roughness sum received fewer than 16 terms and it would
+otherwise give a slope. A ``COHERE.LIMIT`` of 8192 or more turns the count
+off with the comparison of R.
+
 The change was made in metal and vias alone, on the routed database of
 release 1.1 as ``make`` builds it, with 35 of its spare cells (6 flops and
 29 gates from seven clusters). No cell was added, removed or moved, and the
@@ -318,6 +376,20 @@ The masks of M1 to M7 and V1 to V6 change. The frozen RTL and flow of
 release 1.1 are unchanged, the RTL and test changes stand as the patch
 ``eco/eco1.patch``, and the ECO stage is ``eco/eco1.tcl`` (run record "ECO
 1 in metal, trials X1 to X5, runs S6 and S7").
+
+The patch holds the changes to the RTL, the model, the testbench and the
+test vectors, and ``make`` applies it to a copy of the sources in
+``build/eco1/src``. The ECO stage reads the routed database of
+release 1.1, takes the cells of ``eco/eco1_cells.tcl`` from the nearest free
+spares, cuts their inputs from the tie cells, stitches the six spare flops
+into scan chains and routes the touched nets incrementally. Its database,
+DEF, GDS, netlist and views go to ``build/eco1``, and the views of release
+1.2 are committed in ``views/eco1``. On the ECO's layout the floorplan check
+also counts the spare cells in use and requires each used spare flop to be
+on a scan chain with ``scan_en`` on its SE, the scan shift runs through the
+longer chains, and the reset simulation runs on the patched RTL. Section
+"Review of ECO 1" of the design review gives the faults that the review
+found and what covers each.
 
 **Release 1.2 is not signed off.** Both configurations end in SIGNOFF OPEN
 in sign-off run S7 on the same single item, the general mutant bar, with the
@@ -744,10 +816,10 @@ stay so in the release unless the kit changes.
 Release 1.1 hands Burgundy-FSE to chip integration again as a hard macro,
 placed twice on the chip, one copy per optical channel. It is the layout of
 release 1.0 built once more on the same RTL (frozen at commit 3c06f63, with
-``LANES`` = 3), the same outline of 111.942 x 179.010 um and the same pins,
-so the abstract ``fse.lef`` is the same file. The netlist, GDS, parasitics,
-resolved constraints and timing models are new. Release 1.0 stays buildable
-from its commit 29887e7.
+``LANES`` = 3), the same outline of 111.942 x 179.010 um (20,039 um2) and
+the same pins, so the abstract ``fse.lef`` is the same file. The netlist,
+GDS, parasitics, resolved constraints and timing models are new. Release 1.0
+stays buildable from its commit 29887e7.
 
 **Release 1.1 is not signed off.** Sign-off run S5 ends in SIGNOFF OPEN on
 the same single item as release 1.0, the general mutant bar, and the
