@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 load_stage $build_dir/6_place.odb {slow fast}
 set block [ord::get_db_block]
@@ -170,12 +171,33 @@ if {$cts_insertion_target > 0} {
   set delay_master [$db findMaster $cts_insertion_cell]
   set arrival [register_mean]
   set start $arrival
+
+  # A smaller root buffer may come nearer than a delay cell.
+  set root_master [[$root getMaster] getName]
+  set root_best [list $root_master [expr {abs($arrival - $cts_insertion_target)}]]
+  foreach master_name $cts_insertion_sizes {
+    $root swapMaster [$db findMaster $master_name]
+    estimate_parasitics -placement
+    set error [expr {abs([register_mean] - $cts_insertion_target)}]
+    if {[info exists ::env(CTS_BRANCH_TRACE)]} {
+      puts [format "  root buffer %s: mean %.1f ps" $master_name [register_mean]]
+    }
+    if {$error < [lindex $root_best 1]} {
+      set root_best [list $master_name $error]
+    }
+  }
+  $root swapMaster [$db findMaster $root_master]
+  estimate_parasitics -placement
+  set port_net [$root_input getNet]
+
   set cells 0
+  set chain {}
   set step 0.0
   while {$arrival < $cts_insertion_target - $step / 2.0 && $cells < $sram_clock_chain_max} {
     set previous $arrival
     set cell [odb::dbInst_create $block $delay_master "clock_root_delay_$cells"]
     set cell_net [odb::dbNet_create $block "clock_root_$cells"]
+    lappend chain $cell $cell_net
     $cell_net setSigType CLOCK
     set above [$root_input getNet]
     $root_input disconnect
@@ -188,8 +210,37 @@ if {$cts_insertion_target > 0} {
     set arrival [register_mean]
     set step [expr {$arrival - $previous}]
   }
-  puts [format "CTS: mean arrival at the registers of clk from %.1f to %.1f ps with %d delay cells at the root, target %.1f ps" \
-    $start $arrival $cells $cts_insertion_target]
+  # The last cell takes the size that brings the mean nearest the target.
+  if {$cells > 0} {
+    set best_master [$delay_master getName]
+    set best_error [expr {abs($arrival - $cts_insertion_target)}]
+    foreach master_name $cts_insertion_sizes {
+      $cell swapMaster [$db findMaster $master_name]
+      estimate_parasitics -placement
+      set error [expr {abs([register_mean] - $cts_insertion_target)}]
+      if {$error < $best_error} {
+        set best_master $master_name
+        set best_error $error
+      }
+    }
+    $cell swapMaster [$db findMaster $best_master]
+    estimate_parasitics -placement
+    set arrival [register_mean]
+  }
+  if {[lindex $root_best 1] < abs($arrival - $cts_insertion_target)} {
+    $root_input disconnect
+    $root_input connect $port_net
+    foreach {cell cell_net} $chain {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $cell_net
+    }
+    set cells 0
+    $root swapMaster [$db findMaster [lindex $root_best 0]]
+    estimate_parasitics -placement
+    set arrival [register_mean]
+  }
+  puts [format "CTS: mean arrival at the registers of clk from %.1f to %.1f ps with %d delay cells at the root, root buffer %s, target %.1f ps" \
+    $start $arrival $cells [[$root getMaster] getName] $cts_insertion_target]
 }
 
 array unset tree_nets
@@ -399,6 +450,230 @@ foreach entry $port_gates {
     [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise] $target]
   incr index
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches hung by arrival
+# ----------------------------------------------------------------------------
+# The tree builder hangs a clock gate where its own estimate balances it, and
+# a small gate's registers then come late. Each gate named in
+# cts_branch_offsets is taken off its tree net and hung again, through a
+# wire cell beside the new net's driver, on the net and cell that bring the
+# mean of its registers nearest the mean of the registers outside these
+# branches plus the branch's offset. The offsets come from routed layouts,
+# since a gate's branch routes faster or slower than the estimate.
+# Where a wire cell may tap a net: beside its driver, or beside one of the
+# loads nearest the gate, where the net's wire already runs
+proc tap_points {net x y cell} {
+  set points [list [tree_point $net $x $y]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $cell} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend loads [list [list $load_x $load_y] [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+    }
+  }
+  foreach load [lrange [lsort -integer -index 1 $loads] 0 [expr {$::cts_branch_taps - 1}]] {
+    lappend points [lindex $load 0]
+  }
+  return $points
+}
+
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+set hung_gates {}
+foreach {pattern offset} $cts_branch_offsets {
+  set matched 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend hung_gates [list $inst $offset]
+      incr matched
+    }
+  }
+  if {!$matched} {
+    error "no clock gate matches $pattern"
+  }
+}
+
+if {[llength $hung_gates]} {
+  array unset branch_pins
+  foreach entry $hung_gates {
+    set gate [lindex $entry 0]
+    set branch_pins([$gate getName]) [gate_registers $gate]
+    foreach pin $branch_pins([$gate getName]) {
+      set in_branch([get_full_name $pin]) 1
+    }
+  }
+  set rest_pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![string match ICG* [get_property [get_property $pin instance] ref_name]]
+        && ![info exists in_branch([get_full_name $pin])]} {
+      lappend rest_pins $pin
+    }
+  }
+
+  # A second pass hangs each gate against the mean that the first left.
+  set index 0
+  foreach entry [concat {*}[lrepeat $cts_branch_passes $hung_gates]] {
+    lassign $entry gate offset
+    set gate_name [$gate getName]
+    set pins $branch_pins($gate_name)
+    set clock_iterm [$gate findITerm CLK]
+    set clock_pin [get_pins "$gate_name/CLK"]
+    set old_net [$clock_iterm getNet]
+    set root_name [tree_root $old_net]
+    set target [expr {[pins_mean $rest_pins] + $offset}]
+    set start [pins_mean $pins]
+    set inside [expr {$start - [get_property $clock_pin arrival_max_rise]}]
+    set wanted [expr {$target - $inside}]
+    lassign [$gate getLocation] gate_x gate_y
+
+    # Nearest tree nets of the gate's own tree that arrive early enough
+    set candidates {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [string match sram_* [$net getName]]
+          || [string match clock_branch_* [$net getName]] || [tree_root $net] ne $root_name} {
+        continue
+      }
+      set arrival [net_arrival $net]
+      if {$net ne $old_net && ($arrival > $wanted - $cts_branch_cell_delay || $arrival < $wanted - $cts_branch_reach)} {
+        continue
+      }
+      lappend candidates [list $net [net_distance $net $gate_x $gate_y]]
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$cts_branch_candidates - 1}]]
+    if {[info exists ::env(CTS_BRANCH_TRACE)]} {
+      puts [format "  %s: wanted clock arrival %.1f ps, rest %.1f..%.1f, %d candidates" $gate_name $wanted {*}[lrange [pins_range $rest_pins] 0 1] [llength $candidates]]
+    }
+
+    # A choice is scored by its error from the target, taken against the
+    # other registers as the choice leaves them, plus what it widens their
+    # range by, since the gate leaves a net that some of them share. A cell
+    # whose wire gives the gate's clock pin more than the slew bound is not
+    # taken.
+    lassign [pins_range $rest_pins] rest_min rest_max
+    set rest_spread [expr {$rest_max - $rest_min}]
+    set cell [odb::dbInst_create $block [$db findMaster [lindex $cts_branch_cells 0]] "clock_branch_$index"]
+    set cell_net [odb::dbNet_create $block "clock_branch_net_$index"]
+    $cell_net setSigType CLOCK
+    [$cell findITerm Y] connect $cell_net
+    $clock_iterm disconnect
+    $clock_iterm connect $cell_net
+    set best [list "" "" [expr {abs($start - $target)}]]
+    foreach candidate $candidates {
+      set net [lindex $candidate 0]
+      [$cell findITerm A] disconnect
+      estimate_parasitics -placement
+      set net_slew [expr {max($cts_branch_max_slew, [load_slew $net])}]
+      [$cell findITerm A] connect $net
+      foreach {master_name point} [concat {*}[lmap master_name $cts_branch_cells {
+          concat {*}[lmap point [tap_points $net $gate_x $gate_y $cell] {list $master_name $point}]}]] {
+        $cell swapMaster [$db findMaster $master_name]
+        place_beside $cell {*}$point
+        estimate_parasitics -placement
+        lassign [pins_range $rest_pins] low high rest_mean
+        set error [expr {abs([pins_mean $pins] - $rest_mean - $offset) + max(0.0, $high - $low - $rest_spread)}]
+        if {[info exists ::env(CTS_BRANCH_TRACE)]} {
+          puts [format "  %s %s at %s mean %.1f slew %.1f rest %.1f..%.1f mean %.1f score %.1f" [$net getName] $master_name \
+            $point [pins_mean $pins] [pin_slew $clock_pin] $low $high $rest_mean $error]
+        }
+        if {[pin_slew $clock_pin] > $cts_branch_max_slew || [load_slew $net] > $net_slew} {
+          continue
+        }
+        if {$error < [lindex $best 2]} {
+          set best [list $net $master_name $error $point]
+        }
+      }
+    }
+
+    lassign $best net master_name error point
+    [$cell findITerm A] disconnect
+    if {$net eq ""} {
+      $clock_iterm disconnect
+      $clock_iterm connect $old_net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $cell_net
+      set parent_name [$old_net getName]
+    } else {
+      [$cell findITerm A] connect $net
+      $cell swapMaster [$db findMaster $master_name]
+      place_beside $cell {*}$point
+      drop_unloaded $old_net
+      set parent_name [$net getName]
+    }
+    estimate_parasitics -placement
+
+    # The buffers that the gate drives take the size that brings the
+    # branch nearest its target, for steps finer than a wire cell's.
+    set first_stage {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend first_stage $inst
+      }
+    }
+    if {[llength $first_stage]} {
+      set stage_master [[[lindex $first_stage 0] getMaster] getName]
+      lassign [pins_range $rest_pins] low high rest_mean
+      set trim [list $stage_master [expr {abs([pins_mean $pins] - $rest_mean - $offset)}]]
+      foreach stage_size $cts_branch_cells {
+        foreach inst $first_stage {
+          $inst swapMaster [$db findMaster $stage_size]
+        }
+        estimate_parasitics -placement
+        set worst_slew 0.0
+        foreach inst $first_stage {
+          foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+              set load_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+              set worst_slew [expr {max($worst_slew, [pin_slew $load_pin])}]
+            }
+          }
+        }
+        lassign [pins_range $rest_pins] low high rest_mean
+        set error [expr {abs([pins_mean $pins] - $rest_mean - $offset)}]
+        if {[info exists ::env(CTS_BRANCH_TRACE)]} {
+          puts [format "  first stage %s mean %.1f slew %.1f rest mean %.1f score %.1f" $stage_size [pins_mean $pins] $worst_slew $rest_mean $error]
+        }
+        if {$worst_slew <= $cts_branch_max_slew && $error < [lindex $trim 1]} {
+          set trim [list $stage_size $error]
+        }
+      }
+      foreach inst $first_stage {
+        $inst swapMaster [$db findMaster [lindex $trim 0]]
+      }
+      estimate_parasitics -placement
+    }
+    set registers_x 0
+    set registers_y 0
+    foreach pin $pins {
+      lassign [[$block findInst [get_name [get_property $pin instance]]] getLocation] x y
+      set registers_x [expr {$registers_x + $x}]
+      set registers_y [expr {$registers_y + $y}]
+    }
+    set spacing [expr {[ord::dbu_to_microns [expr {abs($registers_x / [llength $pins] - $gate_x) + abs($registers_y / [llength $pins] - $gate_y)}]]}]
+    lassign [pins_range $rest_pins] low high rest_mean
+    puts [format "CTS: branch %s (%d registers, %.0f um from their centre) on %s through %s, first stage %s, mean %.1f -> %.1f ps, others %.1f ps, offset %+.1f ps" \
+      $gate_name [llength $pins] $spacing $parent_name \
+      [expr {$net eq "" ? "no cell" : [format "%s at %.1f %.1f um" $master_name {*}[lmap value $point {ord::dbu_to_microns $value}]]}] \
+      [expr {[llength $first_stage] ? "[llength $first_stage] x [lindex $trim 0]" : "none"}] \
+      $start [pins_mean $pins] $rest_mean [expr {[pins_mean $pins] - $rest_mean}]]
+    incr index
+  }
+  puts [format "CTS: mean arrival at the registers outside the hung branches %.1f ps" [pins_mean $rest_pins]]
+}
+
 global_connect
 detailed_placement
 

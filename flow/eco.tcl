@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 set ::clock_tree_built 1
 load_stage $build_dir/9_route.odb {slow fast}
@@ -285,9 +286,136 @@ proc slow_tap_buffers {} {
 }
 
 # ----------------------------------------------------------------------------
+# Register skew
+# ----------------------------------------------------------------------------
+# Where a register skew limit is set (eco_skew_limit, ps at the slow corner),
+# the gates whose registers are the earliest or the latest are trimmed on
+# the extracted wires: the wire cell ahead of a gate and the buffers that a
+# gate drives each try every size of the branch cells, and the change that
+# narrows the skew most is kept, one at a time, while a slew bound holds at
+# the pins that the cell drives. The sized cells are then routed again.
+proc clock_registers {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set master [[$::block findInst [get_name [get_property $pin instance]]] getMaster]
+    if {![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc register_skew {pins} {
+  lassign [pins_range $pins] low high
+  return [expr {$high - $low}]
+}
+
+proc gate_knobs {gate} {
+  set knobs {}
+  set driver ""
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match clock_branch_* [$driver getName]]} {
+    lappend knobs [list $driver]
+  }
+  set first_stage {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend first_stage $inst
+    }
+  }
+  if {[llength $first_stage]} {
+    lappend knobs $first_stage
+  }
+  return $knobs
+}
+
+proc knob_slew {cells} {
+  set worst 0.0
+  foreach cell $cells {
+    set worst [expr {max($worst, [load_slew [[$cell findITerm Y] getNet]])}]
+  }
+  return $worst
+}
+
+proc trim_skew {} {
+  set pins [clock_registers]
+  array unset gate_of
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      foreach pin [gate_registers $inst] {
+        set gate_of([get_full_name $pin]) $inst
+      }
+    }
+  }
+  set start [register_skew $pins]
+  set changes 0
+  for {set step 0} {$step < $::eco_skew_steps} {incr step} {
+    set skew [register_skew $pins]
+    if {$skew <= $::eco_skew_limit - $::eco_skew_margin} {
+      break
+    }
+    set values [lsort -real -index 1 [lmap pin $pins {list $pin [get_property $pin arrival_max_rise]}]]
+    set gates {}
+    foreach entry [list [lindex $values 0] [lindex $values end]] {
+      set name [get_full_name [lindex $entry 0]]
+      if {[info exists gate_of($name)] && $gate_of($name) ni $gates} {
+        lappend gates $gate_of($name)
+      }
+    }
+    set best [list "" "" $skew]
+    foreach gate $gates {
+      foreach cells [gate_knobs $gate] {
+        set size [[[lindex $cells 0] getMaster] getName]
+        foreach master_name $::cts_branch_cells {
+          foreach cell $cells {
+            $cell swapMaster [[ord::get_db] findMaster $master_name]
+          }
+          set trial [register_skew $pins]
+          if {[knob_slew $cells] <= $::eco_skew_slew && $trial < [lindex $best 2] - 0.2} {
+            set best [list $cells $master_name $trial]
+          }
+        }
+        foreach cell $cells {
+          $cell swapMaster [[ord::get_db] findMaster $size]
+        }
+      }
+    }
+    lassign $best cells master_name trial
+    if {$cells eq ""} {
+      break
+    }
+    foreach cell $cells {
+      $cell swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    incr changes
+    note [format "ECO: skew %.1f to %.1f ps, %d cells to %s from %s" $skew $trial [llength $cells] \
+      $master_name [[lindex $cells 0] getName]]
+  }
+  note [format "ECO: register skew %.1f ps on the routed wires, %.1f ps after %d changes, limit %.1f ps" \
+    $start [register_skew $pins] $changes $::eco_skew_limit]
+  return $changes
+}
+
+# ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
 extract_routed
+if {$eco_skew_limit > 0} {
+  for {set pass 1} {$pass <= $eco_skew_rounds} {incr pass} {
+    snapshot
+    global_route -start_incremental
+    if {![trim_skew]} {
+      global_route -end_incremental
+      break
+    }
+    route_changes "register skew, pass $pass"
+  }
+}
 set failing [findings routed]
 
 snapshot

@@ -38,10 +38,10 @@ FLOW_INPUTS_3_scan       = $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/scan.tcl
 FLOW_INPUTS_4_place_scan = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) flow/place.tcl
 FLOW_INPUTS_5_stitch     = $(FLOW_BUILD)/4_place_scan.odb $(FLOW_COMMON) flow/scan.tcl
 FLOW_INPUTS_6_place      = $(FLOW_BUILD)/5_stitch.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl
-FLOW_INPUTS_7_cts        = $(FLOW_BUILD)/6_place.odb $(FLOW_COMMON) flow/cts.tcl
+FLOW_INPUTS_7_cts        = $(FLOW_BUILD)/6_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_gates.tcl
 FLOW_INPUTS_8_groute     = $(FLOW_BUILD)/7_cts.odb $(FLOW_COMMON) flow/groute.tcl
 FLOW_INPUTS_9_route      = $(FLOW_BUILD)/8_groute.odb $(FLOW_COMMON) $(PNR_HOOKS) flow/droute.tcl
-FLOW_INPUTS_10_eco       = $(FLOW_BUILD)/9_route.odb $(FLOW_COMMON) flow/eco.tcl
+FLOW_INPUTS_10_eco       = $(FLOW_BUILD)/9_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_gates.tcl
 FLOW_INPUTS_6_place_v    = $(FLOW_BUILD)/6_place.odb flow/settings.tcl flow/netlist.tcl
 FLOW_INPUTS_final        = $(FLOW_BUILD)/10_eco.odb $(FLOW_COMMON) $(PNR_HOOKS) flow/finish.tcl
 FLOW_INPUTS_gds          = $(FLOW_BUILD)/final.def scripts/merge_gds.py
@@ -185,6 +185,7 @@ CLOCK_CONSTRAINTS      ?= constraints
 CLOCK_SDC_PREFIX       ?= fse_
 CLOCK_OFFSET           ?=
 CLOCK_OFFSET_TOLERANCE ?= 10
+CLOCK_SKEW_LIMIT       ?=
 CLOCK_DIR              ?= $(FLOW_BUILD)/clock
 
 clock-report: $(CLOCK_DB)
@@ -196,9 +197,10 @@ clock-report: $(CLOCK_DB)
 	    CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_SDC=$(CLOCK_CONSTRAINTS)/$(CLOCK_SDC_PREFIX)$$mode.sdc \
 	    CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_DIR)/$${mode}_$$corner.rpt \
 	    CLOCK_OFFSET="$(CLOCK_OFFSET)" CLOCK_OFFSET_TOLERANCE=$(CLOCK_OFFSET_TOLERANCE) \
+	    CLOCK_SKEW_LIMIT="$(CLOCK_SKEW_LIMIT)" \
 	    $(FLOW_RUN) -log $(CLOCK_DIR)/$${mode}_$$corner.log scripts/clock_report.tcl > /dev/null \
 	      || status=1; \
-	    grep -E '^(PASS|FAIL|insertion|slew|clock report|clock offset)' $(CLOCK_DIR)/$${mode}_$$corner.rpt \
+	    grep -E '^(PASS|FAIL|insertion|slew|clock report|clock offset|register skew)' $(CLOCK_DIR)/$${mode}_$$corner.rpt \
 	      || { echo "clock report $$mode $$corner: no report"; status=1; }; \
 	  done; \
 	done; \

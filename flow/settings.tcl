@@ -299,6 +299,27 @@ set cts_insertion_target 0
 set cts_insertion_cell   BUFx6f_ASAP7_75t_L
 set cts_root_name        clkbuf_0_clk
 
+# Sizes that the last root delay cell may take, which it tries in turn, and
+# none where the cell stays as above (the block)
+set cts_insertion_sizes {}
+
+# Clock gates hung again by arrival after the tree, as pairs of an instance
+# pattern and the offset (ps) of their registers' mean from the mean of the
+# other registers of clk, none in the block. Each tries the nearest tree
+# nets that arrive between the reach and the cell delay (ps) before it needs,
+# and each size of wire cell, beside the net's driver or one of the loads
+# nearest the gate, within a slew (ps) at the gate's clock pin that leaves
+# room for the routed wire. No load of the tapped net may pass that bound
+# either, unless it did before.
+set cts_branch_offsets    {}
+set cts_branch_cells      {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_branch_max_slew   45
+set cts_branch_taps       3
+set cts_branch_candidates 10
+set cts_branch_passes     3
+set cts_branch_cell_delay 8
+set cts_branch_reach      60
+
 # Each SRAM's clock pins (25 fF each) get a leaf buffer of their own on the
 # register tree, placed beside them on the pin edge. A BUFx12f there drove
 # its output to 61 ps of slew at the slow corner, so the leaf is a BUFx16f. It hangs on a tree net
@@ -367,6 +388,16 @@ set eco_hold_margin  2
 set eco_slew_margin  5
 set eco_cap_margin   5
 set eco_rounds       3
+
+# Register skew of clk at the slow corner that the ECO trims the clock gates'
+# branches to, 0 for none (the block), with the margin below it that it aims
+# at, the most changes a pass and passes, and the slew bound (ps) at the
+# pins that a trimmed cell drives, which leaves room for the new wire
+set eco_skew_limit  0
+set eco_skew_margin 2.0
+set eco_skew_steps  12
+set eco_skew_rounds 2
+set eco_skew_slew   50
 
 # Hold buffers that a tap input's buffer may become, fastest first
 set eco_tap_buffers  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
