@@ -15,6 +15,9 @@ LP_SDC_FILES := constraints/fse_common.sdc constraints/fse_func.sdc constraints/
 # the clock report of run S7, which the chip's clock offset equals
 LP_CLOCK_OFFSET := slow 290.2 fast 171.5
 
+# Register skew of clk at the slow corner that the respin's tree is built to
+LP_CLOCK_SKEW_LIMIT := slow 20.0
+
 .PHONY: fse_lp-src fse_lp-bench fse_lp-mutants fse_lp-ci fse_lp-synth fse_lp-equiv fse_lp-floorplan \
         fse_lp-place fse_lp-groute fse_lp fse_lp-gds fse_lp-picture fse_lp-views fse_lp-views-update \
         fse_lp-release-notes fse_lp-check fse_lp-gate-copies signoff-fse_lp
@@ -97,9 +100,10 @@ fse_lp-picture: fse_lp
 	$(LP_MAKE) routed-picture
 
 # The routed layout with the SRAM port gates, their wire cells, delay cells
-# and leaves marked, and the README's copy at 320 pixels in 256 colours
+# and leaves, and the wire cells of the branches hung by arrival marked, and
+# the README's copy at 320 pixels in 256 colours
 $(LP_FLOW)/port_gates.txt: $(LP_FLOW)/final.odb
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\(u_read_gate\|u_write_gate\|sram_gate_\)[^ ]*\) .*/\1/p' \
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\(u_read_gate\|u_write_gate\|sram_gate_\|clock_branch_\)[^ ]*\) .*/\1/p' \
 	  $(LP_FLOW)/final.def > $@
 	@test -s $@ || { echo "no SRAM port gates in $(LP_FLOW)/final.def"; exit 1; }
 
@@ -114,13 +118,13 @@ doc/fse_lp_layout.png: $(LP_FLOW)/gates.png
 fse_lp-views: fse_lp-gds
 	$(LP_MAKE) VIEWS_DIR=$(LP_DIR)/views views
 
-# The abstract and timing models of release 1.5 are committed in views/fse_lp.
+# The abstract and timing models of release 1.6 are committed in views/fse_lp.
 fse_lp-views-update: fse_lp-views
 	@mkdir -p views/fse_lp
 	cp $(addprefix $(LP_DIR)/views/,fse.lef fse_slow.lib fse_typical.lib fse_fast.lib) views/fse_lp/
 
 fse_lp-release-notes: fse_lp-views
-	$(LP_MAKE) VIEWS_DIR=$(LP_DIR)/views RELEASE_CHECKSUMS=doc/release_checksums_1_5.rst release-notes
+	$(LP_MAKE) VIEWS_DIR=$(LP_DIR)/views RELEASE_CHECKSUMS=doc/release_checksums_1_6.rst release-notes
 
 # ----------------------------------------------------------------------------
 # Gate checks on hand-made copies
@@ -188,7 +192,8 @@ fse_lp-gate-copies: fse_lp-src
 LP_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
              exceptions-report
 LP_CHECK_VARS = \
-  CHECK_BUILD=$(LP_DIR)/checks CLOCK_OFFSET="$(LP_CLOCK_OFFSET)" CHECK_SRAM_REFERENCE=$(ECO1_FLOW)/final.def \
+  CHECK_BUILD=$(LP_DIR)/checks CLOCK_OFFSET="$(LP_CLOCK_OFFSET)" \
+  CLOCK_SKEW_LIMIT="$(LP_CLOCK_SKEW_LIMIT)" CHECK_SRAM_REFERENCE=$(ECO1_FLOW)/final.def \
   RESET_RTL=$(LP_DIR)/files.f \
   BENCH_DESIGN=$(LP_DIR)/design.json BENCH_FILES=$(LP_DIR)/files.f BENCH_TB=$(LP_SRC)/tb \
   CHECKS_DIR=$(LP_DIR)/bench-checks \

@@ -75,13 +75,14 @@ proc single_output {inst} {
 set tree_pins {}
 set sink_pins {}
 array unset sink_clock
+array unset sink_gate
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach source [get_property $clock sources] {
-    set nets [list [[$block findBTerm [get_full_name $source]] getNet]]
+    set nets [list [list [[$block findBTerm [get_full_name $source]] getNet] ""]]
     set seen {}
     while {[llength $nets]} {
-      set net [lindex $nets 0]
+      lassign [lindex $nets 0] net gate
       set nets [lrange $nets 1 end]
       if {$net in $seen} {
         continue
@@ -98,11 +99,13 @@ foreach clock [all_clocks] {
         if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
           lappend sink_pins $name
           set sink_clock($name) $clock_name
+          set sink_gate($name) $gate
           continue
         }
         lappend tree_pins $name
+        set below [expr {[string match ICG* [$master getName]] ? [$inst getName] : $gate}]
         foreach output [single_output $inst] {
-          lappend nets [$output getNet]
+          lappend nets [list [$output getNet] $below]
         }
       }
     }
@@ -213,6 +216,50 @@ foreach clock [lsort [array names clock_sinks]] {
   note [format "insertion %-9s %6d registers, min %6.1f mean %6.1f max %6.1f ps, skew %5.1f ps" \
     $clock [llength $values] [lindex $values 0] $mean($clock) [lindex $values end] \
     [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+
+# Registers by the clock gate above them, or none, against their clock's mean
+array unset branch_values
+foreach clock [array names clock_sinks] {
+  foreach name $clock_sinks($clock) {
+    set gate $sink_gate($name)
+    set key [list $clock [expr {$gate eq "" ? "(no gate)" : $gate}]]
+    lappend branch_values($key) [expr {$arrival($name) - $mean($clock)}]
+  }
+}
+foreach key [lsort [array names branch_values]] {
+  lassign $key clock gate
+  set values [lsort -real $branch_values($key)]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  note [format "branch    %-9s %-40s %6d registers, min %+6.1f mean %+6.1f max %+6.1f ps from the mean" \
+    $clock $gate [llength $values] [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
+}
+
+# A register skew limit of clk can be set by corner, for example "slow 20.0",
+# in ps, for a layout whose tree is built to it.
+if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
+  array set skew_limit $::env(CLOCK_SKEW_LIMIT)
+  if {![info exists skew_limit($corner)]} {
+    note "register skew: no limit at the $corner corner"
+  } elseif {![info exists clock_sinks(clk)]} {
+    fail "register skew: no registers on clk"
+  } else {
+    set values {}
+    foreach name $clock_sinks(clk) {
+      lappend values $arrival($name)
+    }
+    set values [lsort -real $values]
+    set skew [expr {[lindex $values end] - [lindex $values 0]}]
+    set text [format "register skew: clk %.1f ps, limit %.1f ps" $skew $skew_limit($corner)]
+    if {$skew > $skew_limit($corner)} {
+      fail $text
+    } else {
+      note "PASS $text"
+    }
+  }
 }
 
 # A speed grade keeps the mean insertion delay of the release whose slot it

@@ -58,7 +58,7 @@ name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
-# Committed views of release 1.5, written by make fse_lp-views
+# Committed views of release 1.6, written by make fse_lp-views
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]

@@ -133,6 +133,12 @@ $(BAD_DIR)/clock_offset/offset.txt:
 	@mkdir -p $(@D)
 	echo "slow 270.2 fast 151.5" > $@
 
+# The respin's register skew limit at SS, read against the block's layout,
+# whose tree was built to no such limit and gives 21.6 ps
+$(BAD_DIR)/clock_skew/limit.txt:
+	@mkdir -p $(@D)
+	echo "slow 20.0" > $@
+
 # ----------------------------------------------------------------------------
 # Timing exceptions
 # ----------------------------------------------------------------------------
@@ -185,7 +191,7 @@ BAD_CASES := sram_turned cell_in_halo pin_west chain_broken_def spares_dropped s
              utilization_setting def_cut clock_slew clock_pin_root clock_db_cut slvt_swapped slvt_cut \
              slvt_def_cut scan_flop_skipped scan_report_cut reset_tied_off reset_cut exception_on_tap \
              clock_offset pin_pitch_setting pin_span_setting srams_dropped sram_moved sram_clock_unknown \
-             exception_on_gate power_table_cut case_misplaced
+             exception_on_gate power_table_cut case_misplaced clock_skew
 
 BAD_INPUT_sram_turned         := 6_place.def
 BAD_INPUT_cell_in_halo        := 6_place.def
@@ -216,6 +222,7 @@ BAD_INPUT_sram_clock_unknown  := files.f
 BAD_INPUT_exception_on_gate   := fse_func.sdc
 BAD_INPUT_power_table_cut     := instances.tsv
 BAD_INPUT_case_misplaced      := cases
+BAD_INPUT_clock_skew          := limit.txt
 
 bad_input = $(BAD_DIR)/$(1)/$(BAD_INPUT_$(1))
 
@@ -245,6 +252,8 @@ BAD_RUN_exception_on_gate   = exceptions-report EXC_CONSTRAINTS=$(BAD_DIR)/excep
 BAD_RUN_power_table_cut     = power-groups POWER_LEVEL=$(BAD_POWER) POWER_INSTANCES=$(call bad_input,power_table_cut)
 BAD_RUN_clock_offset        = clock-report CLOCK_OFFSET="$$(cat $(call bad_input,clock_offset))" \
                               CLOCK_DIR=$(BAD_DIR)/clock_offset/clock
+BAD_RUN_clock_skew          = clock-report CLOCK_SKEW_LIMIT="$$(cat $(call bad_input,clock_skew))" \
+                              CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_DIR=$(BAD_DIR)/clock_skew/clock
 
 BAD_RUN_pin_pitch_setting   = check-floorplan CHECK_SETTINGS=$(call bad_input,pin_pitch_setting)
 BAD_RUN_pin_span_setting    = check-floorplan CHECK_SETTINGS=$(call bad_input,pin_span_setting)
