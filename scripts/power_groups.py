@@ -34,6 +34,7 @@ CLOCK_TREE = [
     (re.compile(r"^sram_gate_"), "SRAM gate feed cells (sram_gate_*)"),
     (re.compile(r"^(clkbuf_|clkload|clkinv_)"), "tree buffers (clkbuf_*)"),
     (re.compile(r"^clock_root_delay_"), "root delay cells (clock_root_delay_*)"),
+    (re.compile(r"^clock_branch_"), "wire cells of hung branches (clock_branch_*)"),
 ]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|TIEHI|TIELO)")
 
