@@ -851,3 +851,83 @@ write mid-window, scan shift with the gates open by ``scan_en``, and each
 reset alone were found sound by reading. The shift of the mean insertion
 came out larger in the layout, for another cause: the tree as a whole was
 built 16 ps shorter (specification, section 12.6).
+
+8 Review of the hand-off revision
+---------------------------------
+
+The plan of release 1.6 (specification, section 12.8) was reviewed by
+reading the plan, the requirements, the respin's run record, the tree stage
+and the respin's settings, the clock report, the specification's clock-tree
+and respin sections, the sign-off configurations, the vector folder rule,
+the model's tests, the make files and CI. The first draft balanced the read
+registers alone for a 20 ps skew, held setup and hold to within 2 ps of
+release 1.5, listed only the vector checks and design descriptions as
+following the moved folders, and took CI's 21 min 20 s as its own time.
+Rows H1 to H4 come from that review. Run T10 is the sign-off of the
+revision's layout L14 in a working checkout (run record "Hand-off revision
+of the respin, layouts L5 to L14 and sign-off run T10").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - At release 1.5's mean of 295.0 ps the fit engine's registers reach
+       about -8.9 ps and the port registers up to +11.4 ps, so with every
+       read register on the mean the skew is still about 20.3 ps, as
+       release 1.2's 21.6 ps and the grade's 20.6 ps show.
+     - serious
+     - The 20 ps is budgeted across the read registers, the fit branch and
+       the tap slots, each hung by arrival with its own offset, the root is
+       sized again with them, a routed trim in the ECO takes the rest, and
+       the clock report's skew limit is a setting of the respin alone.
+     - the clock report on the respin's layout in ``make signoff``, with
+       the bad input ``clock_skew``
+     - passes in T10: 16.7 ps at SS, mean +2.6 ps from release 1.2's. The
+       bad input fails at 21.6 ps
+   * - H2
+     - Layouts L3 and L4 differ only in the root cell, and their routed
+       setup differs by 12.6 ps. Hold is repaired to the flow's 5 ps
+       margin, so a rebuilt tree at +6 ps would fail a rule of 2 ps from
+       release 1.5's +10.6 and +7.3 ps.
+     - serious
+     - Setup and hold are judged at the sign-off's limits with the flow's
+       margins, and the run record gives each path class against L4 with
+       the cause of any loss beyond the L2 to L4 spread.
+     - the respin's timing items, and the path classes in the run record
+     - passes in T10: setup +53.6 ps, hold +11.0 ps at FF in both modes.
+       Three classes lose 14 to 17 ps of setup, each with its cause in the
+       run record, section 4
+   * - H3
+     - The model's test of the committed vectors takes every subfolder of
+       ``tests/cases`` for a case, the ECO's design rule maps a run's
+       folder by the name ``tests/cases_NAME``, and the derivative's power
+       workload names ``cases=cases_lanes2``, so moved folders fail
+       ``make model``, feed the derivative's skews run the three-lane
+       vectors and leave its power item with no run.
+     - serious
+     - The test, the vector checks, the generators' defaults, the rule,
+       the design descriptions, make targets, the derivative's patch and
+       the power workload follow the folders, and the checks compare
+       exactly the files that each release owns.
+     - ``make ci``, the bad input ``case_misplaced``, and the clean
+       sign-off run of release 1.6
+     - ``make ci`` passes, the bad input fails. The derivative's runs are
+       named ``cases=lanes2``
+   * - H4
+     - CI's 21 min 20 s was measured beside release run R6 on eight other
+       cores, and the run beside R4 took 17 min 23 s, while the flow and
+       bench items pin to the same four cores.
+     - minor
+     - CI is timed alone in a fresh clone, item by item, and is run side by
+       side only if it is then over its aim.
+     - the timed dry run in the README
+     - CI alone in a fresh clone of commit 400ab40 with an empty home
+       folder took 19 min 29 s, under its aim, so its items stay in one
+       sequence

@@ -966,3 +966,73 @@ Figure                                        SS      TT     FF
 ``scan_en`` setup to ``clk``              1369.3   930.4  687.3
 ``scan_en`` hold to ``clk``                190.8   138.0  110.8
 ========================================  ======  ======  =====
+
+13 Hand-off revision, release 1.6
+---------------------------------
+
+Release 1.6 replaces release 1.5 in the respin's level ``fse_lp``. Its
+function, RTL, synthesized netlist, constraints, ports and placement are
+those of release 1.5, and only the tree of ``clk`` below the root and what
+the timing repair after it moves have changed (specification, section
+12.8). It takes the same slot. Its abstract ``views/fse_lp/fse.lef`` is the
+same file as release 1.5's and release 1.2's, so sections 2 and 6.1 hold as
+written. The netlist, parasitics, timing models and GDS are new and must be
+read again by the chip's timing and LVS. The views come from run T10.
+
+13.1 Clock offset
+=================
+
+The chip keeps release 1.2's clock offset (section 5.3). The mean ``clk``
+insertion of release 1.6 lies 2.6 ps above it at SS and 4.1 ps at FF, and
+the register skew at SS falls from 27.9 to 16.7 ps. The clock report gives
+the figures below on the layout of T10, in ps.
+
+=======  ===================================  ===================================
+Corner   ``clk`` min / mean / max             ``apb_pclk`` min / mean / max
+=======  ===================================  ===================================
+SS       284.8 / 292.8 / 301.5                106.7 / 108.2 / 109.0
+TT       210.2 / 217.8 / 223.9                78.9 / 80.1 / 80.8
+FF       168.5 / 175.6 / 181.8                62.7 / 63.7 / 64.5
+=======  ===================================  ===================================
+
+The registers behind the tap and delay-word pins lie within 8.7 ps of the
+mean arrival of ``clk`` at every corner, and every pin of both trees has at
+most 56.7 ps of slew at SS. The sign-off's clock arrivals are 0.2688 ns at
+SS and 0.1623 ns at FF, against 0.2727 and 0.1622 ns for release 1.5.
+
+13.2 Timing models and power
+============================
+
+The timing models are written as in section 12.3. The figures below are
+those of the models of release 1.5 (run T9) and release 1.6 (run T10) as
+the views check reads them, with 20 ps on every input and 3 fF on every
+output, in ps. Every one of 950 figures a corner agreed with the block's own
+timing within 1.1 ps.
+
+========================================  ==============  ==============  ==============  ==============
+Figure                                    SS, 1.5         SS, 1.6         FF, 1.5         FF, 1.6
+========================================  ==============  ==============  ==============  ==============
+``tap_xk_i[0]`` setup                     -105.4          -98.3           -81.6           -79.3
+``tap_xk_i[0]`` hold                      195.0           185.2           127.0           124.6
+``tap_grp[0]`` clock-to-output, late      443.8           438.3           251.7           253.1
+``tap_grp[0]`` clock-to-output, early     382.6           376.9           219.7           219.9
+``dly_xi[0]`` clock-to-output, late       493.3           491.7           268.8           272.1
+``dly_xi[0]`` clock-to-output, early      415.2           415.9           231.7           234.7
+``apb_psel`` setup                        656.0           640.4           307.6           305.7
+``apb_psel`` hold                         3.6             3.6             14.1            14.1
+``apb_prdata[0]`` clock-to-output, late   692.1           701.3           359.7           354.6
+``apb_prdata[0]`` clock-to-output, early  381.7           388.7           189.3           192.7
+``scan_en`` setup to ``clk``              1369.3          1000.1          687.3           505.7
+``scan_en`` hold to ``clk``               190.8           195.4           110.8           120.6
+========================================  ==============  ==============  ==============  ==============
+
+The tap and delay-word figures move by at most 9.8 ps, within the budgets
+of section 5.3. The setup of ``scan_en`` to ``clk`` falls by 369 ps at SS
+because the repair buffered the scan enable's tree differently, and stays
+far inside its 4.5 ns budget.
+
+The power at the workload is 64.17 mW at the sign-off's count (release 1.5:
+64.07 mW), of which 44.16 mW the nine SRAMs, with 1.17 mW of leakage, and
+the static IR drop 3.23 mV on VDD (0.46%) and 3.18 mV on VSS (0.45%), with
+the contact plan of section 6.1. The estimate at W = 1024 of section 12.1
+holds within the 0.1 mW that the revision adds.

@@ -3,7 +3,84 @@ Burgundy-FSE release notes
 ==========================
 
 --------------
-1 Release 1.5
+1 Release 1.6
+--------------
+
+Release 1.6 is the hand-off revision of the low-power respin ``fse_lp``,
+the layout that the chip takes for its production stepping. It replaces
+release 1.5 in the respin's level, with the same RTL, netlist, proof,
+constraints, placement, ports and slot, and a clock tree of ``clk`` built
+for the 20 ps of register skew at SS that release 1.5 missed (specification,
+sections 12.8 and 12.9, and integration notes, section 13). Release 1.5
+rebuilds from its release commit a62bea5, and its files and checksums stay
+in section 6. Releases 1.1 to 1.4 are unchanged, and ``make`` still builds
+them with the checksums of section 6.
+
+The changes against release 1.5 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Changed in release 1.6
+     - Reason
+   * - The fit engine's gate, the nine read-register gates and the four tap
+       slot gates hung again by arrival after the tree, each through a sized
+       wire cell with its first stage sized, against the mean of the other
+       registers
+     - The tree builder hung the read-register gates at its leaf level (up
+       to +18.9 ps), the fit branch routes 3.6 ps earlier than the tree
+       stage sees it, and the tap slots stood up to +11.4 ps late, so no one
+       of them alone brings the skew to 20 ps
+   * - The root buffer sized for the clock offset (a BUFx10) in place of
+       release 1.5's delay cell at the root
+     - The hung branches raise the mean by about 6 ps at the tree stage;
+       the mean stays 2.6 ps above release 1.2's at SS
+   * - A trim of the routed branches in the ECO stage where the skew at SS
+       is above 18 ps
+     - The routed tree differs from the tree stage's estimate by up to about
+       3 ps a branch
+   * - The clock report lists the registers by the gate above them and
+       fails the respin above 20 ps of register skew at SS, with the bad
+       input ``clock_skew``
+     - The aim is a setting of the respin alone; releases 1.1 to 1.3 keep
+       their recorded 21.6 and 20.6 ps
+   * - The vector folders of the derivative and of the skews run moved
+       under ``tests/cases`` (``lanes2``, ``skews``, ``lanes2_skews``),
+       byte for byte, with the model's test, the vector checks, the
+       generators, the ECO's design rule, the derivative's patch and its
+       power workload following them, and the bad input
+       ``case_misplaced``
+     - The requirements keep every project-written input under
+       ``tests/cases``. Each release's check compares exactly the files that
+       it owns. The derivative's runs are now named ``cases=lanes2`` and
+       the skews runs ``cases=skews`` and ``cases=lanes2_skews``
+   * - A short README, with what each release changed in these notes
+     - The requirements ask for a short one
+   * - CI timed alone in a fresh clone, item by item
+     - Its earlier figures were measured beside release runs
+
+The figures of the respin's layout against release 1.5, from run T10 (run
+record "Hand-off revision of the respin, layouts L5 to L14 and sign-off run
+T10"), are given below.
+
+============================================  ========================  ========================
+Figure                                        Release 1.5, T9           Release 1.6, T10
+============================================  ========================  ========================
+Register skew at SS / FF                      27.9 ps / 17.0 ps         16.7 ps / 13.3 ps
+Mean ``clk`` insertion, SS / FF               295.0 ps / 173.9 ps       292.8 ps / 175.6 ps
+Setup slack, ``func``, SS                     +46.5 ps                  +53.6 ps
+Hold slack at FF, ``func`` / ``shift``        +10.6 ps / +7.3 ps        +11.0 ps / +11.0 ps
+Largest clock-tree slew at SS                 56.7 ps                   56.7 ps
+SRAM clock pins from the mean at SS           -7.1 to +14.2 ps          -11.9 to +10.3 ps
+Power at the workload, TT                     64.07 mW                  64.17 mW
+Static IR drop, VDD / VSS                     0.46% / 0.42%             0.46% / 0.45%
+Placed cells                                  58,777                    59,164
+Wire length                                   307,568 um                307,975 um
+============================================  ========================  ========================
+
+--------------
+2 Release 1.5
 --------------
 
 Release 1.5 is the low-power respin ``fse_lp`` of release 1.2 for the
@@ -12,7 +89,7 @@ each SRAM port's clock gated by its enable, in release 1.2's slot at
 0.889 ns (specification, section 12, and integration notes, section 12).
 It draws 64.1 mW at the workload instead of 98.1 mW, against a goal of at
 most 72 mW. Releases 1.1 to 1.4 are unchanged, and ``make`` still builds
-them with the checksums of section 5.
+them with the checksums of section 6.
 
 The respin's RTL is release 1.2's, the frozen sources with
 ``eco/eco1.patch`` and ``eco/fse_lp.patch`` applied to a copy. Its function,
@@ -120,13 +197,13 @@ Fit time in the workload                      889 cycles                889 cycl
 PASS with 30 passed in sign-off run S10, from a clean clone of commit
 b172a67, and with 31 passed at the release bars in release run R6, from the
 release commit a62bea5, with every own check passing on its layout in both
-(section 6). S10 built
+(section 7). S10 built
 the same layout database and views as T9, and its figures equal T9's. Its
 mutant draw passes the general bar with 28 of 30. The register skew misses
-the tree's aim of 20 ps (section 7).
+the tree's aim of 20 ps (section 8).
 
 --------------
-2 Release 1.4
+3 Release 1.4
 --------------
 
 Release 1.4 is the two-lane derivative ``fse_lanes2`` for a second chip,
@@ -135,7 +212,7 @@ in an outline of its own, at the block's clock and port budgets
 (specification, section 11, and integration notes, section 11). Every group
 of bin pairs takes about W/2 additions in a window of W frames. Releases
 1.1, 1.2 and 1.3 are unchanged, and ``make`` still builds them with the
-checksums of section 5.
+checksums of section 6.
 
 The derivative's RTL is release 1.2's, the frozen sources with
 ``eco/eco1.patch`` and ``eco/fse_lanes2.patch`` applied to a copy, which
@@ -168,7 +245,8 @@ release 1.2 are listed below.
        GDS, abstract
      - a new layout, which the chip's timing and LVS must read, and a new
        clock offset
-   * - Vectors in ``tests/cases_lanes2``, checked by the patched generator
+   * - Vectors in ``tests/cases_lanes2`` (``tests/cases/lanes2`` since release
+       1.6), checked by the patched generator
      - the figures of release 1.2's checks are three-lane facts
 
 .. list-table::
@@ -205,9 +283,9 @@ what covers each.
 **Release 1.4 is signed off.** The derivative's configuration ends in
 SIGNOFF PASS in sign-off run S9 and at the release bars in release run R5,
 from the release commit 9d97ee6, with every own check passing on its layout
-(section 6). It is the first configuration of the project that the command
+(section 7). It is the first configuration of the project that the command
 signs off. Its mutant draw passes the bar
-with 26 of 30 (section 7 lists the survivors).
+with 26 of 30 (section 8 lists the survivors).
 
 The derivative is compared with release 1.2 below, both from run S9, which
 built release 1.1, ECO 1 on it, the grade and the derivative in a clean
@@ -240,7 +318,7 @@ delay is 39 ps shorter at SS, so the chip that carries it applies its own
 clock offset (integration notes, section 11.4).
 
 --------------
-3 Release 1.3
+4 Release 1.3
 --------------
 
 Release 1.3 is the speed grade ``fse_1200`` of release 1.2 for the faster
@@ -250,7 +328,7 @@ interface, closed at a ``clk`` period of 0.833 ns (1.2 GHz) in release
 (542 ps) and the delay-word budget at 45% (375 ps), and every other target
 is the block's (specification, section 10, and integration notes, section 10).
 Releases 1.1 and 1.2 are unchanged, and ``make`` still builds them with the
-checksums of section 5.
+checksums of section 6.
 
 The grade's RTL is release 1.2's, the frozen sources with ``eco/eco1.patch``
 applied to a copy, synthesized at 0.833 ns under the grade's own
@@ -311,7 +389,7 @@ the faults that the review found and what covers each.
 **Release 1.3 is not signed off.** The grade's configuration ends in
 SIGNOFF OPEN in sign-off run S8 on one item, the general mutant bar, with
 the same five survivors as releases 1.1 and 1.2, and release run R4, from
-the release commit f87d1c5, ends in SIGNOFF FAIL on it (sections 6 and 7). Every other check, the
+the release commit f87d1c5, ends in SIGNOFF FAIL on it (sections 7 and 8). Every other check, the
 ``frozen`` table and both clock-arrival goals pass, and every own check
 passes on the grade's layout.
 
@@ -345,10 +423,10 @@ The worst hold of the grade is a scan link inside the loop filter, at
 +8.6 ps, and ``scan_en`` keeps +30.1 ps of hold at every SE pin, where
 release 1.2 held +5.1 ps on ECO 1's scan link and +5.4 ps from
 ``scan_en``. The register skew misses the tree's aim of 20 ps by 0.6 ps
-(section 7).
+(section 8).
 
 --------------
-4 Release 1.2
+5 Release 1.2
 --------------
 
 Release 1.2 hands Burgundy-FSE to chip integration with ECO 1, the first
@@ -395,7 +473,7 @@ found and what covers each.
 in sign-off run S7 on the same single item, the general mutant bar, with the
 same five survivors, none in the logic that ECO 1 touches. The release bars
 allow no open item, so release run R3, from the release commit 6a602c6,
-ends in SIGNOFF FAIL on that item for both (sections 6 and 7).
+ends in SIGNOFF FAIL on that item for both (sections 7 and 8).
 
 The figures of the two layouts are compared below, both from run S7, which
 built release 1.1 and then ECO 1 on it. Clock slew and skew come from the
@@ -427,14 +505,26 @@ The paths of the new count keep at least +159.5 ps of setup at SS in the
 ECO stage's timing.
 
 ----------------
-5 Hand-off files
+6 Hand-off files
 ----------------
 
 ``make release-notes`` writes the checksum table of a views build, ``make
 eco1-release-notes`` that of release 1.2, ``make fse_1200-release-notes``
 that of release 1.3, ``make fse_lanes2-release-notes`` that of release 1.4
-and ``make fse_lp-release-notes`` that of release 1.5. The table of release
-1.5 comes from the views of the respin's layout in run S10, built in a
+and ``make fse_lp-release-notes`` that of release 1.6. The table of release
+1.6 comes from the views of the respin's layout in run S11, built in a
+clean clone for run S11, the same files as those of run T10 in the
+working checkout. The abstract ``fse.lef`` is the same file as that of
+releases 1.0 to 1.3 and 1.5, and the netlists, parasitics, resolved
+constraints, timing models and GDS are new against release 1.5. Its
+constraint sources are the block's, and its reference model is release
+1.2's.
+
+.. include:: release_checksums_1_6.rst
+
+Release 1.5 rebuilds from its release commit a62bea5, from which release run
+R6 built every view below again. ``make fse_lp-release-notes`` at that
+commit writes this table. The table of release 1.5 comes from the views of the respin's layout in run S10, built in a
 clean clone of commit b172a67, the same files as those of run T9 in the
 working checkout. The abstract ``fse.lef`` is the same file as that of
 releases 1.0 to 1.3, and the netlists, parasitics, resolved constraints,
@@ -484,7 +574,7 @@ checksums are kept as ``make release-notes`` wrote them then.
 .. include:: release_checksums_1_0.rst
 
 ------------------
-6 Sign-off verdict
+7 Sign-off verdict
 ------------------
 
 The verdicts of the last whole sign-off runs and of the release bars are
@@ -642,30 +732,30 @@ R2, S7 and R3: check-floorplan, clock-report, scan-shift, reset-x, slvt-share,
 bench-checks and views-check, and on the ECO's layout also eco1-equiv (run
 records "Sign-off run S4", "Release run R1", "Sign-off run S5", "Release
 run R2" and "ECO 1 in metal, trials X1 to X5, runs S6 and S7"). R2 rebuilt
-every view of release 1.1 with the checksums of section 5, and its record
+every view of release 1.1 with the checksums of section 6, and its record
 check repeats the figures of S5. S7 rebuilt release 1.1 with the same views
 and figures, and R3, from the release commit 6a602c6 of 1.2, rebuilt the
-views of both releases with the checksums of section 5, with both record
+views of both releases with the checksums of section 6, with both record
 checks passing.
 
 R6, from the release commit a62bea5 of 1.5, rebuilt all 76 views of the
-five releases with the checksums of section 5, with the five record checks
+five releases with the checksums of section 6, with the five record checks
 and every own check passing (run record "Release run R6").
 
 S10 ran every own check on the five layouts, and every one passes (run
 record "Sign-off run S10"). It rebuilt all 61 views of releases 1.1 to 1.4
-with the checksums of section 5, its figures of the four equal those of S9,
+with the checksums of section 6, its figures of the four equal those of S9,
 and the respin's views and figures equal those of run T9 in the working
 checkout.
 
 R5, from the release commit 9d97ee6 of 1.4, rebuilt all 61 views of the
-four releases with the checksums of section 5, with the four record checks
+four releases with the checksums of section 6, with the four record checks
 and every own check passing (run record "Release run R5").
 
 S9 ran every own check on the four layouts, with the derivative's count of
 SRAMs added on its own, and every one passes (run record "Sign-off run
 S9"). It rebuilt all 46 views of releases 1.1, 1.2 and 1.3 with the
-checksums of section 5, its figures of the three equal those of S8, and the
+checksums of section 6, its figures of the three equal those of S8, and the
 derivative's figures equal those of run T7 in the working checkout. The
 make target ``signoff`` reported a failure for the derivative although its
 verdict was SIGNOFF PASS and every own check passed, because it compared the
@@ -675,21 +765,22 @@ first two words.
 S8 ran every own check on the three layouts of releases 1.1, 1.2 and 1.3,
 with exceptions-report added on each, and every one passes (run record
 "Sign-off run S8"). It rebuilt every view of releases 1.1 and 1.2 with the
-checksums of section 5, and its figures of both equal those of S7. R4, from
+checksums of section 6, and its figures of both equal those of S7. R4, from
 the release commit f87d1c5 of 1.3, rebuilt all 46 views of the three
-releases with the checksums of section 5, with the three record checks and
+releases with the checksums of section 6, with the three record checks and
 every own check passing (run record "Release run R4").
 
 ------------
-7 Open items
+8 Open items
 ------------
 
-The items below are open in releases 1.5, 1.4, 1.3, 1.2 and 1.1, with the
-figures of runs S8, S9 and S10, which equal each other for releases 1.1 to
-1.4, and of runs T9 and S10 for release 1.5. The first stands in ``signoff/pending`` for the configurations of
-releases 1.1 to 1.3, and the others are margins or limits of the design that
-no check of the command fails on. Releases 1.4 and 1.5 pass the mutant bar,
-and their survivors are listed below with the rest.
+The items below are open in releases 1.6, 1.5, 1.4, 1.3, 1.2 and 1.1,
+with the figures of runs S8, S9 and S10, which equal each other for
+releases 1.1 to 1.4, of runs T9 and S10 for release 1.5 and of run T10 for
+release 1.6. The first stands in ``signoff/pending`` for the configurations
+of releases 1.1 to 1.3, and the others are margins or limits of the design
+that no check of the command fails on. Releases 1.4 to 1.6 pass the mutant
+bar, and their survivors are listed below with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -720,12 +811,19 @@ and their survivors are listed below with the rest.
        every configuration (19 of 20 control in the derivative's own mutant
        run). No port shows 15 or 98 (run record "Low-power respin",
        section 7).
-   * - Mutant survivors, release 1.5
+   * - Mutant survivors, releases 1.5 and 1.6
      - 26 of 30 (met)
      - 28 of 30, 19 of 20 control
      - The respin's draw leaves 8 and 17 of the kinds above and control
        mutant 98. Its mutants on the new gates are caught.
-   * - South pins of releases 1.1 to 1.3 and 1.5
+   * - SRAM clock pins, release 1.6
+     - none
+     - -11.9 to +10.3 ps from the mean at SS
+     - The SRAM port gates are hung against the mean before the branches
+       raise it by about 6 ps at the tree stage, and their delay cells come
+       in whole steps of about 18 ps. Their paths keep +322.6 ps of setup
+       and +17.9 ps of hold (release 1.5: -7.1 to +14.2 ps).
+   * - South pins of releases 1.1 to 1.3, 1.5 and 1.6
      - 0.288 um, the pin pitch
      - 0.192 um
      - ``clk`` stands 0.192 um from ``scan_out[7]`` and 0.240 um from
@@ -734,11 +832,12 @@ and their survivors are listed below with the rest.
        floorplan check found it when it began to judge pin pitch with the
        derivative, and it reports the figure for the block. The routing and
        DRC pass, and the released layouts stay as they are. Release 1.4
-       keeps every pin at 0.288 um or more. Release 1.5 keeps release 1.2's
-       pins, so the item stands for it as well.
+       keeps every pin at 0.288 um or more. Releases 1.5 and 1.6 keep
+       release 1.2's pins, so the item stands for them as well.
    * - Register clock skew at SS
      - 20 ps, the tree's aim
-     - 21.6 ps (1.1, 1.2), 20.6 ps (1.3), 15.6 ps (1.4, met), 27.9 ps (1.5)
+     - 21.6 ps (1.1, 1.2), 20.6 ps (1.3), 15.6 ps (1.4, met), 27.9 ps (1.5),
+       16.7 ps (1.6, met)
      - The spread runs from capture registers of the fit engine to the tap
        registers and follows the placement around the tap strip. The tree
        builder's settings did not balance it in release 1.1, so none was
@@ -749,7 +848,9 @@ and their survivors are listed below with the rest.
        hangs the nine small read register gates at its leaf level, so their
        registers arrive up to 19 ps after the mean, and the fit engine's
        5 ps before it. The command counts 24.4 ps, and the port registers
-       lie within 11.4 ps of the mean. No trial against it was run.
+       lie within 11.4 ps of the mean. Release 1.6 meets the aim with those
+       gates, the fit engine's and the tap slots' hung by arrival, and the
+       clock report fails its layout above 20 ps.
    * - Hold at FF in ``func``, release 1.2
      - 0
      - +5.1 ps
@@ -783,7 +884,7 @@ The spare cells, which no fix had used in release 1.1, carry ECO 1 in
 release 1.2, and 460 of the 495 remain free.
 
 ------------------------------
-8 Estimates and partial checks
+9 Estimates and partial checks
 ------------------------------
 
 The figures below rest on estimates or on checks that ran in part, and they
@@ -810,7 +911,7 @@ stay so in the release unless the kit changes.
   same parasitics.
 
 --------------
-9 Release 1.1
+10 Release 1.1
 --------------
 
 Release 1.1 hands Burgundy-FSE to chip integration again as a hard macro,
@@ -824,7 +925,7 @@ stays buildable from its commit 29887e7.
 **Release 1.1 is not signed off.** Sign-off run S5 ends in SIGNOFF OPEN on
 the same single item as release 1.0, the general mutant bar, and the
 release bars of the sign-off command allow no open item, so release run R2
-ends in SIGNOFF FAIL on that item (sections 6 and 7).
+ends in SIGNOFF FAIL on that item (sections 7 and 8).
 
 The changes are listed below with their reasons.
 
@@ -882,5 +983,5 @@ Wire length                                   297,827 um                304,764 
 
 Setup fell because the stages now repair to their margins on estimates that
 match the sign-off, and because of the tap inputs' wire. The register skew
-rose above the tree's aim of 20 ps, which no limit binds (section 7).
+rose above the tree's aim of 20 ps, which no limit binds (section 8).
 

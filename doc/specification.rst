@@ -2469,4 +2469,85 @@ their spread is the rounding to whole delay cells plus the difference
 between the tree stage's estimate and extraction. The register skew misses
 the 20 ps aim: the tree builder hangs the small read register gates at its
 leaf level and builds a subtree below each, so their registers arrive up to
-19 ps after the mean, and the fit engine's 5 ps before it.
+19 ps after the mean, and the fit engine's 5 ps before it. Release 1.6 meets
+the aim (section 12.8).
+
+12.8 Clock tree of release 1.6
+==============================
+
+Release 1.6 keeps the respin's RTL, netlist N9 and its proof, its
+constraints and its placement, and builds the tree of ``clk`` again below
+the root for the 20 ps of register skew at SS of section 7.6. In release
+1.5 the skew was 27.9 ps. Three groups of registers set it, so the 20 ps is
+budgeted across them:
+
+- the nine read registers (576 registers behind ``u_word_gate``), which the
+  tree builder hung at its leaf level, +3.9 to +18.9 ps from the mean;
+- the fit engine (7,006 registers behind ``u_fit_icg``), -9.0 to +5.6 ps,
+  whose branch routes about 3.6 ps earlier against the others than the tree
+  stage estimates;
+- the tap slots (320 registers behind the four ``u_gate``), +5.6 to
+  +11.4 ps, with the registers behind no gate up to +13.5 ps.
+
+With every read register on the mean, the fit branch and the late end of
+the others still span about 20 ps. Each of the three groups' gates is
+therefore hung again once the SRAM port gates stand (``cts_branch_offsets``
+in ``flow/fse_lp.tcl``). A gate leaves its net and is hung, through a wire
+cell beside the driver or one of the loads of a tree net, on the nearest
+ungated net and cell size that bring the mean of its registers to the mean
+of the other registers plus the branch's offset, and the buffer that the
+gate drives takes the size that comes nearest. The offsets are 0 for the
+fit branch and the tap slots and +0.7 ps for the read registers, the fit
+branch's figure leaving it about 3.5 ps before the others once routed,
+where its internal spread of about 14 ps fits inside theirs. A choice must
+keep 45 ps of slew at the tree stage at the gate's clock pin and at the
+loads of the net that it taps, and is scored with what it widens the other
+registers' range by. Three passes settle gates that share nets.
+
+The hung branches raise the mean by about 6 ps at the tree stage, so the
+root buffer takes the size that brings the mean before them nearest
+287.0 ps (``cts_insertion_target``), a BUFx10, in place of release 1.5's
+delay cell. The SRAM port gates are hung before the branches against the
+mean as it then stands, since their wire cells load the same nets.
+
+The ECO stage trims the routed tree where the skew at SS is above 18 ps
+(``eco_skew_limit`` of 20 ps less a 2 ps margin): the wire cell or first
+stage of the gate above the earliest or the latest register takes the size
+that narrows the skew most, one change at a time while 50 ps of slew holds
+at the pins that it drives, and the changed cells are routed again. The
+clock report fails the respin above 20 ps at SS (``LP_CLOCK_SKEW_LIMIT``),
+a setting of the respin alone. Releases 1.1 to 1.3 keep their 21.6 and
+20.6 ps. The block's settings leave the hung branches, the root sizing and
+the trim out, so releases 1.1 to 1.4 build unchanged.
+
+12.9 Results of release 1.6
+===========================
+
+The figures below are those of layout L14 in run T10 (run record "Hand-off
+revision of the respin, layouts L5 to L14 and sign-off run T10"), the
+sign-off's for slack, power and IR drop and the clock report's for the
+tree, against release 1.5's layout in run T9.
+
+=============================================  ======================  ======================
+Figure                                         Release 1.5, T9         Release 1.6, T10
+=============================================  ======================  ======================
+Register skew at SS / FF                       27.9 / 17.0 ps          16.7 / 13.3 ps
+Mean ``clk`` insertion, SS / FF                295.0 / 173.9 ps        292.8 / 175.6 ps
+Largest clock-tree slew at SS                  56.7 ps                 56.7 ps
+Port registers from the mean at SS             +11.4 ps                +8.7 ps
+SRAM clock pins from the mean at SS            -7.1 to +14.2 ps        -11.9 to +10.3 ps
+Setup slack, ``func``, SS                      +46.5 ps                +53.6 ps
+Hold slack at FF, ``func`` / ``shift``         +10.6 / +7.3 ps         +11.0 / +11.0 ps
+Power at the workload, TT                      64.07 mW                64.17 mW
+Static IR drop, VDD / VSS                      0.46% / 0.42%           0.46% / 0.45%
+Leakage                                        1.17 mW                 1.17 mW
+SLVT share                                     0.1%                    0.1%
+Wire length                                    307,568 um              307,975 um
+=============================================  ======================  ======================
+
+The skew is met with 3.3 ps to spare. The earliest register is one of
+lane 1's (-8.0 ps) and the latest one of tap slot 3's (+8.7 ps). The SRAM
+clock pins spread by 22.3 ps, because their gates are hung before the
+branches raise the mean, plus the rounding to whole delay cells of
+section 12.6. Their paths keep +322.6 ps of setup into the macro and
++17.9 ps of hold.

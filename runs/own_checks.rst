@@ -422,3 +422,25 @@ message now reads as the other checks'.
 The path classes report gained the clock-gate enables as a class of their
 own, and the reset simulation's SRAM watch passes on releases 1.1 to 1.4,
 whose SRAM clocks are ``clk`` itself.
+
+9 Checks added for the hand-off revision
+========================================
+
+The checks below came with release 1.6. They were run on their bad inputs
+with the other 28 cases in the working checkout of run T10 (``make
+bad-checks``, 30 cases, every one failing as it must).
+
+- The clock report lists the registers of each clock by the gate above them
+  and, where ``CLOCK_SKEW_LIMIT`` names a limit for a corner, fails a
+  register skew of ``clk`` above it. The respin sets 20 ps at SS. Case
+  ``clock_skew`` holds the block's layout, whose tree was built to no such
+  limit, to the respin's::
+
+     clock_skew           exit 1   FAIL register skew: clk 21.6 ps, limit 20.0 ps
+
+- The vector checks compare exactly the files that a release owns, and
+  leave out the folders under ``tests/cases`` that other runs and releases
+  own. Case ``case_misplaced`` is a copy of ``tests/cases`` with one of the
+  derivative's cases moved out of ``lanes2`` into release 1.1's folder::
+
+     case_misplaced       exit 1   build/bad/case_misplaced/cases: FAIL on 3 files, first not generated: x_only/beats.hex

@@ -65,7 +65,10 @@ registers gated (``make fse_lp-synth``). L1 to L4 are the respin's layouts,
 N9 through the block's flow with four stages of the respin's settings, in a
 working checkout with 4 threads, T8 the sign-off run of L2 there and T9
 that of L4 (run record "Low-power respin, netlist N9, layouts L1 to L4 and
-sign-off run T9").
+sign-off run T9"). L5 to L14 are the layouts of release 1.6, N9 through the
+same flow with its clock tree built again, in a working checkout with 4
+threads, and T10 the sign-off run of L14 there (run record "Hand-off
+revision of the respin, layouts L5 to L14 and sign-off run T10").
 
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
@@ -835,6 +838,94 @@ sign-off judges.
      - 0
      - 0
      - 12,285, 63
+   * - L5
+     - final database, revision, fit and read gates hung before the SRAM gates
+     - +48.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - —
+   * - L6
+     - final database, revision, hung after the SRAM gates, root BUFx8
+     - +51.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - —
+   * - L7
+     - final database, revision, second pass, clock slew 63.2 ps
+     - +47.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - —
+   * - L8
+     - final database, revision, slew bound, root delay cell
+     - +51.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - —
+   * - L9
+     - final database, revision, more cell sizes, root BUFx8
+     - +44.6
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - —
+   * - L10
+     - final database, revision, taps along the root net
+     - +55.0
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - —
+   * - L11
+     - final database, revision, taps beside loads, clock slew 61.0 ps
+     - +49.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - —
+   * - L12
+     - final database, revision, first stage sized, skew 21.5 ps
+     - +48.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - —
+   * - L13
+     - final database, revision, tap slots hung, ECO trim, skew 15.9 ps
+     - +48.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - —
+   * - L14
+     - final database, revision, root BUFx10, skew 16.7 ps
+     - +53.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - —
+   * - T10, fse_lp
+     - sign-off of L14, working checkout
+     - +53.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,311, 63
 
    * - X1
      - ECO 1 routed, count at stage e
@@ -1148,3 +1239,11 @@ The runs that decided something have a record of their own.
      - the low-power respin: release 1.2's power by group, SRAM ports and
        read registers gated, a leaf below each port gate, a delay cell at
        the root for the clock offset, its sign-off against release 1.2
+   * - ``ci_time.rst``
+     - CI at 400ab40
+     - CI timed alone in a fresh clone, item by item: 19 min 29 s
+   * - ``fse_lp_revision.rst``
+     - L5 to L14, T10
+     - the respin's hand-off revision: registers by branch, the fit engine's,
+       read-register and tap slot gates hung by arrival, the root sized,
+       a routed trim, its sign-off and path classes against release 1.5

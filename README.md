@@ -9,12 +9,14 @@ on its own 100 MHz clock, three product lanes and nine 128x64 two-port SRAMs,
 and the chip carries two copies. The repository builds five configurations:
 the block `fse` (release 1.1), ECO 1 `fse_eco1` (1.2), the 1.2 GHz speed grade
 `fse_1200` (1.3), the two-lane derivative `fse_lanes2` with six SRAMs (1.4),
-and the low-power respin `fse_lp` (1.5), which is being revised as release 1.6.
+and the low-power respin `fse_lp`, released as 1.5 and revised as 1.6 with
+its clock tree balanced.
 
 <img src="doc/fse_lp_layout.png" width="300" alt="Routed layout of the low-power respin">
 
-The respin's routed layout (runs T9 and S10): the fit engine in the north
-band, the three lanes beside their SRAM columns, the SRAM port gates marked.
+The respin's routed layout of release 1.6 (runs T10 and S11): the fit engine
+in the north band, the three lanes beside their SRAM columns, the SRAM port
+gates and the wire cells of the hung clock branches marked.
 
 ## Status
 
@@ -91,8 +93,10 @@ to the RTL. On ECO 1's patched copy it runs the model's tests, the vector
 check, the testbench with coverage and mutants, and the new cases on the
 frozen RTL, which must fail. Last, it checks the two-lane vectors and runs
 the `lock`, `design` and `bench` items of the grade, the derivative and the
-respin. A dry run of CI in a fresh clone with an empty home folder took
-21 min 20 s (commit a62bea5, beside the release run R6).
+respin. Timed alone in a fresh clone with an empty home folder, CI took
+19 min 29 s (commit 400ab40, run record "CI timed alone"). It assumes four
+cores: the layout and simulation items pin themselves to CPUs 0 to 3 with
+4 threads, and the sign-off items run 4 jobs.
 
 CI leaves to `make signoff` everything after global placement of release 1.1:
 routing, the other four layouts, every timing, layout, power, DRC and LVS item
