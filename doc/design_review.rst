@@ -918,8 +918,10 @@ of the respin, layouts L5 to L14 and sign-off run T10").
        exactly the files that each release owns.
      - ``make ci``, the bad input ``case_misplaced``, and the clean
        sign-off run of release 1.6
-     - ``make ci`` passes, the bad input fails. The derivative's runs are
-       named ``cases=lanes2``
+     - ``make ci`` passes and the bad input fails. In S11 every figure,
+       power and view of the four earlier configurations equals S10's, with
+       the same 36 bench runs each, renamed with their folders (the
+       derivative's ``cases=lanes2``)
    * - H4
      - CI's 21 min 20 s was measured beside release run R6 on eight other
        cores, and the run beside R4 took 17 min 23 s, while the flow and

@@ -4,7 +4,7 @@
 .. Written by make release-notes (scripts/release_checksums.tcl).
 
 The views below were built by ``make views`` from the scripts of commit
-400ab40 with uncommitted changes and the layout database ``build/fse_lp/flow/final.odb``, whose SHA-256 is
+afe2155 and the layout database ``build/fse_lp/flow/final.odb``, whose SHA-256 is
 ``7158e3a7a64fc0944f5131b4650922d29883854388d97f34ab72c0c11c64cd66``. Their checksums are listed below.
 
 ==============================  ==========  ================================================================

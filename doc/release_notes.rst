@@ -79,6 +79,15 @@ Placed cells                                  58,777                    59,164
 Wire length                                   307,568 um                307,975 um
 ============================================  ========================  ========================
 
+**Release 1.6 is signed off.** The respin's configuration ends in SIGNOFF
+PASS with 30 passed in sign-off run S11, from a clean clone of commit
+afe2155, with every own check passing on its layout, the register skew
+limit of the clock report among them (section 7). S11 built the same layout
+database and views as T10, and its figures equal T10's. Its mutant draw
+passes the general bar with 28 of 30. The same run rebuilt releases 1.1 to
+1.4 with every figure, power and view as in S10, the bench runs of the
+moved folders renamed (run record "Sign-off run S11").
+
 --------------
 2 Release 1.5
 --------------
@@ -513,7 +522,7 @@ eco1-release-notes`` that of release 1.2, ``make fse_1200-release-notes``
 that of release 1.3, ``make fse_lanes2-release-notes`` that of release 1.4
 and ``make fse_lp-release-notes`` that of release 1.6. The table of release
 1.6 comes from the views of the respin's layout in run S11, built in a
-clean clone for run S11, the same files as those of run T10 in the
+clean clone of commit afe2155, the same files as those of run T10 in the
 working checkout. The abstract ``fse.lef`` is the same file as that of
 releases 1.0 to 1.3 and 1.5, and the netlists, parasitics, resolved
 constraints, timing models and GDS are new against release 1.5. Its
@@ -590,6 +599,26 @@ S8, R4 and S9 ran beside the locked limits, testbench and patch, so their
    * - Run
      - Command
      - Verdict
+   * - S11, commit afe2155 (1.1)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF OPEN fse (not signed off): 28 passed; open: mutants; not
+       applicable: frozen, antenna, levels, faults, record
+   * - S11, commit afe2155 (1.2)
+     - the same run, configuration of ECO 1
+     - SIGNOFF OPEN fse_eco1 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
+   * - S11, commit afe2155 (1.3)
+     - the same run, configuration of the speed grade
+     - SIGNOFF OPEN fse_1200 (not signed off): 29 passed; open: mutants; not
+       applicable: antenna, levels, faults, record
+   * - S11, commit afe2155 (1.4)
+     - the same run, configuration of the derivative
+     - SIGNOFF PASS fse_lanes2: 29 passed; not applicable: frozen, antenna,
+       levels, faults, record
+   * - S11, commit afe2155 (1.6)
+     - the same run, configuration of the respin
+     - SIGNOFF PASS fse_lp: 30 passed; not applicable: antenna, levels,
+       faults, record
    * - R6, commit a62bea5 (1.1)
      - ``make signoff SIGNOFF_ARGS=--release``
      - SIGNOFF FAIL fse (not signed off): 29 passed; failed: mutants; not

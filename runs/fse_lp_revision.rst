@@ -137,13 +137,16 @@ Command's clock skew                            24.4 ps                 16.3 ps
 Largest tree slew, SS                           56.7 ps                 56.7 ps
 Port registers from the mean                    +11.4 ps                +8.7 ps
 SRAM clock pins from the mean, SS               -7.1 to +14.2 ps        -11.9 to +10.3 ps
-Setup slack, ``func``, SS                       +46.5 ps                +53.6 ps
-Hold slack at FF, ``func`` / ``shift``          +10.6 / +7.3 ps         +11.0 / +11.0 ps
+Setup slack, ``func``, SS / FF                  +46.5 / +168.3 ps       +53.6 / +174.5 ps
+Setup slack, ``shift``, SS / FF                 +554.7 / +737.2 ps      +600.9 / +760.9 ps
+Hold slack, ``func``, SS / FF                   +38.7 / +10.6 ps        +36.0 / +11.0 ps
+Hold slack, ``shift``, SS / FF                  +33.5 / +7.3 ps         +36.0 / +11.0 ps
 Power at the workload, TT                       64.07 mW                64.17 mW
 of which the clock tree                         4.15 mW                 4.21 mW
 Static IR drop, VDD                             0.46%                   0.46%
 Leakage                                         1.17 mW                 1.17 mW
-Placed cells, hold buffers                      58,777, 2,730           59,164, 3,133
+Cells synthesized, placed                       51,097, 58,777          51,097, 59,164
+Hold buffers                                    2,730                   3,133
 Wire length                                     307,568 um              307,975 um
 Mutants, general / control                      28 of 30 / 19 of 20     28 of 30 / 19 of 20
 ==============================================  ======================  ======================

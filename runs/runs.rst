@@ -9,9 +9,9 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S10 are whole sign-off runs, each in a clean checkout of the
-commit named with it, and R1 to R6 are the release runs of releases 1.0,
-1.1, 1.2, 1.3, 1.4 and 1.5. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
+Runs S1 to S11 are whole sign-off runs, each in a clean checkout of the
+commit named with it, and R1 to R7 are the release runs of releases 1.0,
+1.1, 1.2, 1.3, 1.4, 1.5 and 1.6. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
 hold in both modes and buffers every port. S4 took a layout built from N5 by
 the flow of its own commit, with the grid closed against the chip's contact
@@ -683,6 +683,47 @@ sign-off judges.
      - 0
      - 12,285, 63
 
+   * - S11 (afe2155), fse
+     - sign-off, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - S11 (afe2155), fse_eco1
+     - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - S11 (afe2155), fse_1200
+     - sign-off, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+   * - S11 (afe2155), fse_lanes2
+     - sign-off, derivative
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+   * - S11 (afe2155), fse_lp
+     - sign-off, respin of release 1.6
+     - +53.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,311, 63
+
    * - R6 (a62bea5), fse
      - release bars, release 1.1
      - +46.9
@@ -1239,6 +1280,11 @@ The runs that decided something have a record of their own.
      - the low-power respin: release 1.2's power by group, SRAM ports and
        read registers gated, a leaf below each port gate, a delay cell at
        the root for the clock offset, its sign-off against release 1.2
+   * - ``signoff_s11.rst``
+     - S11
+     - the five configurations, the derivative and the respin of release
+       1.6 signed off, every figure and view of releases 1.1 to 1.4 equal
+       to S10's with the moved folders' runs renamed
    * - ``ci_time.rst``
      - CI at 400ab40
      - CI timed alone in a fresh clone, item by item: 19 min 29 s

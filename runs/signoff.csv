@@ -56,16 +56,16 @@ fse_lanes2,synth_cells,41855
 fse_lanes2,timed_endpoints,60121
 fse_lanes2,wire_length_um,233729
 fse_lp,bench_fit_cycles,889
-fse_lp,cell_area_um2,9756.6
+fse_lp,cell_area_um2,9782.64
 fse_lp,core_area_um2,19414.9
 fse_lp,die_area_um2,20038.7
 fse_lp,excepted_endpoints,28884
 fse_lp,exceptions,8
-fse_lp,hold_slack_ns,0.007308
+fse_lp,hold_slack_ns,0.010969
 fse_lp,max_delays_ns,10.889
 fse_lp,period_ns,0.889
-fse_lp,power_mw,64.0744
-fse_lp,setup_slack_ns,0.046457
+fse_lp,power_mw,64.1732
+fse_lp,setup_slack_ns,0.053606
 fse_lp,synth_cells,51097
 fse_lp,timed_endpoints,71688
-fse_lp,wire_length_um,307568
+fse_lp,wire_length_um,307975

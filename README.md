@@ -1,4 +1,4 @@
-# Burgundy-FSE, release 1.5
+# Burgundy-FSE, release 1.6
 
 Burgundy-FSE is the front-end skew estimator of an 800G coherent DSP. It taps
 the chromatic-dispersion FFT of the neighbouring equalizer, fits the phase
@@ -20,21 +20,22 @@ gates and the wire cells of the hung clock branches marked.
 
 ## Status
 
-**Releases 1.5 and 1.4 are signed off. Releases 1.1 to 1.3 are not signed
-off.** The verdicts below are those of sign-off run S10 (`make signoff
-SIGNOFF_ARGS=--record`, clean checkout of commit b172a67) and of release run
-R6 (`make signoff SIGNOFF_ARGS=--release`, clean clone of commit a62bea5).
+**Releases 1.6 and 1.4 are signed off. Releases 1.1 to 1.3 are not signed
+off.** The verdicts below are those of sign-off run S11 (`make signoff
+SIGNOFF_ARGS=--record`, clean checkout of commit afe2155). Release 1.5
+rebuilds from its release commit a62bea5 (release run R6).
 
-| Configuration | Release | Layout | S10, commit b172a67 | R6, commit a62bea5 |
-|---|---|---|---|---|
-| `signoff/fse.toml` | 1.1, frozen RTL and scripts | `build/flow` | SIGNOFF OPEN, 28 passed, open: mutants | SIGNOFF FAIL, 29 passed, failed: mutants |
-| `signoff/fse_eco1.toml` | 1.2, ECO 1 in metal on 1.1 | `build/eco1/flow` | SIGNOFF OPEN, 29 passed, open: mutants | SIGNOFF FAIL, 30 passed, failed: mutants |
-| `signoff/fse_1200.toml` | 1.3, 1.2 at 0.833 ns in 1.2's slot | `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed, open: mutants | SIGNOFF FAIL, 30 passed, failed: mutants |
-| `signoff/fse_lanes2.toml` | 1.4, 1.2 at `LANES` = 2 in its own outline | `build/fse_lanes2/flow` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `signoff/fse_lp.toml` | 1.5, 1.2 with gated SRAM clocks in 1.2's slot | `build/fse_lp/flow` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| Configuration | Release | Layout | S11, commit afe2155 |
+|---|---|---|---|
+| `signoff/fse.toml` | 1.1, frozen RTL and scripts | `build/flow` | SIGNOFF OPEN, 28 passed, open: mutants |
+| `signoff/fse_eco1.toml` | 1.2, ECO 1 in metal on 1.1 | `build/eco1/flow` | SIGNOFF OPEN, 29 passed, open: mutants |
+| `signoff/fse_1200.toml` | 1.3, 1.2 at 0.833 ns in 1.2's slot | `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed, open: mutants |
+| `signoff/fse_lanes2.toml` | 1.4, 1.2 at `LANES` = 2 in its own outline | `build/fse_lanes2/flow` | SIGNOFF PASS, 29 passed |
+| `signoff/fse_lp.toml` | 1.6, 1.2 with gated SRAM clocks in 1.2's slot, tree balanced | `build/fse_lp/flow` | SIGNOFF PASS, 30 passed |
 
-Every own check passes on the five layouts in both runs, and R6 rebuilt all
-76 views with the release notes' checksums. Releases 1.1 to 1.3 miss only the
+Every own check passes on the five layouts, 42 in all, and S11 rebuilt all
+61 views of releases 1.1 to 1.4 with the release notes' checksums and the
+views of release 1.6 equal to those of run T10. Releases 1.1 to 1.3 miss only the
 command's general mutant bar, 25 of 30 caught where 26 are needed, with the
 same five survivors in each draw. These change no output, the command cannot
 decide them on this design and its testbench may not reach inside the block,
@@ -43,32 +44,33 @@ bench-checks` stands in with checks on internal signals.
 
 ## Targets and results
 
-The figures below are those of run S10, from the sign-off command and the
-own checks. They equal those of run S9 for releases 1.2 to 1.4 and of run T9
-for 1.5, and release 1.1's are the `fse` rows of `runs/signoff.csv`.
+The figures below are those of run S11, from the sign-off command and the
+own checks. They equal those of runs S9 and S10 for releases 1.2 to 1.4 and
+of run T10 for 1.6, and release 1.1's are the `fse` rows of
+`runs/signoff.csv`. Release 1.5's stand in the release notes.
 
-| Target | Specification | 1.5 `fse_lp`, S10 | 1.4 `fse_lanes2`, S10 | 1.3 `fse_1200`, S10 | 1.2 `fse_eco1`, S10 | Status |
+| Target | Specification | 1.6 `fse_lp`, S11 | 1.4 `fse_lanes2`, S11 | 1.3 `fse_1200`, S11 | 1.2 `fse_eco1`, S11 | Status |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 27 ps | 0.889 ns (0.833 ns for 1.3) | setup +46.5 ps SS, +168.3 ps FF | +71.2 ps SS, +179.3 ps FF | +18.8 ps SS, +146.3 ps FF | +47.2 ps SS, +169.6 ps FF | met |
-| Hold at SS and FF, uncertainty 8 ps, func and shift | >= 0 | +33.5 ps SS, +7.3 ps FF | +34.5 ps SS, +8.5 ps FF | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 27 ps | 0.889 ns (0.833 ns for 1.3) | setup +53.6 ps SS, +174.5 ps FF | +71.2 ps SS, +179.3 ps FF | +18.8 ps SS, +146.3 ps FF | +47.2 ps SS, +169.6 ps FF | met |
+| Hold at SS and FF, uncertainty 8 ps, func and shift | >= 0 | +36.0 ps SS, +11.0 ps FF | +34.5 ps SS, +8.5 ps FF | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
 | Port budgets: tap, delay words, APB and scan | 578 / 400 ps (542 / 375 ps for 1.3), 4.5 ns | worst path a tap input | worst path a tap input | worst path a tap input | worst path a tap input | met |
-| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.46% VDD, 0.42% VSS | 0.58% VDD, 0.51% VSS | 0.53% VDD, 0.46% VSS | 0.52% VDD, 0.47% VSS | met, estimate |
-| SLVT share | <= 35% | 0.1% (81 of 58,777) | 0.03% (14 of 47,595 cells) | 0.5% (272 of 58,785) | 0.4% (238 of 58,611) | met |
+| Static IR drop, fed at the chip's contact plan | <= 2% (14 mV) | 0.46% VDD, 0.45% VSS | 0.58% VDD, 0.51% VSS | 0.53% VDD, 0.46% VSS | 0.52% VDD, 0.47% VSS | met, estimate |
+| SLVT share | <= 35% | 0.1% (80 of 59,164) | 0.03% (14 of 47,595 cells) | 0.5% (272 of 58,785) | 0.4% (238 of 58,611) | met |
 | Outline 1.6 tall to 1 wide, 53% starting utilization | 19,900 to 20,040 um2, 16,250 to 16,600 um2 (1.4) | 111.942 x 179.010 um, 54.5% | 101.304 x 162.000 um (16,411 um2), 53.0% | 111.942 x 179.010 um (20,039 um2), 54.5% | the same outline, 54.4% | met |
-| Cells, planned about 52,000 | <= 104,000 | 51,097 synthesized, 58,777 final | 41,855 synthesized, 47,595 placed | 51,122 synthesized, 58,785 placed | 50,819 synthesized, 58,611 placed | met |
+| Cells, planned about 52,000 | <= 104,000 | 51,097 synthesized, 59,164 final | 41,855 synthesized, 47,595 placed | 51,122 synthesized, 58,785 placed | 50,819 synthesized, 58,611 placed | met |
 | SRAM macros | six at two lanes, nine at three | nine | six | nine | nine | met |
-| Power at the workload, TT | <= 72.0 mW (1.5) | 64.07 mW, leakage 1.17 mW | 67.6 mW, leakage 0.78 mW | 103.2 mW, leakage 1.17 mW | 98.08 mW, leakage 1.17 mW | met (1.5), recorded |
+| Power at the workload, TT | <= 72.0 mW (1.5, 1.6) | 64.17 mW, leakage 1.17 mW | 67.6 mW, leakage 0.78 mW | 103.2 mW, leakage 1.17 mW | 98.08 mW, leakage 1.17 mW | met (1.6), recorded |
 | Fit time, last beat to `dly_valid` | <= 960 cycles | 889 cycles | 889 cycles | 889 cycles | 889 cycles | met |
 | Slew, capacitance, port buffers | Liberty and SDC | no violation | no violation | no violation | no violation | met |
 | Clock slew at every tree pin, corner and mode | <= 60 ps | 56.7 ps (SS) | 53.3 ps (SS) | 54.4 ps (SS) | 53.8 ps (SS) | met |
-| Port registers from the mean clock arrival | <= 30 ps | 11.4 ps | 6.5 ps | 11.9 ps | 13.1 ps | met |
-| Register clock skew at SS | 20 ps (the tree's aim) | 27.9 ps | 15.6 ps | 20.6 ps | 21.6 ps | met (1.4), missed, no limit |
-| Mean `clk` insertion SS / FF (clock offset) | within 10 ps of 1.2 (1.3, 1.5) | 295.0 / 173.9 ps | 251.3 / 144.3 ps, its own | 289.9 / 172.3 ps | 290.2 / 171.5 ps | met |
+| Port registers from the mean clock arrival | <= 30 ps | 8.7 ps | 6.5 ps | 11.9 ps | 13.1 ps | met |
+| Register clock skew at SS | 20 ps (the tree's aim, a limit for 1.6) | 16.7 ps | 15.6 ps | 20.6 ps | 21.6 ps | met (1.6, 1.4), missed (1.1 to 1.3), no limit there |
+| Mean `clk` insertion SS / FF (clock offset) | within 10 ps of 1.2 (1.3, 1.6) | 292.8 / 175.6 ps | 251.3 / 144.3 ps, its own | 289.9 / 172.3 ps | 290.2 / 171.5 ps | met |
 | Spare cells, register to nearest cluster | <= 29 um (28.5 um for 1.3) | 33 clusters, 26.5 um | 31 clusters, 26.8 um | 33 clusters, 26.6 um | 33 clusters, 26.4 um | met |
-| Pins on tracks, at least 0.288 um apart | every edge (1.4) | south 0.192 um | west 0.288, south 0.288 um, west span 93.3 um | south 0.192 um | south 0.192 um | met (1.4), open (1.1 to 1.3, 1.5) |
+| Pins on tracks, at least 0.288 um apart | every edge (1.4) | south 0.192 um | west 0.288, south 0.288 um, west span 93.3 um | south 0.192 um | south 0.192 um | met (1.4), open (1.1 to 1.3, 1.6) |
 | Signals on M1 to M7, grid on M8 and M9, DRC, LVS | no violation | routing check passes, 0 router violations, DRC and LVS pass | the same | the same | the same | met |
 | Testbench on RTL and both netlists, coverage | all runs pass, >= 90% | pass on 1.2's vectors, 99.4% lines, 98.6% branches | pass on the two-lane vectors, 99.4%, 98.6% | pass at 0.833 ns, 99.4%, 98.6% | pass, 99.4%, 98.6% | met |
-| Mutants caught, the command's bar | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 19 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | met (1.5, 1.4), open (command) |
+| Mutants caught, the command's bar | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 19 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | met (1.6, 1.4), open (command) |
 | Final netlist against its RTL, committed LEF and Liberty against the rebuilt ones | proof, equal, Liberty within 1% | pass | pass | pass | pass | met |
 
 No timing exception covers a tap, fit-loop, SRAM or clock-gate path
