@@ -683,6 +683,47 @@ sign-off judges.
      - 0
      - 12,285, 63
 
+   * - R7 (7f5110a), fse
+     - release bars, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - R7 (7f5110a), fse_eco1
+     - release bars, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - R7 (7f5110a), fse_1200
+     - release bars, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+   * - R7 (7f5110a), fse_lanes2
+     - release bars, derivative
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+   * - R7 (7f5110a), fse_lp
+     - release bars, respin of release 1.6
+     - +53.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,311, 63
+
    * - S11 (afe2155), fse
      - sign-off, release 1.1
      - +46.9
@@ -1285,6 +1326,11 @@ The runs that decided something have a record of their own.
      - the five configurations, the derivative and the respin of release
        1.6 signed off, every figure and view of releases 1.1 to 1.4 equal
        to S10's with the moved folders' runs renamed
+   * - ``release_r7.rst``
+     - R7
+     - releases 1.6 and 1.4 signed off at the release bars, releases 1.1 to
+       1.3 failing on the mutant item alone, all 76 views of 1.1 to 1.4 and
+       1.6 equal to the release notes' checksums
    * - ``ci_time.rst``
      - CI at 400ab40
      - CI timed alone in a fresh clone, item by item: 19 min 29 s

@@ -22,20 +22,22 @@ gates and the wire cells of the hung clock branches marked.
 
 **Releases 1.6 and 1.4 are signed off. Releases 1.1 to 1.3 are not signed
 off.** The verdicts below are those of sign-off run S11 (`make signoff
-SIGNOFF_ARGS=--record`, clean checkout of commit afe2155). Release 1.5
-rebuilds from its release commit a62bea5 (release run R6).
+SIGNOFF_ARGS=--record`, clean checkout of commit afe2155) and of release run
+R7 (`make signoff SIGNOFF_ARGS=--release`, clean clone of the release commit
+7f5110a). Release 1.5 rebuilds from its release commit a62bea5 (release run
+R6).
 
-| Configuration | Release | Layout | S11, commit afe2155 |
-|---|---|---|---|
-| `signoff/fse.toml` | 1.1, frozen RTL and scripts | `build/flow` | SIGNOFF OPEN, 28 passed, open: mutants |
-| `signoff/fse_eco1.toml` | 1.2, ECO 1 in metal on 1.1 | `build/eco1/flow` | SIGNOFF OPEN, 29 passed, open: mutants |
-| `signoff/fse_1200.toml` | 1.3, 1.2 at 0.833 ns in 1.2's slot | `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed, open: mutants |
-| `signoff/fse_lanes2.toml` | 1.4, 1.2 at `LANES` = 2 in its own outline | `build/fse_lanes2/flow` | SIGNOFF PASS, 29 passed |
-| `signoff/fse_lp.toml` | 1.6, 1.2 with gated SRAM clocks in 1.2's slot, tree balanced | `build/fse_lp/flow` | SIGNOFF PASS, 30 passed |
+| Configuration | Release | Layout | S11, commit afe2155 | R7, commit 7f5110a |
+|---|---|---|---|---|
+| `signoff/fse.toml` | 1.1, frozen RTL and scripts | `build/flow` | SIGNOFF OPEN, 28 passed, open: mutants | SIGNOFF FAIL, 29 passed, failed: mutants |
+| `signoff/fse_eco1.toml` | 1.2, ECO 1 in metal on 1.1 | `build/eco1/flow` | SIGNOFF OPEN, 29 passed, open: mutants | SIGNOFF FAIL, 30 passed, failed: mutants |
+| `signoff/fse_1200.toml` | 1.3, 1.2 at 0.833 ns in 1.2's slot | `build/fse_1200/flow` | SIGNOFF OPEN, 29 passed, open: mutants | SIGNOFF FAIL, 30 passed, failed: mutants |
+| `signoff/fse_lanes2.toml` | 1.4, 1.2 at `LANES` = 2 in its own outline | `build/fse_lanes2/flow` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `signoff/fse_lp.toml` | 1.6, 1.2 with gated SRAM clocks in 1.2's slot, tree balanced | `build/fse_lp/flow` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
-Every own check passes on the five layouts, 42 in all, and S11 rebuilt all
-61 views of releases 1.1 to 1.4 with the release notes' checksums and the
-views of release 1.6 equal to those of run T10. Releases 1.1 to 1.3 miss only the
+Every own check passes on the five layouts, 42 in all, in both runs, and R7
+rebuilt all 76 views of releases 1.1 to 1.4 and 1.6 with the release notes'
+checksums. Releases 1.1 to 1.3 miss only the
 command's general mutant bar, 25 of 30 caught where 26 are needed, with the
 same five survivors in each draw. These change no output, the command cannot
 decide them on this design and its testbench may not reach inside the block,
