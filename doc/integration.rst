@@ -286,7 +286,7 @@ on the period, but the other arcs are those of ``func``, and a free
 
 The arcs count from the block's clock pins, so they contain the block's clock
 tree. They carry the block's on-chip variation (5% early and late on cells
-and nets, 10% on the SRAMs), so the chip must not derate the block's
+and nets, 10% on the SRAMs' delays), so the chip must not derate the block's
 instances again, for example with ``set_timing_derate -cell_delay -early 1.0
 -late 1.0`` on the block's library cell. Clock uncertainty is left out, and
 the chip applies its own. The models leave out the items below.
@@ -451,12 +451,12 @@ power or IR drop run was made at that count. The two copies draw about
 ------------
 
 The SRAM macro has a typical Liberty view only. The block's timing uses it at
-every corner with a 10% derate (0.90 early, 1.10 late) in place of the cells'
-5%, so its 218 ps read, its 50 ps setup and hold and its clock pin load are
-the same at SS, TT and FF. Every slack of a path through an SRAM is therefore
-an estimate. No path from or to a pin passes an SRAM, so the arcs of the
-timing models rest on the standard cells alone, but the closure of the block
-rests on the SRAM view.
+every corner with a 10% derate on its delays (0.90 early, 1.10 late) in place
+of the cells' 5%, and its 50 ps setup and hold are not derated. Its 218 ps
+read, its setup and hold and its clock pin load are the same at SS, TT and FF.
+Every slack of a path through an SRAM is therefore an estimate. No path from
+or to a pin passes an SRAM, so the arcs of the timing models rest on the
+standard cells alone, but the closure of the block rests on the SRAM view.
 
 The SRAM power is that of the same typical view plus 2.0 mW a macro, so the
 power and IR drop figures of section 6 are estimates too. The platform has no

@@ -530,16 +530,18 @@ below, or the order is stated to be free.
 ======================
 
 ``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins.
-Each must be held low for at least 3 ``apb_pclk`` periods (30 ns) in
-``func``, which covers more than 33 ``clk`` periods. Both clocks must run
-while a reset pin is low, because each pin reaches the logic only through
-the two-flop synchronizers of both domains and acts as a synchronous reset.
-The two resets may overlap in any order and for any length. A reset reaches
-the logic of each domain within 3 cycles of that domain's clock after the
-pin falls, and leaves it 2 or 3 cycles after the pin rises. Some parts of
-the core take the reset through one more register of their own, one ``clk``
-cycle later. No port accepts a transfer while the logic behind it is in
-reset.
+Each must be held low for at least 3 ``apb_pclk`` periods (30 ns) in ``func``,
+which covers more than 33 ``clk`` periods. These rules, and those of section
+4, hold for a ``clk`` period from 0.833 ns to 10 ns with ``apb_pclk`` at 10
+ns, with the same minimum length, and a normal access then has at most 6 wait
+states (3 up to a ``clk`` period of 2.5 ns). Both clocks must run while a
+reset pin is low, because each pin reaches the logic only through the two-flop
+synchronizers of both domains and acts as a synchronous reset. The two resets
+may overlap in any order and for any length. A reset reaches the logic of each
+domain within 3 cycles of that domain's clock after the pin falls, and leaves
+it 2 or 3 cycles after the pin rises. Some parts of the core take the reset
+through one more register of their own, one ``clk`` cycle later. No port
+accepts a transfer while the logic behind it is in reset.
 
 8.2 One domain alone
 ====================
@@ -564,8 +566,9 @@ A reset of one domain alone affects the block as listed below.
      - keep their values
    * - Window and fit
      - a running window or fit is dropped without ABORT and without
-       ``dly_valid``, and the next window starts with a first sweep that
-       writes without reading
+       ``dly_valid``, the next window starts with a first sweep that writes
+       without reading, and a frame start still to be let pass after an
+       abort (section 2.4) is forgotten
      - unaffected
    * - APB port
      - a new access completes in its first access-phase cycle with
@@ -637,7 +640,10 @@ Cycle 1 is the ``apb_pclk`` cycle in which the reset pin rises.
      - a write may or may not have been performed, and it is not performed
        after the reset. ``apb_pready`` stays 0 in the reset, and if the
        master still holds the access afterwards it ends with
-       ``apb_pslverr`` = 1.
+       ``apb_pslverr`` = 1. If the master drops the access when the pin
+       falls, the APB end may still complete it until the reset reaches it,
+       with ``apb_pready`` = 1 and, for a read, its data on ``apb_prdata``
+       while ``apb_psel`` is 0.
    * - Access with its setup phase in cycle 1 or 2 after ``rst_n``
      - completes in its first access-phase cycle with ``apb_pslverr`` = 1
        and has no effect

@@ -1600,10 +1600,10 @@ skew, from run S3 to run E1").
 ----------------
 
 Timing is closed for setup at SS, 0.63 V, 100 C with 27 ps setup uncertainty
-and 5% OCV, and for hold at SS and FF with 8 ps hold uncertainty. The SRAM
-has a typical view only and takes a 10% derate. SLVT cells are held to 35% of
-the cells, and LVT is unrestricted. The budgets below follow from the
-targets.
+and 5% OCV, and for hold at SS and FF with 8 ps hold uncertainty. The SRAM has
+a typical view only and takes a 10% derate on its delays. SLVT cells are held
+to 35% of the cells, and LVT is unrestricted. The budgets below follow from
+the targets.
 
 .. list-table::
    :header-rows: 1
@@ -1631,7 +1631,7 @@ targets.
      - 218 ps + 10% = 240 ps, plus wire and setup, within 862 ps
      - register beside the macro pins, two-cycle add after it
    * - SRAM inputs
-     - 50 ps setup at the macro, derated by 10%
+     - 50 ps setup at the macro, not derated
      - address and data registered in the lane
    * - Fit accumulators
      - 48-bit add, clear and register in one cycle
