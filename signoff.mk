@@ -245,7 +245,7 @@ power-groups:
 # signoff-fse_1200, signoff-fse_lanes2 and signoff-fse_lp run one
 # configuration each.
 SIGNOFF_CHECKS ?= check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
-                  exceptions-report
+                  exceptions-report equiv
 SIGNOFF_KEEP   ?=
 
 .PHONY: signoff-fse signoff-run

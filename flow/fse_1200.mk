@@ -98,7 +98,7 @@ fse_1200-release-notes: fse_1200-views
 # Own checks on the grade's layout
 # ----------------------------------------------------------------------------
 GRADE_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
-                exceptions-report
+                exceptions-report fse_1200-equiv
 GRADE_CHECK_VARS = \
   CHECK_BUILD=$(GRADE_DIR)/checks CLOCK_SDC_PREFIX=fse_1200_ CLOCK_OFFSET="$(GRADE_CLOCK_OFFSET)" \
   EXC_SDC_PREFIX=fse_1200_ \

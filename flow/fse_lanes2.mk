@@ -165,7 +165,7 @@ fse_lanes2-contacts: fse_lanes2
 # srams counts the SRAMs of the RTL's elaboration (the internal checks'
 # summary of the workload) and of the netlists.
 LANES2_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
-                 exceptions-report fse_lanes2-srams
+                 exceptions-report fse_lanes2-srams fse_lanes2-equiv
 LANES2_CHECK_VARS = \
   CHECK_BUILD=$(LANES2_DIR)/checks \
   RESET_RTL=$(LANES2_DIR)/files.f \

@@ -190,7 +190,7 @@ fse_lp-gate-copies: fse_lp-src
 # Own checks on the respin's layout
 # ----------------------------------------------------------------------------
 LP_CHECKS := check-floorplan clock-report scan-shift reset-x slvt-share bench-checks views-check \
-             exceptions-report
+             exceptions-report fse_lp-equiv
 LP_CHECK_VARS = \
   CHECK_BUILD=$(LP_DIR)/checks CLOCK_OFFSET="$(LP_CLOCK_OFFSET)" \
   CLOCK_SKEW_LIMIT="$(LP_CLOCK_SKEW_LIMIT)" CHECK_SRAM_REFERENCE=$(ECO1_FLOW)/final.def \

@@ -134,8 +134,8 @@ reason = "word addresses only, and no register field above bit 20"
 # ----------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_fit.u_loop.*"]
-reason    = "synthesis merges the loop filter's carry-save rows, so they have no one-to-one partner; the synthesized netlist is proved equal to the RTL with registers free (make eco1-equiv)"
+registers = ["u_fit.u_loop.carry_row", "u_fit.u_loop.high_carry", "u_fit.u_loop.low"]
+reason    = "synthesis re-encodes the loop filter's carry rows and the low-byte sums that take them, so these registers' next states differ bit by bit; the synthesized netlist is proved equal to the RTL with registers free by make eco1-equiv, an own check of this configuration in make signoff"
 
 # ----------------------------------------------------------------------------
 # Power
