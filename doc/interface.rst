@@ -299,7 +299,7 @@ core end, is performed and is acknowledged within four ``clk`` cycles, well
 inside one ``apb_pclk`` period, and the acknowledge then takes two
 ``apb_pclk`` cycles through its synchronizer. The master must still wait for
 ``apb_pready``, because the count grows after an APB reset (section 8.3) and
-with a slower ``clk``.
+with a slower ``clk`` (section 8.1).
 
 An access completes with ``apb_pslverr`` = 1 in the cases below:
 
