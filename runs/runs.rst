@@ -9,7 +9,7 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S11 are whole sign-off runs, each in a clean checkout of the
+Runs S1 to S12 are whole sign-off runs, each in a clean checkout of the
 commit named with it, and R1 to R7 are the release runs of releases 1.0,
 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
@@ -69,6 +69,12 @@ sign-off run T9"). L5 to L14 are the layouts of release 1.6, N9 through the
 same flow with its clock tree built again, in a working checkout with 4
 threads, and T10 the sign-off run of L14 there (run record "Hand-off
 revision of the respin, layouts L5 to L14 and sign-off run T10").
+
+Q1 to Q3 ran the sign-off's ``rtl`` item alone on the five layouts of
+releases 1.1 to 1.4 and 1.6, rebuilt in a working checkout, with the loop
+filter's entry under ``[[retimed]]`` as before, without it and narrowed to
+its carry rows (run record "Retimed registers of the rtl item, runs Q1 to
+Q3"). S12 signed off the same five layouts with the narrowed entry.
 
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
@@ -1339,3 +1345,8 @@ The runs that decided something have a record of their own.
      - the respin's hand-off revision: registers by branch, the fit engine's,
        read-register and tap slot gates hung by arrival, the root sized,
        a routed trim, its sign-off and path classes against release 1.5
+   * - ``rtl_retimed.rst``
+     - Q1 to Q3
+     - the ``rtl`` item with the whole loop filter, nothing and the carry
+       rows under ``[[retimed]]``: 116 to 124 registers without a partner,
+       all in the carry rows, the delay words paired again
