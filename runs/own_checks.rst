@@ -444,3 +444,16 @@ bad-checks``, 30 cases, every one failing as it must).
   derivative's cases moved out of ``lanes2`` into release 1.1's folder::
 
      case_misplaced       exit 1   build/bad/case_misplaced/cases: FAIL on 3 files, first not generated: x_only/beats.hex
+
+10 Proofs of the synthesized netlists
+=====================================
+
+Each configuration's own checks in ``make signoff`` include the proof of its
+synthesized netlist against its RTL with registers free (``equiv``,
+``eco1-equiv``, ``fse_1200-equiv``, ``fse_lanes2-equiv`` and
+``fse_lp-equiv``). The proof job was run once by hand on a copy of release
+1.1's synthesized netlist in which the inverter before the D pin of
+``u_fit.u_loop.word[3][0]`` was replaced by a buffer, and it failed with
+exit 1 and a difference at the output ``dly_yq[0]`` (excerpt in
+``tools/logs.rst``). The case is not among those of ``make bad-checks`` (run record "Retimed
+registers of the rtl item, runs Q1 to Q3").

@@ -87,13 +87,10 @@ with a reason that says so. Each configuration's proof of its synthesized
 netlist against its RTL with registers free (``equiv``, ``eco1-equiv``,
 ``fse_1200-equiv``, ``fse_lanes2-equiv``, ``fse_lp-equiv``) is among its own
 checks in ``make signoff``. Each proof passed in the working checkout in
-under 10 s (exit 0, mode replace with registers free). On a copy of release
-1.1's synthesized netlist in which the inverter before the D pin of
-``word[3][0]`` was replaced by a buffer, the same proof job ended with exit 1
-and a difference at ``dly_yq[0]``::
-
-   Found difference for PO: dly_yq[0] (index 0)
-   Verdict: NOT-EQUIVALENT (exit 1)
+under 10 s (exit 0, registers free). On a copy of release 1.1's synthesized
+netlist in which the inverter before the D pin of ``word[3][0]`` was
+replaced by a buffer, the same proof job ended with exit 1 and a difference
+at the output ``dly_yq[0]`` (excerpt in ``tools/logs.rst``).
 
 No RTL, constraint or layout changed. Sign-off run S12 ran the whole
 sign-off with the new entries (run record "Sign-off run S12").

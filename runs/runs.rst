@@ -689,6 +689,47 @@ sign-off judges.
      - 0
      - 12,285, 63
 
+   * - S12 (a482bd8), fse
+     - sign-off, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - S12 (a482bd8), fse_eco1
+     - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - S12 (a482bd8), fse_1200
+     - sign-off, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+   * - S12 (a482bd8), fse_lanes2
+     - sign-off, derivative
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+   * - S12 (a482bd8), fse_lp
+     - sign-off, respin of release 1.6
+     - +53.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,311, 63
+
    * - R7 (7f5110a), fse
      - release bars, release 1.1
      - +46.9
@@ -1350,3 +1391,8 @@ The runs that decided something have a record of their own.
      - the ``rtl`` item with the whole loop filter, nothing and the carry
        rows under ``[[retimed]]``: 116 to 124 registers without a partner,
        all in the carry rows, the delay words paired again
+   * - ``signoff_s12.rst``
+     - S12
+     - the five configurations with the narrowed ``[[retimed]]`` entry and
+       the proof of each synthesized netlist among the own checks, every
+       figure and view equal to S11's
