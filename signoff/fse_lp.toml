@@ -136,8 +136,12 @@ reason = "word addresses only, and no register field above bit 20"
 # ----------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_fit.u_loop.carry_row", "u_fit.u_loop.high_carry", "u_fit.u_loop.low"]
-reason    = "synthesis re-encodes the loop filter's carry rows and the low-byte sums that take them, so these registers' next states differ bit by bit; the synthesized netlist is proved equal to the RTL with registers free by make fse_lp-equiv, an own check of this configuration in make signoff"
+registers = ["u_fit.u_loop.carry_row", "u_fit.u_loop.high_carry"]
+reason    = "synthesis re-encodes the carry row of each delay-word sum and its registered high byte, so their next states differ bit by bit; the synthesized netlist is proved equal to the RTL with registers free by make fse_lp-equiv, an own check of this configuration in make signoff"
+
+[[retimed]]
+registers = ["u_fit.u_loop.low"]
+reason    = "the low-byte sum of each delay-word sum adds the re-encoded carry row, so its bits differ from the RTL's too; the same proof, make fse_lp-equiv, covers it"
 
 # ----------------------------------------------------------------------------
 # Power
