@@ -84,14 +84,15 @@ Registers                                                  Bits  Q1     Q3
 
 Each configuration names ``carry_row`` and ``high_carry`` in one entry and
 ``low`` in a second, each with its own reason. The ``rtl`` item with the two
-entries gave the same counts and points as Q3 on the same layouts. Each configuration's proof of its synthesized
-netlist against its RTL with registers free (``equiv``, ``eco1-equiv``,
-``fse_1200-equiv``, ``fse_lanes2-equiv``, ``fse_lp-equiv``) is among its own
-checks in ``make signoff``. Each proof passed in the working checkout in
-under 10 s (exit 0, registers free). On a copy of release 1.1's synthesized
-netlist in which the inverter before the D pin of ``word[3][0]`` was
-replaced by a buffer, the same proof job ended with exit 1 and a difference
-at the output ``dly_yq[0]`` (excerpt in ``tools/logs.rst``).
+entries gave the same counts and points as Q3 on the same layouts. Each
+configuration's proof of its synthesized netlist against its RTL with
+registers free (``equiv``, ``eco1-equiv``, ``fse_1200-equiv``,
+``fse_lanes2-equiv``, ``fse_lp-equiv``) is among its own checks in ``make
+signoff``. Each proof passed in the working checkout in under 10 s (exit 0,
+registers free). On a copy of release 1.1's synthesized netlist in which the
+inverter before the D pin of ``word[3][0]`` was replaced by a buffer, the
+same proof job ended with exit 1 and a difference at the output
+``dly_yq[0]`` (excerpt in ``tools/logs.rst``).
 
 No RTL, constraint or layout changed. Sign-off run S12 ran the whole
 sign-off with the narrowed patterns in one entry, and S13 with the two
