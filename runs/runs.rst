@@ -9,7 +9,7 @@ netlist N2, runs L3-15 to L3-18 and L3-23 read netlist N3, and runs L3-19 to
 L3-22 read netlist N4 (section 2). Runs L3-01 to L3-14 used 4 threads and
 runs L3-15 to L3-23 used 3.
 
-Runs S1 to S12 are whole sign-off runs, each in a clean checkout of the
+Runs S1 to S13 are whole sign-off runs, each in a clean checkout of the
 commit named with it, and R1 to R7 are the release runs of releases 1.0,
 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6. S1 took the layout of L3-15 and S2 that of L3-19. S3 took a
 layout built from N4 by the flow of its own commit, which repairs slew and
@@ -74,7 +74,8 @@ Q1 to Q3 ran the sign-off's ``rtl`` item alone on the five layouts of
 releases 1.1 to 1.4 and 1.6, rebuilt in a working checkout, with the loop
 filter's entry under ``[[retimed]]`` as before, without it and narrowed to
 its carry rows (run record "Retimed registers of the rtl item, runs Q1 to
-Q3"). S12 signed off the same five layouts with the narrowed entry.
+Q3"). S12 and S13 signed off the same five layouts with the narrowed
+patterns, in one entry and in two.
 
 The RTL was first frozen at commit af65fd0, reopened once for the loop
 protection, and frozen again at commit 3c06f63 (netlist N5). The outline is
@@ -688,6 +689,47 @@ sign-off judges.
      - 0
      - 0
      - 12,285, 63
+
+   * - S13 (4df5da9), fse
+     - sign-off, release 1.1
+     - +46.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,267, 63
+   * - S13 (4df5da9), fse_eco1
+     - sign-off, ECO 1
+     - +47.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,267, 63
+   * - S13 (4df5da9), fse_1200
+     - sign-off, speed grade
+     - +18.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,289, 63
+   * - S13 (4df5da9), fse_lanes2
+     - sign-off, derivative
+     - +71.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,779, 62
+   * - S13 (4df5da9), fse_lp
+     - sign-off, respin of release 1.6
+     - +53.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,311, 63
 
    * - S12 (a482bd8), fse
      - sign-off, release 1.1
@@ -1392,7 +1434,7 @@ The runs that decided something have a record of their own.
        rows under ``[[retimed]]``: 116 to 124 registers without a partner,
        all in the carry rows, the delay words paired again
    * - ``signoff_s12.rst``
-     - S12
+     - S12, S13
      - the five configurations with the narrowed ``[[retimed]]`` entry and
        the proof of each synthesized netlist among the own checks, every
        figure and view equal to S11's

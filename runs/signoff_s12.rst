@@ -1,16 +1,17 @@
-================
-Sign-off run S12
-================
+===========================
+Sign-off runs S12 and S13
+===========================
 
 S12 ran ``make signoff`` in a clean clone of commit a482bd8, placed beside
 the locked files so that the sign-off's ``lock`` item compares them, with
 ``build/`` linked to an empty folder and the pinned thread counts (4 layout
 threads on ``FLOW_CPUS=0-3``, ``-j 8``). From its 7th to its 22nd minute a
 CI run of commit 92e401c in a fresh clone shared the machine with it, and in
-its first 4 minutes the last ``rtl`` runs of Q1 and Q3. It built release 1.1 from the
-frozen RTL and scripts, ECO 1 on its routed database, the speed grade, the
-two-lane derivative and the respin of release 1.6, and signed off the five
-layouts, each with its own configuration and every own check, in 69 min.
+its first 4 minutes the last ``rtl`` runs of Q1 and Q3. It built release 1.1
+from the frozen RTL and scripts, ECO 1 on its routed database, the speed
+grade, the two-lane derivative and the respin of release 1.6, and signed off
+the five layouts, each with its own configuration and every own check, in 69
+min.
 
 Against S11 it changes two things. Each configuration's ``[[retimed]]``
 entry names only ``carry_row``, ``high_carry`` and ``low`` of the loop
@@ -18,10 +19,17 @@ filter, and each configuration's own checks include the proof of its
 synthesized netlist against its RTL (run record "Retimed registers of the
 rtl item, runs Q1 to Q3").
 
+S13 repeated S12 in a clean clone of commit 4df5da9, in 58 min, with the
+same patterns split into two entries, one for ``carry_row`` and
+``high_carry`` and one for ``low``, each with its own reason. From its 1st
+to its 14th minute a CI run of the same commit shared the machine with it.
+Its verdicts, own checks, ``rtl`` counts, figures, respin database and views
+equal S12's in every line below.
+
 1 Verdicts
 ==========
 
-The verdict of each configuration::
+The verdict of each configuration, the same in S12 and S13::
 
    SIGNOFF OPEN fse (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
    SIGNOFF OPEN fse_eco1 (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, faults

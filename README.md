@@ -21,12 +21,12 @@ gates and the wire cells of the hung clock branches marked.
 ## Status
 
 **Releases 1.6 and 1.4 are signed off. Releases 1.1 to 1.3 are not signed
-off.** The verdicts below are those of sign-off run S12 (`make signoff`,
-clean checkout of commit a482bd8) and of release run R7 (`make signoff
+off.** The verdicts below are those of sign-off run S13 (`make signoff`,
+clean checkout of commit 4df5da9) and of release run R7 (`make signoff
 SIGNOFF_ARGS=--release`, clean clone of the release commit 7f5110a). Release
 1.5 rebuilds from its release commit a62bea5 (release run R6).
 
-| Configuration | Release | Layout | S12, commit a482bd8 | R7, commit 7f5110a |
+| Configuration | Release | Layout | S13, commit 4df5da9 | R7, commit 7f5110a |
 |---|---|---|---|---|
 | `signoff/fse.toml` | 1.1, frozen RTL and scripts | `build/flow` | SIGNOFF OPEN, 29 passed, open: mutants | SIGNOFF FAIL, 29 passed, failed: mutants |
 | `signoff/fse_eco1.toml` | 1.2, ECO 1 in metal on 1.1 | `build/eco1/flow` | SIGNOFF OPEN, 30 passed, open: mutants | SIGNOFF FAIL, 30 passed, failed: mutants |
@@ -34,9 +34,9 @@ SIGNOFF_ARGS=--release`, clean clone of the release commit 7f5110a). Release
 | `signoff/fse_lanes2.toml` | 1.4, 1.2 at `LANES` = 2 in its own outline | `build/fse_lanes2/flow` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
 | `signoff/fse_lp.toml` | 1.6, 1.2 with gated SRAM clocks in 1.2's slot, tree balanced | `build/fse_lp/flow` | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
 
-Every own check passes on the five layouts, 46 in all in S12 and 42 in R7,
+Every own check passes on the five layouts, 46 in all in S13 and 42 in R7,
 and both runs rebuilt all 76 views of releases 1.1 to 1.4 and 1.6 with the
-release notes' checksums. In S12 the `rtl` item leaves out of its pairing
+release notes' checksums. In S13 the `rtl` item leaves out of its pairing
 only the loop filter's carry rows, high carry bytes and low-byte sums,
 which synthesis re-encodes, and the delay words are proved register by
 register. Each configuration's own checks include the proof of its
@@ -51,12 +51,12 @@ command, and `make bench-checks` stands in with checks on internal signals.
 
 ## Targets and results
 
-The figures below are those of run S12, from the sign-off command and the
-own checks. They equal those of runs S9 to S11 for releases 1.2 to 1.4 and
-of runs T10 and S11 for 1.6, and release 1.1's are the `fse` rows of
+The figures below are those of run S13, from the sign-off command and the
+own checks. They equal those of runs S9 to S12 for releases 1.2 to 1.4 and
+of runs T10, S11 and S12 for 1.6, and release 1.1's are the `fse` rows of
 `runs/signoff.csv`. Release 1.5's stand in the release notes.
 
-| Target | Specification | 1.6 `fse_lp`, S12 | 1.4 `fse_lanes2`, S12 | 1.3 `fse_1200`, S12 | 1.2 `fse_eco1`, S12 | Status |
+| Target | Specification | 1.6 `fse_lp`, S13 | 1.4 `fse_lanes2`, S13 | 1.3 `fse_1200`, S13 | 1.2 `fse_eco1`, S13 | Status |
 |---|---|---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 27 ps | 0.889 ns (0.833 ns for 1.3) | setup +53.6 ps SS, +174.5 ps FF | +71.2 ps SS, +179.3 ps FF | +18.8 ps SS, +146.3 ps FF | +47.2 ps SS, +169.6 ps FF | met |
 | Hold at SS and FF, uncertainty 8 ps, func and shift | >= 0 | +36.0 ps SS, +11.0 ps FF | +34.5 ps SS, +8.5 ps FF | +25.8 ps SS, +8.6 ps FF | +18.1 ps SS, +5.1 ps FF | met |
